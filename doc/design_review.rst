@@ -1,0 +1,58 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by engineers who had no part in it, working concrete cases
+through it. A second review of the plan added four cases (S1 to S4). Each finding below gives its failing
+case, its severity, the fix now in the specification, and the testbench run or flow run that covers it.
+Run names are the testbench's ``+test=`` names.
+
+=====  ==============================================  ==========  =====================================================  ==================================
+id     failing case                                    severity    fix or reason                                          covered by
+=====  ==============================================  ==========  =====================================================  ==================================
+R1     Next half-slot's chip *k* lands on word *k*     serious     Buffers are rings addressed by a data chip count       ``widest_spread``, ``workload``
+       while burst 2 still has to read chip 512+*k*.               that runs on across half-slots, (800\ *h* + *d*)
+                                                                   mod 512.
+R2     A finger on the newest sample pair reads the    serious     Each port B read follows its sample's write by one     ``offset_range``
+       word before it is written; one near 42.5 chips              cycle; offsets are clamped to 0 to 335.
+       reads the word port A writes in that cycle.
+R3     Lanes have no common time base, so a lane       serious     One dclk tick and write address for both antennas;     ``reset_lane0``, ``reset_lane1``
+       reset shifts one antenna against the other.                 samples are discarded after a lane reset until the
+                                                                   frame bit aligns them; zeros fill the gap.
+R4     Solve bound counted from the last accumulate    serious     ``solve_cycles`` counts from the sample store's        ``one_offset``, ``workload``
+       hides up to 92 cycles of despreader wait.                   write of the latest finger's last pilot sample; the
+                                                                   despreader serves a finger one tick after that write.
+R5     Long backpressure lets the next half-slot       serious     Overrun check before every buffer read, sticky         ``stall``
+       overwrite unread chips, sent with old weights.              ``STATUS.overrun``, margin given in the interface
+                                                                   specification.
+R6     After ``rst_dclk_n`` alone the shadows hold     serious     Crossing reset as a unit, value held from request to   ``reset_dclk``
+       defaults while the register file is                         acknowledge, shadows reloaded after a dclk reset.
+       programmed; a second write can mix bits.
+R7     An offset or enable written mid-pilot mixes     serious     Offsets and enables take effect at the finger's own    ``config_change``
+       two paths or gives a weight from a few chips.               half-slot boundary; skipped chips are written as zero.
+R8     Edge rows of three macros exceed the core       serious     Two 1P macros per edge row; the sample pair and the    floorplan check in CI
+       width.                                                      carrier 2 pair as facing pairs in the middle band.
+R9     The 2P read path leaves 0.05 ns when the        minor       Each macro's clock pin is clocked ahead of its         routed slow-corner timing (open)
+       macro clock is 0.6 ns late.                                 capture flops, with a report of the arrivals.
+R10    Two 17-bit samples do not fit a 32-bit word.    minor       The frame bit is not stored; a misplaced frame bit is  ``lane_faults``
+                                                                   counted and realigns the lane.
+R11    The 9-bit stripped chip does not fit an 8-bit   minor       The covariance takes 9 bits, the buffers 8 after       ``workload`` (full-scale stretches)
+       field.                                                      rounding, the model alike.
+R12    Symbol writes during a drain take read cycles.  minor       With four multipliers reads take every second cycle    ``workload`` (``combine_cycles``)
+                                                                   and writes the others.
+R13    SRAM input hold delay cells were left out of    minor       The size estimate counts them.                         routed hold at both corners (open)
+       the size.
+R14    Eight multipliers would come nearer the cell    not         The setting is taken from the first synthesis; no      sizing record in runs/
+       count.                                          adopted     logic is added to reach a size.
+S1     One late lane sample makes a tick find the      serious     A lane starts only at a carrier 0 tick with its frame  ``lane_faults``
+       FIFO empty and rotates the carriers until the               sample at the head and two samples stored; an empty
+       next reset.                                                 read, a full FIFO or a frame mismatch writes zero,
+                                                                   flushes and realigns.
+S2     A one-bit strobe cannot tell slot 6 from        serious     ``PN_PHASE`` gives the code index for the next lock;   ``reset_dclk``, ``ring``
+       slot 0 of the short code after a dclk reset.                the code then counts modulo 32,768; after a dclk
+                                                                   reset despreading stays off until it is written.
+S3     Enable changes at the boundary take effect      serious     Each finger latches its enables at its own boundary    ``config_change``
+       before burst 2 of the previous half-slot.                   and the set goes with the half-slot to its solve and
+                                                                   both bursts.
+S4     After a long stall overwritten chips go out     serious     The rest of the cut carrier goes out as zeros, later   ``stall``
+       as valid data.                                              carriers are dropped and the overrun bit is set.
+=====  ==============================================  ==========  =====================================================  ==================================

@@ -1,0 +1,337 @@
+churr_demod interface specification
+=====================================
+
+churr_demod takes DDR samples of up to three carriers from two receive lanes, despreads four fingers per
+carrier, estimates each finger's spatial covariance and channel over the pilot burst, solves MMSE weights
+and sends combined 12-bit I/Q chips to the Walsh despreader. This document gives everything that can be
+seen at the ports and registers, to the cycle where the cycle matters. Internal structure is in the plan.
+
+Notation
+--------
+
+Cycle *n* of a clock is the interval that begins at its rising edge *n*. An input "sampled at edge *n*" is
+the value present just before that edge. Signed values are two's complement. ``x >> s`` on a signed value
+is an arithmetic shift, that is, it rounds towards minus infinity. ``sat(v, b)`` limits *v* to the range of
+a *b*-bit signed number. ``bitlen(v)`` is the number of bits of a positive integer without leading zeros.
+
+Ports
+-----
+
+=================  =====  =====  ===========  ==================================================
+port               dir    width  clock        function
+=================  =====  =====  ===========  ==================================================
+``dclk``           in     1                   core clock, 117.9648 MHz (96 times the chip rate)
+``rst_dclk_n``     in     1      async        core reset, active low
+``slot_strobe``    in     1      dclk         one-cycle pulse at the start of each slot
+``rxclk0``         in     1                   lane 0 clock, 29.4912 MHz, forwarded with the data
+``rst_rx0_n``      in     1      async        lane 0 reset, active low
+``rx0_data``       in     8      rxclk0 DDR   I on the rising edge, Q on the falling edge
+``rx0_frame``      in     1      rxclk0       marks the sample of carrier 0, rising edge
+``rxclk1``         in     1                   lane 1 clock
+``rst_rx1_n``      in     1      async        lane 1 reset, active low
+``rx1_data``       in     8      rxclk1 DDR   as lane 0
+``rx1_frame``      in     1      rxclk1       as lane 0
+``rclk``           in     1                   register ring clock, 25 MHz
+``rst_rclk_n``     in     1      async        ring reset, active low
+``ring_in_valid``  in     1      rclk         a ring byte is present
+``ring_in_data``   in     8      rclk         ring byte
+``ring_out_valid`` out    1      rclk         forwarded ring byte is present
+``ring_out_data``  out    8      rclk         forwarded ring byte
+``out_valid``      out    1      dclk         a combined chip is present
+``out_ready``      in     1      dclk         the decoder takes the chip
+``out_i``          out    12     dclk         combined chip, in-phase
+``out_q``          out    12     dclk         combined chip, quadrature
+``out_carrier``    out    2      dclk         carrier of the chip, 0 to 2
+``out_first``      out    1      dclk         first chip of a drain burst
+``scan_en``        in     1                   scan shift enable, 0 in functional mode
+``test_mode``      in     1                   bypasses the reset synchronizers, 0 in functional mode
+``scan_in``        in     10     chain clock  scan chain inputs
+``scan_out``       out    10     chain clock  scan chain outputs
+=================  =====  =====  ===========  ==================================================
+
+Chains 0 to 6 are clocked by ``dclk``, chain 7 by ``rxclk0``, chain 8 by ``rxclk1`` and chain 9 by
+``rclk``. The chain map is in the scan section of the plan.
+
+Resets and the first cycle after them
+-------------------------------------
+
+Every reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. A
+pin release that is sampled at rising edge 1 of the domain's clock lets the logic take its first input at
+rising edge 3. An access is "in the first cycle after the reset" when its input is sampled at edge 3. With
+``test_mode`` high the synchronizers are bypassed.
+
+=================  ====================================================================================
+reset alone        effect
+=================  ====================================================================================
+``rst_dclk_n``     Clears the sample store, slot timer, fingers, covariance accumulators, weights, symbol
+                   store and combiner. ``out_valid`` is low during the reset and until the next burst.
+                   Both lane FIFO write sides are held in reset, so both lanes realign afterwards. The
+                   status bits and frame error counts clear. The ring port and its register file keep
+                   working and keep their values. After the release every configuration shadow is
+                   reloaded from the register file before the core uses it, except the PN phase:
+                   despreading stays off until ``PN_PHASE`` is written again (see PN code).
+``rst_rx0_n``      Clears lane 0's capture registers and FIFO write side. The FIFO read side is held in
+                   reset while the synchronized lane reset is asserted, and writes zero samples for
+                   antenna 0 until the lane has realigned. Antenna 1 and the rest of the core go on.
+``rst_rx1_n``      As ``rst_rx0_n`` for lane 1 and antenna 1.
+``rst_rclk_n``     Returns the register file to its defaults and stops the ring port: bytes are ignored
+                   and ``ring_out_valid`` is low. The dclk side of the configuration crossing is held in
+                   reset, its shadows keep their values, and the first transfer after the release loads
+                   the defaults. The PN phase in use, the status and the counters are kept.
+=================  ====================================================================================
+
+``slot_strobe`` and ``out_ready`` are ignored while the dclk logic is in reset, lane samples while their
+lane or the dclk logic is in reset, and ring bytes while the rclk logic is in reset.
+
+Sample timing
+-------------
+
+The core divides ``dclk`` into ticks of four cycles. Cycle 0 of a tick is the tick cycle. Each tick belongs
+to one carrier, in the order 0, 1, 2, and carries one sample of each antenna. A carrier therefore gets one
+sample per antenna every 12 cycles, eight per chip.
+
+``slot_strobe`` sampled high at edge *n* makes cycle *n* + 1 the tick cycle of tick 0 of a slot, which
+belongs to carrier 0. The tick and carrier counters run freely from there and are only moved by the next
+strobe. A strobe every 196,608 cycles (one slot of 2,048 chips) leaves them where they are.
+
+Within a slot the reference sample index *k* of a carrier counts that carrier's ticks from 0. A half-slot
+is 8,192 reference samples (1,024 chips). Reference chip *m* of a half-slot covers samples 8\ *m* to
+8\ *m* + 7. Each strobe starts a new reference half-slot, and the next one starts 8,192 samples later.
+The core keeps a half-slot count *h* that advances by one at every reference half-slot start, strobe or
+not, and runs on across strobes and PN phase loads.
+
+Lanes
+-----
+
+A lane carries one complex sample of one carrier per ``rxclk`` period. I and the frame bit are taken on
+the rising edge, Q on the following falling edge. The frame bit is high on carrier 0's samples. Lanes are
+frequency-locked to ``dclk``/4 with unknown phase.
+
+The pair is written into the lane's eight-entry FIFO at the next rising edge of ``rxclk``. An entry
+written at a rising edge of ``rxclk`` is visible to the core from the cycle that begins at the second
+rising edge of ``dclk`` after it, provided the two edges are at least 1 ns apart. A full FIFO takes no new
+entry, and the sample is lost.
+
+In every tick cycle the core decides, for each lane, which sample of that antenna the tick writes. The
+lane is either searching or aligned. *count* is the number of visible entries and *head* the oldest one.
+
+=========  ====================================  ================================================
+state      condition in the tick cycle           action
+=========  ====================================  ================================================
+searching  no entry                              write zero
+searching  head frame bit low                    discard head, write zero
+searching  head frame bit high, carrier 0 tick,  take head, become aligned
+           count at least 2
+searching  head frame bit high, otherwise        keep head, write zero
+aligned    no entry                              write zero, flush, search
+aligned    count is 8                            write zero, flush, search
+aligned    head frame bit differs from           write zero, count a frame error, flush, search
+           (carrier is 0)
+aligned    otherwise                             take head
+=========  ====================================  ================================================
+
+Flush discards every visible entry. A lane leaving reset is searching with an empty FIFO. The frame error
+counts saturate at 255. A zero sample is I = Q = 0. Once aligned, every later sample of the lane lands on
+its own carrier's tick, so an outage leaves a gap in one antenna's history and never a shift between the
+antennas.
+
+PN code
+-------
+
+The I and Q short codes are the sequences *i* and *q* of period 32,768 given by
+
+* *i*\ (*n*) = *i*\ (*n*-2) xor *i*\ (*n*-6) xor *i*\ (*n*-7) xor *i*\ (*n*-8) xor *i*\ (*n*-10) xor
+  *i*\ (*n*-15)
+* *q*\ (*n*) = *q*\ (*n*-3) xor *q*\ (*n*-4) xor *q*\ (*n*-5) xor *q*\ (*n*-9) xor *q*\ (*n*-10) xor
+  *q*\ (*n*-11) xor *q*\ (*n*-12) xor *q*\ (*n*-15)
+
+for *n* = 0 to 32,766, started from *x*\ (-15) = 1 and *x*\ (-14) to *x*\ (-1) = 0, with one extra zero
+at index 32,767. Index 0 is thus the first one after the run of fifteen zeros. Chip bit 0 is +1 and bit 1
+is -1.
+
+Writing ``PN_PHASE`` with *P* stops despreading at once. The core then steps its code generator to index
+*P*, one step per ``dclk`` cycle, and the first slot strobe after that locks the code: reference chip *m*
+after that strobe uses index (*P* + *m*) mod 32,768 and the code steps on by one per reference chip from
+then on. A value written at least 33,000 ``dclk`` cycles before a strobe is in use from that strobe.
+``STATUS.pn_locked`` shows the lock. After ``rst_dclk_n`` the code stays unlocked until the next write.
+
+Fingers
+-------
+
+Finger *f* (0 to 3) of carrier *c* is finger number 4\ *c* + *f*. Its offset *o* (``OFFSET``, clamped to
+0 to 335) delays its own timeline by *o* reference samples. Chip *n* of the finger's half-slot *h* uses the
+antenna samples of reference sample 8\ *n* + *o* of reference half-slot *h*, counted on from the half-slot
+start into the next one where 8\ *n* + *o* passes 8,191. Its PN index is that of reference chip *n*.
+
+========  ===========  ===============================================
+chips     kind         use
+========  ===========  ===============================================
+0-399     data         data chips *d* = 0 to 399
+400-463   MAC          not used
+464-559   pilot        covariance and channel estimate
+560-623   MAC          not used
+624-1023  data         data chips *d* = 400 to 799
+========  ===========  ===============================================
+
+Offsets, finger enables and carrier enables take effect only at the finger's own half-slot boundary, the
+sample of its chip 0. At that sample the finger latches its new offset and its enable, ``FINGER_EN`` and
+``CTRL.carrier_en`` together, for the whole half-slot. The set of latched enables goes with the half-slot's
+data through the writes, the solve and both drain bursts.
+
+When a finger's new offset *o'* is smaller than the old *o*, the first ``ceil((o - o')/8)`` chips of the
+new half-slot lie in the past. They are skipped and their data chips are written as zero. When *o'* is
+larger, the finger waits for its new chip 0. A finger that is disabled for a half-slot writes nothing and
+takes no part in its solve or combining.
+
+Despreading starts with the first reference half-slot after the PN lock. Each finger's first half-slot is
+the one whose chip 0 falls at or after that start.
+
+Arithmetic
+----------
+
+Each antenna sample is ``xi``, ``xq`` (8-bit signed) and each PN chip ``pi``, ``pq`` (+1 or -1). The
+stripped chip is
+
+* ``yi = xi*pi + xq*pq``
+* ``yq = xq*pi - xi*pq``
+
+in -256 to +254, nine bits. Data chips are stored as ``(yi + 1) >> 1`` and ``(yq + 1) >> 1``, which lie
+in -128 to +127.
+
+Over the 96 pilot chips of a finger's half-slot, with antenna chips ``y0`` and ``y1``:
+
+* ``R00 = sum(y0i^2 + y0q^2)``, ``R11 = sum(y1i^2 + y1q^2)`` (24 bits, unsigned)
+* ``Ar = sum(y0i*y1i + y0q*y1q)``, ``Ai = sum(y0q*y1i - y0i*y1q)`` (25 bits, signed)
+* ``h0 = sum(y0)``, ``h1 = sum(y1)``, each part 16 bits, signed
+
+The solve, with the diagonal load ``L`` from ``LOAD``:
+
+* ``r00 = (R00 >> 8) + L``, ``r11 = (R11 >> 8) + L``, ``a = Ar >> 8``, ``b = Ai >> 8``
+* ``det = r00*r11 - a*a - b*b``. If ``det <= 0`` both weights are zero.
+* ``g0 = r11*h0 - (a + jb)*h1`` and ``g1 = r00*h1 - (a - jb)*h0``
+* ``p = bitlen(det)``, ``dn = det >> (p - 16)`` for *p* of 16 or more, else ``det << (16 - p)``
+* ``rec = floor(2^31 / dn)``
+* each part of ``w0`` and ``w1`` is ``sat((g*rec + 2^(p+6)) >> (p + 7), 16)``
+
+Weights have 8 fraction bits. ``LOAD`` is sampled when the solver starts the finger.
+
+A combined chip of carrier *c* and data chip *d* of half-slot *h* is, over the fingers of *c* enabled in
+*h* and both antennas *a*, with the stored chips ``x``:
+
+* ``S = sum(wr*xr + wi*xi) + j sum(wr*xi - wi*xr)``, the product of conj(w) and x
+* ``out_i = sat((Re S + 128) >> 8, 12)``, ``out_q = sat((Im S + 128) >> 8, 12)``
+
+Weight solve
+------------
+
+A finger's solve starts once its last pilot chip (chip 559) is accumulated. All weight pairs of a half-slot
+are written within 96 cycles of the sample store's write of the latest enabled finger's last pilot sample,
+also with all twelve fingers at one offset. That write is at the rising edge that ends cycle 1 of the
+sample's tick. A sample of reference sample *k* of carrier *c* in a half-slot that starts at tick cycle *t0*
+is in the tick whose tick cycle is *t0* + 4(3\ *k* + *c*).
+
+Output stream and drain bursts
+------------------------------
+
+The combiner sends two drain bursts per half-slot. Burst 1 carries data chips 0 to 399 and starts in the
+cycle that begins with the edge of the half-slot's last weight write. Burst 2 carries data chips 400 to
+799 and starts once every enabled finger's last data chip of the half-slot is in the buffers. A burst
+sends, for each carrier 0, 1, 2 that has an enabled finger in the half-slot, its chips in order of *d*.
+``out_carrier`` gives the carrier, and ``out_first`` is high on the burst's first chip only.
+
+The burst's first buffer read is in its start cycle, and its first chip is on ``out_valid`` six cycles
+later. With ``out_ready`` high a chip leaves every second cycle. ``out_valid``, ``out_i``, ``out_q``,
+``out_carrier`` and ``out_first`` hold while ``out_valid`` is high and ``out_ready`` low. A burst that is
+requested while another runs starts when that one ends. The figure ``combine_cycles`` counts, for each
+burst, the cycles from its first buffer read to its last output transfer, inclusive, summed over the two
+bursts of a three-carrier half-slot. The figure ``solve_cycles`` is the number of edges from the write
+of the latest finger's last pilot sample to the last weight write.
+
+Overrun
+-------
+
+Each carrier's buffers hold 512 data chips, addressed as (800\ *h* + *d*) mod 512, so the next
+half-slot's chip *d* overwrites this one's chip *d* + 112 of burst 2 and chip *d* - 512 of burst 1. Before
+each buffer read of chip *d* the combiner checks that the carrier's chip 512 further on has not yet been
+written by any finger. If it has, the read is not made: the rest of that carrier's chips in the burst are
+sent as zero, the later carriers of the burst are dropped, and ``STATUS.overrun`` is set. A burst still
+reading when the solver writes the first weight of the next half-slot is cut in the same way. The next
+burst starts with ``out_first`` as usual.
+
+For burst 2 of a three-carrier half-slot with ``out_ready`` low from its first chip, and a spread of *D*
+chips between the earliest and latest finger offsets, the earliest finger writes chip 112 of the next
+half-slot about (112 - *D*) x 96 cycles after the burst starts, and carrier 2 is read from 1,600 cycles
+in. The longest stall that is absorbed is therefore about (112 - *D*) x 96 - 1,600 cycles, 5,216 cycles
+at *D* = 41.
+
+Register ring
+-------------
+
+The ring is byte-wide on ``rclk``. A frame is four consecutive bytes with ``ring_in_valid`` high. The
+byte count restarts whenever ``ring_in_valid`` is low, and frames may follow each other with no gap.
+
+====  ======================================================
+byte  contents
+====  ======================================================
+0     bit 7: 1 for a write, 0 for a read; bits 6 to 0: address
+1     node number; this block answers to 0x21
+2     data bits 15 to 8
+3     data bits 7 to 0
+====  ======================================================
+
+Every byte comes out on ``ring_out_valid`` and ``ring_out_data`` exactly two ``rclk`` cycles after it
+came in. A frame for another node passes unchanged. A read frame for this node leaves with bytes 2 and 3
+replaced by the register's value as it was when byte 1 came in. A write frame for this node is taken at
+the edge that samples byte 3 and passes unchanged. A written value reaches the core within 20 ``rclk``
+cycles of that edge.
+
+Registers
+---------
+
+All registers are 16 bits. Unlisted addresses read as zero and ignore writes.
+
+=========  ==============  =====  =======  =======================================================
+address    name            bits   reset    function
+=========  ==============  =====  =======  =======================================================
+0x00       ``ID``          15:0   0xCD01   read only
+0x01       ``CTRL``        2:0    0        ``carrier_en``, one bit per carrier
+0x02       ``FINGER_EN``   11:0   0        one bit per finger number
+0x03       ``LOAD``        14:0   0x0040   diagonal load ``L``
+0x04       ``PN_PHASE``    14:0   0        code index for the next lock; each write starts a load
+0x05       ``STATUS``      0      0        ``overrun``, sticky, write 1 to clear
+                           1      0        ``pn_locked``, read only
+                           2      0        lane 0 aligned, read only
+                           3      0        lane 1 aligned, read only
+0x06       ``FRAME_ERR``   7:0    0        lane 0 frame errors; any write clears both counts
+                           15:8   0        lane 1 frame errors
+0x10-0x1B  ``OFFSET0-11``  9:0    0        finger offset, signed; below 0 reads as 0 in use and
+                                           above 335 as 335
+=========  ==============  =====  =======  =======================================================
+
+Status bits and counts reach the register file within 20 ``rclk`` cycles of changing in the core.
+
+Where requests meet
+-------------------
+
+==========================================  ==============================================================
+case                                        outcome
+==========================================  ==============================================================
+sample write and finger read of one word    The write of a tick's sample is in cycle 1 of the tick, the
+                                            finger reads are in later cycles, and every read is of a
+                                            sample written at least one cycle earlier. Port B never reads
+                                            the word that port A writes in the same cycle.
+finger writes against combiner reads        The combiner has priority. With four multipliers it reads a
+                                            buffer pair on every second cycle and the writes take the
+                                            others. Writes wait in a queue and are never lost.
+combiner read against a later overwrite     Checked before the read; see Overrun.
+two ring writes back to back                Both are taken into the register file. The value in transfer
+                                            to the core is held until acknowledged, and the later write
+                                            follows in the next transfer. Two writes to one register can
+                                            reach the core as the last value only.
+configuration change during a half-slot     Takes effect at each finger's next half-slot boundary.
+``LOAD`` change during a solve              Each finger uses the value at the start of its own solve.
+``PN_PHASE`` write while locked             Despreading stops at once. Half-slots without a finished
+                                            solve are dropped. Bursts already requested still run.
+burst requested while another runs          Waits for the running burst to end.
+stall past the buffer margin                See Overrun.
+==========================================  ==============================================================

@@ -1,0 +1,194 @@
+churr_demod plan
+================
+
+churr_demod is the two-antenna MMSE-combining demodulator of an EV-DO Rev B handset modem, built in IHP
+SG13G2 and signed off at 117.9648 MHz. It is one flat level, top module ``churr_demod``, with about 32,000
+placed cells and eight SRAM macros. What is seen at its ports and registers is specified in the interface
+specification; this plan gives the structure, the clocking, the floorplan and the budgets behind it.
+
+Clocks and modes
+----------------
+
+======  ========  =================  ===========================  ==========================================
+clock   port      SDC period (ns)    setup / hold uncertainty     contents
+======  ========  =================  ===========================  ==========================================
+dclk    dclk      8.477              0.25 / 0.05                  core, FIFO read sides, all eight SRAMs
+rxclk0  rxclk0    33.908             0.70 / 0.05                  lane 0 capture and FIFO write side
+rxclk1  rxclk1    33.908             0.70 / 0.05                  lane 1 capture and FIFO write side
+rclk    rclk      40.0               0.80 / 0.05                  register ring interface
+======  ========  =================  ===========================  ==========================================
+
+The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. The mode ``shift`` holds both at 1 and runs all
+four clocks at 40 ns. The Q half of each lane is captured on the locally inverted lane clock. The four
+clocks are mutually asynchronous and every crossing is a two-flop synchronizer (``sync_cell``), a Gray
+pointer, a FIFO word or a held value qualified by a synchronized handshake.
+
+Units
+-----
+
+=====================  =================  ========  ==========================================================
+instance               module             clock     function
+=====================  =================  ========  ==========================================================
+``u_rx_lane0``, ``1``  ``rx_lane``        rxclk     DDR capture, 17-bit sample, FIFO storage and write pointer
+``u_sample_store``     ``sample_store``   dclk      FIFO read sides, lane alignment, port A writes
+``u_smp0``, ``1``      ``sample_ram``     dclk      2P 512x32 sample history of antenna 0 and 1
+``u_slot_timer``       ``slot_timer``     dclk      ticks, reference half-slot, PN generator and lock
+``u_despreader``       ``despreader``     dclk      finger timelines, port B reads, PN stripping, routing
+``u_cov_estimator``    ``cov_estimator``  dclk      pilot accumulation, one-cycle accumulate
+``u_weight_solver``    ``weight_solver``  dclk      diagonal loading, 2x2 inverse, MMSE weights
+``u_symbol_store``     ``symbol_store``   dclk      write queues, buffer addressing, read and write arbitration
+``u_sym_c0a0`` ...     ``symbol_ram``     dclk      1P 512x64 symbol buffers, carrier c and antenna a
+``u_combiner``         ``combiner``       dclk      weight registers, drain bursts, multipliers, output stage
+``u_ring_if``          ``ring_if``        rclk      ring port, register file, configuration crossing
+=====================  =================  ========  ==========================================================
+
+Synchronizers, resets and clock gates sit behind ``sync_cell``, ``reset_sync`` and ``clock_gate``.
+``sample_ram`` and ``symbol_ram`` tie the BIST inputs off and ``A_DLY``/``B_DLY`` to 1, and register the
+read data in a flip-flop at the macro pins with no logic in between. Read data of a read enabled in cycle
+*n* is therefore available in cycle *n* + 2.
+
+Internal interfaces
+-------------------
+
+All signals below are in dclk unless stated. Finger number *i* = 4\ *c* + *f*. A field of finger *i* in a
+packed vector of width *W* per finger is bits [*W*\ (*i*+1)-1 : *W*\ *i*].
+
+Slot timer to sample store:
+
+==================  =====  ===========================================================================
+signal              width  meaning
+==================  =====  ===========================================================================
+``tick_phase``      2      cycle within the tick, 0 in the tick cycle
+``tick_carrier``    2      carrier of the current tick
+``tick_sample``     10     running tick count mod 1024, the sample's place in the history
+==================  =====  ===========================================================================
+
+The sample store registers each antenna's sample in the tick cycle and writes it in cycle 1 of the same
+tick at word ``tick_sample >> 1``, in bits 15:0 for an even ``tick_sample`` and 31:16 for an odd one. A
+sample is ``{I[7:0], Q[7:0]}``.
+
+``sample_ram`` (instances ``u_smp0``, ``u_smp1``): ``wr_en``, ``wr_addr[8:0]``, ``wr_data[31:0]``,
+``wr_mask[31:0]`` on port A, ``rd_en``, ``rd_addr[8:0]``, ``rd_data[31:0]`` on port B. The despreader
+drives port B of both at one address.
+
+Lane FIFO between ``rx_lane`` (rxclk) and ``sample_store`` (dclk): ``fifo_words[135:0]`` (eight 17-bit
+entries ``{frame, I, Q}``, rxclk flip-flops), ``wr_ptr_gray[3:0]`` (rxclk), ``rd_ptr_gray[3:0]`` (dclk),
+each synchronized in the receiving domain by ``sync_cell``. Each side is held in reset while its own reset
+or the synchronized reset of the other side is asserted.
+
+Configuration shadows from ``ring_if`` (dclk side of the crossing):
+
+=======================  =====  ============================================================================
+signal                   width  meaning
+=======================  =====  ============================================================================
+``cfg_valid``            1      the shadows hold register file values (low after dclk reset until reloaded)
+``cfg_carrier_en``       3      ``CTRL.carrier_en``
+``cfg_finger_en``        12     ``FINGER_EN``
+``cfg_offset``           120    ``OFFSETi``, 10 bits signed per finger, not yet clamped
+``cfg_load``             15     ``LOAD``
+``cfg_pn_phase``         15     ``PN_PHASE``
+``cfg_pn_load``          1      one-cycle pulse when a new ``PN_PHASE`` write arrives, never on a reload
+``cfg_overrun_clear``    1      pulse, write of 1 to ``STATUS.overrun``
+``cfg_frame_err_clear``  1      pulse, write to ``FRAME_ERR``
+=======================  =====  ============================================================================
+
+Status into ``ring_if``: ``stat_overrun`` (combiner), ``stat_pn_locked`` (slot timer),
+``stat_lane_aligned[1:0]``, ``stat_frame_err0[7:0]``, ``stat_frame_err1[7:0]`` (sample store).
+
+Despreader to covariance estimator, at most one chip per cycle:
+
+==================  =====  ===========================================================================
+signal              width  meaning
+==================  =====  ===========================================================================
+``pil_valid``       1      a pilot chip
+``pil_finger``      4      finger number
+``pil_first``       1      chip 464, the accumulators restart with it
+``pil_last``        1      chip 559, the finger's solve may start after it
+``pil_hs``          4      the finger's half-slot count *h*
+``pil_y0i`` ...     9      ``pil_y0i``, ``pil_y0q``, ``pil_y1i``, ``pil_y1q``: stripped chips, signed
+``fin_en``          12     each finger's latched enable for its current half-slot
+==================  =====  ===========================================================================
+
+Weight solver to combiner:
+
+==================  =====  ===========================================================================
+signal              width  meaning
+==================  =====  ===========================================================================
+``w_valid``         1      write one finger's weight pair at the end of this cycle
+``w_finger``        4      finger number
+``w_first``         1      first weight write of a half-slot
+``w_data``          64     ``{w1q, w1i, w0q, w0i}``, 16 bits signed each, 8 fraction bits
+``solve_done``      1      with ``w_valid``: the half-slot's last weight write
+``solve_hs``        4      the half-slot's count *h*
+``solve_en``        12     the fingers enabled in that half-slot
+==================  =====  ===========================================================================
+
+Despreader to symbol store, at most one write per cycle, never held back:
+
+==================  =====  ===========================================================================
+signal              width  meaning
+==================  =====  ===========================================================================
+``sym_valid``       1      one finger's data chip of both antennas
+``sym_carrier``     2      carrier
+``sym_finger``      2      finger within the carrier, selects 16 bits of the 64-bit word
+``sym_hs``          4      half-slot count *h*
+``sym_d``           10     data chip *d*, 0 to 799
+``sym_x0``          16     antenna 0 chip ``{I[7:0], Q[7:0]}``, rounded to 8 bits; zero for a skipped chip
+``sym_x1``          16     antenna 1 chip
+``data_done``       1      pulse after the last data chip write request of the half-slot's last
+                           enabled finger
+``data_hs``         4      that half-slot's count
+==================  =====  ===========================================================================
+
+The symbol store writes chip *d* of half-slot *h* at word (288\ *h* + *d*) mod 512 of buffers (*c*, 0)
+and (*c*, 1) with the finger's 16-bit mask, and keeps each carrier's newest written chip for the
+combiner's overrun check. ``symbol_ram``: ``en``, ``we``, ``addr[8:0]``, ``wdata[63:0]``,
+``wmask[63:0]``, ``rdata[63:0]``.
+
+Output stage: the combiner drives the output ports from registers, with a skid buffer behind
+``out_ready``.
+
+Timing of one tick
+------------------
+
+========  ==================================================================================
+cycle     work
+========  ==================================================================================
+0         lane decisions, both samples registered
+1         port A write of both samples
+2         port B read of the word of the sample just written, when a finger of that carrier
+          is due
+3         read data captured at the macro pins
+0 to 3    the due fingers of the previous tick are stripped, one finger a cycle, into the
+of next   covariance estimator or the symbol store
+========  ==================================================================================
+
+A finger is due at a tick when the tick's reference sample is 8\ *n* + *o* for one of its chips *n*. The
+PN chip of a finger with offset *o* lags the reference by *o* div 8 chips, at most 41, so the slot timer
+keeps the last 42 reference chips of the code and each finger reads its own lag from them.
+
+The legal offset range, 0 to 335 samples, keeps that lag within the 42 chips of code history, which is
+also the 1,024-sample history of the sample RAM less the write latency and the read schedule. Because each
+read follows its sample's write by one cycle, the port B read is never of an unwritten word or of the word
+that port A writes in the same cycle. The widest spread of 41 7/8 chips also fixes the drain margins
+derived in the interface specification.
+
+Weight solve budget
+-------------------
+
+With all twelve fingers at one offset, carrier 0's four fingers finish their pilot in the tick after their
+last sample, and carriers 1 and 2 follow one and two ticks later. Counting from the write of the latest
+finger's last pilot sample, the despread and accumulate take about 8 cycles and the solver has the rest of
+the 96 cycles for twelve fingers, eight of which are already waiting. The solver must therefore start a
+new finger at least every 6 cycles, with a latency short enough that the last finger ends within about 85
+cycles of that write.
+
+Combine budget
+--------------
+
+With ``COMBINER_CMULS`` = 4 the combiner reads a buffer pair every second cycle and forms one chip from
+eight complex products in two cycles. A three-carrier burst is 1,200 chips, 2,400 cycles, plus the
+six-cycle pipeline, and two bursts are about 4,810 cycles against the bound of 4,999. Symbol writes take
+the other cycles: a carrier gets at most four finger writes per chip, that is 96 cycles, so the queues
+never fill. With 8 multipliers a pending write takes a read cycle, and with 2 a half-slot takes about
+9,600 cycles and misses the bound, so the usable settings are 4 and 8.
