@@ -1,0 +1,177 @@
+module symbol_store (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         sym_valid,
+  input  logic [1:0]   sym_carrier,
+  input  logic [1:0]   sym_finger,
+  input  logic [3:0]   sym_hs,
+  input  logic [9:0]   sym_d,
+  input  logic [15:0]  sym_x0,
+  input  logic [15:0]  sym_x1,
+  input  logic         data_done,
+  input  logic [3:0]   data_hs,
+  input  logic         read_valid,
+  input  logic [1:0]   read_carrier,
+  input  logic [8:0]   read_address,
+  output logic [127:0] read_data,
+  output logic [41:0]  written_chip,
+  output logic [2:0]   written_valid,
+  output logic [2:0]   write_waiting,
+  output logic         data_stored,
+  output logic [3:0]   data_stored_hs,
+  output logic [5:0]   ram_en,
+  output logic [5:0]   ram_we,
+  output logic [53:0]  ram_addr,
+  output logic [383:0] ram_wdata,
+  output logic [383:0] ram_wmask,
+  input  logic [383:0] ram_rdata
+);
+
+  // four writes per carrier tick at most, drained on every cycle that the
+  // combiner leaves free, so three entries are the peak and four are kept
+  localparam int DEPTH = 4;
+
+  logic [13:0] sym_chip;
+  logic [2:0]  finished;
+  logic        done_wait;
+  logic [1:0]  read_carrier_d1;
+  logic [1:0]  read_carrier_d2;
+
+  // total chip index 800h + d, below 12,800
+  assign sym_chip = 14'(sym_hs) * 14'd800 + 14'(sym_d);
+
+  for (genvar c = 0; c < 3; c++) begin : g_carrier
+    logic [DEPTH-1:0][1:0]  entry_finger;
+    logic [DEPTH-1:0][13:0] entry_chip;
+    logic [DEPTH-1:0][15:0] entry_x0;
+    logic [DEPTH-1:0][15:0] entry_x1;
+    logic [1:0]  head;
+    logic [1:0]  tail;
+    logic [2:0]  count;
+    logic [2:0]  count_next;
+    logic [2:0]  pending;
+    logic        push;
+    logic        pop;
+    logic        reading;
+    logic [13:0] head_chip;
+    logic [1:0]  head_finger;
+    logic [13:0] newest;
+    logic        newest_valid;
+    logic [14:0] ahead;
+    logic        later;
+    logic [63:0] lane_mask;
+
+    assign push = sym_valid & (sym_carrier == 2'(c));
+    assign reading = read_valid & (read_carrier == 2'(c));
+    assign pop = (count != 3'd0) & ~reading;
+    assign count_next = count + 3'(push) - 3'(pop);
+    assign head_chip = entry_chip[head];
+    assign head_finger = entry_finger[head];
+
+    // queue pointers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head <= '0;
+        tail <= '0;
+        count <= '0;
+      end else begin
+        if (push) begin
+          tail <= tail + 2'd1;
+        end
+        if (pop) begin
+          head <= head + 2'd1;
+        end
+        count <= count_next;
+        assert (!(push && !pop && count == 3'(DEPTH)));
+      end
+    end
+
+    // queue entries
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entry_finger[tail] <= sym_finger;
+        entry_chip[tail] <= sym_chip;
+        entry_x0[tail] <= sym_x0;
+        entry_x1[tail] <= sym_x1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending <= '0;
+      end else if (data_done) begin
+        pending <= count_next;
+      end else if (pop && pending != 3'd0) begin
+        pending <= pending - 3'd1;
+      end
+    end
+
+    // newest written chip, compared within half of the 12,800 index range
+    assign ahead = {1'b0, head_chip} - {1'b0, newest};
+    assign later = (ahead != 15'd0 && ahead < 15'd6400) || (ahead[14] && ahead <= 15'd26367);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        newest <= '0;
+        newest_valid <= 1'b0;
+      end else if (pop && (later || !newest_valid)) begin
+        newest <= head_chip;
+        newest_valid <= 1'b1;
+      end
+    end
+
+    // macro pins, reads take priority
+    for (genvar f = 0; f < 4; f++) begin : g_lane
+      assign lane_mask[16*f +: 16] = {16{head_finger == 2'(f)}};
+    end
+
+    for (genvar a = 0; a < 2; a++) begin : g_antenna
+      assign ram_en[2*c+a] = reading | pop;
+      assign ram_we[2*c+a] = pop;
+      assign ram_addr[9*(2*c+a) +: 9] = reading ? read_address : head_chip[8:0];
+      assign ram_wmask[64*(2*c+a) +: 64] = lane_mask;
+    end
+
+    assign ram_wdata[64*(2*c) +: 64] = {4{entry_x0[head]}};
+    assign ram_wdata[64*(2*c+1) +: 64] = {4{entry_x1[head]}};
+    assign written_chip[14*c +: 14] = newest;
+    assign written_valid[c] = newest_valid;
+    assign write_waiting[c] = (count != 3'd0);
+    assign finished[c] = (pending == 3'd0);
+  end
+
+  // burst 2 waits until the writes queued up to data_done are made
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_wait <= 1'b0;
+      data_stored_hs <= '0;
+    end else if (data_done) begin
+      done_wait <= 1'b1;
+      data_stored_hs <= data_hs;
+    end else if (data_stored) begin
+      done_wait <= 1'b0;
+    end
+  end
+
+  assign data_stored = done_wait & (&finished);
+
+  // read data of the carrier read two cycles ago
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_carrier_d1 <= '0;
+      read_carrier_d2 <= '0;
+    end else begin
+      read_carrier_d1 <= read_carrier;
+      read_carrier_d2 <= read_carrier_d1;
+    end
+  end
+
+  always_comb begin
+    case (read_carrier_d2)
+      2'd1: read_data = ram_rdata[255:128];
+      2'd2: read_data = ram_rdata[383:256];
+      default: read_data = ram_rdata[127:0];
+    endcase
+  end
+
+endmodule
