@@ -191,18 +191,10 @@ module cov_estimator (
     assign bank_hs[f] = hs;
   end
 
-  // finger complete
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cov_done <= 1'b0;
-      cov_done_finger <= 4'd0;
-      cov_done_hs <= 4'd0;
-    end else begin
-      cov_done <= product_valid && product_last;
-      cov_done_finger <= product_finger;
-      cov_done_hs <= product_hs;
-    end
-  end
+  // finger complete once its last chip is written back
+  assign cov_done = product_valid && product_last;
+  assign cov_done_finger = product_finger;
+  assign cov_done_hs = product_hs;
 
   // solver read port
   always_comb begin

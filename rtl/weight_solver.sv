@@ -26,14 +26,14 @@ module weight_solver (
   output logic [11:0]        solve_en
 );
 
-  // A finger starts every 6 cycles at most and is written 16 cycles after its fetch. The four
-  // multipliers serve cycles 1 to 4 and 11 to 12 of a solve, so a new start is allowed exactly 6
-  // cycles after the previous one, or once the previous one no longer needs them (12 cycles).
+  // A finger starts at most every 6 cycles and is written 18 cycles after its fetch. The four
+  // multipliers serve cycles 1, 3 to 5, 12 and 14 of a solve, so a new start is allowed exactly 6
+  // cycles after the previous one, or once the previous one no longer needs them (14 cycles).
   localparam int FINGERS = 12;
-  localparam int LAST = 14;
+  localparam int LAST = 16;
   localparam int DIVIDE_STAGES = 7;
   localparam logic [3:0] NEXT_GAP = 4'd5;
-  localparam logic [3:0] IDLE_GAP = 4'd11;
+  localparam logic [3:0] IDLE_GAP = 4'd13;
 
   logic [11:0]        pending;
   logic [11:0]        done_mask;
@@ -73,34 +73,36 @@ module weight_solver (
   logic signed [17:0] operand_b [4];
   logic signed [27:0] partial_low [4];
   logic signed [26:0] partial_high [4];
-  logic signed [35:0] product [4];
 
   logic signed [35:0] determinant;
   logic               positive;
   logic [5:0]         msb;
   logic [15:0]        divisor;
 
-  logic [15:0]        divide_r [0:DIVIDE_STAGES];
   logic [15:0]        divide_dn [0:DIVIDE_STAGES];
+  logic [15:0]        divide_r [1:DIVIDE_STAGES];
   logic [13:0]        divide_q [1:DIVIDE_STAGES];
-  logic [15:0]        divide_r_next [1:DIVIDE_STAGES];
-  logic [13:0]        divide_q_next [1:DIVIDE_STAGES];
+  logic [14:0]        first_remainder;
+  logic [16:0]        first_difference;
+  logic [15:0]        first_r;
+  logic [16:0]        second_difference;
   logic               last_bit;
-  logic [2:0]         quotient_low;
-  logic [15:0]        reciprocal_high_early;
-  logic [15:0]        reciprocal_high_late;
+  logic [16:0]        reciprocal_next;
+  logic [16:0]        reciprocal;
+  logic [16:0]        reciprocal_late;
 
   logic [5:0]         tag_msb [4:LAST];
   logic               tag_positive [4:LAST];
-  logic               tag_special [4:12];
+  logic               tag_special [5:11];
 
   logic signed [33:0] channel_sum [4];
   logic               hold_clk;
   logic signed [33:0] channel_hold [4];
-  logic signed [33:0] channel_late [4];
-  logic signed [35:0] high_product [4];
-  logic signed [41:0] correction [4];
-  logic [41:0]        round_bit;
+  logic [16:0]        channel_late [4];
+  logic               high_clk;
+  logic signed [27:0] high_low [4];
+  logic signed [26:0] high_high [4];
+  logic [51:0]        round_bit;
   logic signed [51:0] total [4];
   logic signed [51:0] shifted [4];
   logic signed [15:0] weight [4];
@@ -200,10 +202,7 @@ module weight_solver (
     finger_h1q <= cov_h1q;
   end
 
-  // multiplier operands: determinant in cycle 1, channel products in 2 to 4, weights in 11 and 12
-  assign reciprocal_high_early = {1'b1, divide_q[DIVIDE_STAGES-1][13:2], 3'd0};
-  assign reciprocal_high_late = {1'b1, divide_q[DIVIDE_STAGES][13:2], 3'd0};
-
+  // multiplier operands: determinant in cycle 1, channel terms in 3 to 5, weights in 12 and 14
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       operand_a_next[c] = '0;
@@ -219,7 +218,7 @@ module weight_solver (
       operand_b_next[2] = 18'(cov_b);
     end
 
-    if (stage_valid[1]) begin
+    if (stage_valid[2]) begin
       operand_a_next[0] = 18'(finger_r11);
       operand_b_next[0] = 18'(finger_h0i);
       operand_a_next[1] = 18'(finger_r11);
@@ -230,7 +229,7 @@ module weight_solver (
       operand_b_next[3] = 18'(finger_h1q);
     end
 
-    if (stage_valid[2]) begin
+    if (stage_valid[3]) begin
       operand_a_next[0] = finger_neg_a;
       operand_b_next[0] = 18'(finger_h1i);
       operand_a_next[1] = finger_neg_a;
@@ -241,7 +240,7 @@ module weight_solver (
       operand_b_next[3] = 18'(finger_h0q);
     end
 
-    if (stage_valid[3]) begin
+    if (stage_valid[4]) begin
       operand_a_next[0] = 18'(finger_b);
       operand_b_next[0] = 18'(finger_h1q);
       operand_a_next[1] = finger_neg_b;
@@ -252,22 +251,22 @@ module weight_solver (
       operand_b_next[3] = 18'(finger_h0i);
     end
 
-    if (stage_valid[10]) begin
+    if (stage_valid[11]) begin
       for (int c = 0; c < 4; c++) begin
-        operand_a_next[c] = 18'(reciprocal_high_early);
+        operand_a_next[c] = 18'(reciprocal_next);
         operand_b_next[c] = 18'($signed(channel_hold[c][33:17]));
       end
     end
 
-    if (stage_valid[11]) begin
+    if (stage_valid[13]) begin
       for (int c = 0; c < 4; c++) begin
-        operand_a_next[c] = 18'(reciprocal_high_late);
-        operand_b_next[c] = 18'(channel_hold[c][16:0]);
+        operand_a_next[c] = 18'(reciprocal_late);
+        operand_b_next[c] = 18'(channel_late[c]);
       end
     end
   end
 
-  // 18x18 multipliers, two partial products per cycle
+  // 18x18 multipliers as two partial products; each user adds the partials in its own sum
   for (genvar c = 0; c < 4; c++) begin : g_multiplier
     always_ff @(posedge clk) begin
       operand_a[c] <= operand_a_next[c];
@@ -275,16 +274,16 @@ module weight_solver (
       partial_low[c] <= operand_a[c] * $signed({1'b0, operand_b[c][8:0]});
       partial_high[c] <= operand_a[c] * $signed(operand_b[c][17:9]);
     end
-
-    assign product[c] = (36'(partial_high[c]) <<< 9) + 36'(partial_low[c]);
   end
 
-  // determinant, cycle 2
+  // determinant r00*r11 - a*a - b*b, cycle 2
   always_ff @(posedge clk) begin
-    determinant <= product[0] + product[1] + product[2];
+    determinant <= (36'(partial_high[0]) <<< 9) + 36'(partial_low[0])
+                 + (36'(partial_high[1]) <<< 9) + 36'(partial_low[1])
+                 + (36'(partial_high[2]) <<< 9) + 36'(partial_low[2]);
   end
 
-  // normalization, cycle 3
+  // normalization, cycle 3: dn is the determinant's leading 16 bits
   always_comb begin
     msb = 6'd0;
     for (int i = 0; i < 34; i++) begin
@@ -298,92 +297,104 @@ module weight_solver (
   assign divisor = 16'({determinant[33:0], 16'd0} >> (msb + 6'd1));
 
   always_ff @(posedge clk) begin
-    divide_r[0] <= 16'(17'h10000 - 17'(divisor));
     divide_dn[0] <= divisor;
     tag_msb[4] <= msb;
     tag_positive[4] <= positive;
-    tag_special[4] <= divisor == 16'h8000;
   end
 
-  // reciprocal 2^31 / dn, two restoring steps per stage; quotient bit 15 is always one
-  for (genvar j = 1; j <= DIVIDE_STAGES; j++) begin : g_divide
+  // reciprocal floor(2^31 / dn), restoring, two quotient bits per stage
+  // stage 1: bit 15 is always one and leaves 2^16 - dn, so bit 14 compares 2^17 - 3 dn
+  // both taken mod 2^15 and 2^17, where the true values fit
+  assign first_remainder = -divide_dn[0][14:0];
+  assign first_difference = 17'd0 - 17'({divide_dn[0], 1'b0}) - 17'(divide_dn[0]);
+  assign first_r = first_difference[16] ? {first_remainder, 1'b0} : first_difference[15:0];
+  assign second_difference = {first_r, 1'b0} - {1'b0, divide_dn[0]};
+
+  always_ff @(posedge clk) begin
+    divide_dn[1] <= divide_dn[0];
+    divide_q[1] <= {!first_difference[16], !second_difference[16], 12'd0};
+    divide_r[1] <= second_difference[16] ? {first_r[14:0], 1'b0} : second_difference[15:0];
+    tag_special[5] <= divide_dn[0] == 16'h8000;
+  end
+
+  for (genvar j = 2; j <= DIVIDE_STAGES; j++) begin : g_divide
     logic [16:0] difference_first;
     logic [15:0] remainder_first;
     logic [16:0] difference_second;
-    logic [13:0] quotient_in;
+    logic [13:0] quotient;
 
     assign difference_first = {divide_r[j-1], 1'b0} - {1'b0, divide_dn[j-1]};
     assign remainder_first = difference_first[16] ? {divide_r[j-1][14:0], 1'b0} : difference_first[15:0];
     assign difference_second = {remainder_first, 1'b0} - {1'b0, divide_dn[j-1]};
 
-    if (j == 1) begin : g_first
-      assign quotient_in = 14'd0;
-    end else begin : g_later
-      assign quotient_in = divide_q[j-1];
-    end
-
     always_comb begin
-      divide_q_next[j] = quotient_in;
-      divide_q_next[j][15-2*j] = !difference_first[16];
-      divide_q_next[j][14-2*j] = !difference_second[16];
-      divide_r_next[j] = difference_second[16] ? {remainder_first[14:0], 1'b0} : difference_second[15:0];
+      quotient = divide_q[j-1];
+      quotient[15-2*j] = !difference_first[16];
+      quotient[14-2*j] = !difference_second[16];
     end
 
     always_ff @(posedge clk) begin
-      divide_r[j] <= divide_r_next[j];
       divide_dn[j] <= divide_dn[j-1];
-      divide_q[j] <= divide_q_next[j];
+      divide_q[j] <= quotient;
+      divide_r[j] <= difference_second[16] ? {remainder_first[14:0], 1'b0} : difference_second[15:0];
     end
   end
 
-  // last quotient bit, cycle 11
+  // last quotient bit, cycle 11; dn = 2^15 is the one divisor whose reciprocal needs bit 16
   assign last_bit = {divide_r[DIVIDE_STAGES], 1'b0} >= {1'b0, divide_dn[DIVIDE_STAGES]};
+  assign reciprocal_next = tag_special[11] ? 17'h10000 : {1'b0, 1'b1, divide_q[DIVIDE_STAGES], last_bit};
 
   always_ff @(posedge clk) begin
-    quotient_low <= {divide_q[DIVIDE_STAGES][1:0], last_bit};
-  end
-
-  always_ff @(posedge clk) begin
+    reciprocal <= reciprocal_next;
+    reciprocal_late <= reciprocal;
     for (int k = 5; k <= LAST; k++) begin
       tag_msb[k] <= tag_msb[k-1];
       tag_positive[k] <= tag_positive[k-1];
     end
-    for (int k = 5; k <= 12; k++) begin
+    for (int k = 6; k <= 11; k++) begin
       tag_special[k] <= tag_special[k-1];
     end
   end
 
-  // channel terms g0 and g1, cycles 3 to 5
+  // channel terms g0 and g1, cycles 4 to 6
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (stage_valid[5]),
+    .enable      (stage_valid[6]),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     always_ff @(posedge clk) begin
-      channel_sum[c] <= (stage_valid[3] ? 34'd0 : channel_sum[c]) + 34'(product[c]);
-      channel_late[c] <= channel_hold[c];
+      channel_sum[c] <= (stage_valid[4] ? 34'd0 : channel_sum[c])
+                      + (34'(partial_high[c]) <<< 9) + 34'(partial_low[c]);
+      channel_late[c] <= channel_hold[c][16:0];
     end
 
     always_ff @(posedge hold_clk) begin
-      channel_hold[c] <= channel_sum[c] + 34'(product[c]);
+      channel_hold[c] <= channel_sum[c] + (34'(partial_high[c]) <<< 9) + 34'(partial_low[c]);
     end
   end
 
-  // weights: g * rec = g * {rec[16:3], 000} + g * rec[2:0], with rec[2:0] as a correction
-  assign round_bit = 42'd1 << (tag_msb[12] + 6'd7);
+  // weights: g * rec as (g[33:17] * rec) << 17 + g[16:0] * rec, rounded and shifted by p + 7
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (stage_valid[13]),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  assign round_bit = 52'd1 << (tag_msb[15] + 6'd7);
 
   for (genvar c = 0; c < 4; c++) begin : g_weight
+    always_ff @(posedge high_clk) begin
+      high_low[c] <= partial_low[c];
+      high_high[c] <= partial_high[c];
+    end
+
     always_ff @(posedge clk) begin
-      high_product[c] <= product[c];
-      correction[c] <= (quotient_low[2] ? 42'(channel_late[c]) <<< 2 : 42'd0)
-                     + (quotient_low[1] ? 42'(channel_late[c]) <<< 1 : 42'd0)
-                     + (quotient_low[0] ? 42'(channel_late[c]) : 42'd0)
-                     + (tag_special[12] ? 42'(channel_late[c]) : 42'd0)
-                     + $signed(round_bit);
-      total[c] <= (52'(high_product[c]) <<< 17) + 52'(product[c]) + 52'(correction[c]);
+      total[c] <= (52'(high_high[c]) <<< 26) + (52'(high_low[c]) <<< 17)
+                + (52'(partial_high[c]) <<< 9) + 52'(partial_low[c]) + $signed(round_bit);
     end
 
     assign shifted[c] = total[c] >>> (tag_msb[LAST] + 6'd8);
