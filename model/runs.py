@@ -1,0 +1,268 @@
+from make_cases import (Run, common_startup, default_settings, offsets_settings, half_slot_cycle,
+                        rclk_edge_after, PHASE, WORKLOAD_OFFSETS)
+import churr_model as model
+
+ID = 0x00
+CTRL = 0x01
+FINGER_EN = 0x02
+LOAD = 0x03
+PN_PHASE = 0x04
+STATUS = 0x05
+FRAME_ERR = 0x06
+
+
+def offset(finger):
+    return 0x10 + finger
+
+
+def status_reads(run, first, last, step):
+    for cycle in range(first, last, step):
+        run.read(STATUS, cycle)
+        run.read(FRAME_ERR)
+
+
+def workload():
+    run = Run("workload", 3, ready_low=0, figures=True)
+    common_startup(run, default_settings())
+    for half in range(3):
+        status_reads(run, half_slot_cycle(half, 150), half_slot_cycle(half, 1000), 20000)
+    return run
+
+
+def one_offset():
+    run = Run("one_offset", 1)
+    common_startup(run, default_settings(offsets=[150] * 12, load=0x0400))
+    status_reads(run, half_slot_cycle(0, 300), half_slot_cycle(0, 400), 5000)
+    return run
+
+
+def offset_range():
+    run = Run("offset_range", 2)
+    first = [-1, 0, 335, 336, -512, 511, 40, 290, 7, 100, 200, 334]
+    second = [336, 335, 0, -1, 511, -512, 33, 290, 15, 92, 200, 511]
+    common_startup(run, default_settings(offsets=first, load=0))
+    run.configure(offsets_settings(second) + [(LOAD, 1)], cycle=half_slot_cycle(0, 700))
+    run.read(LOAD)
+    for finger in range(12):
+        run.read(offset(finger))
+    status_reads(run, half_slot_cycle(1, 300), half_slot_cycle(1, 400), 5000)
+    return run
+
+
+def stall():
+    run = Run("stall", 2, ready_low=0)
+    common_startup(run, default_settings())
+    # burst 0 is half-slot 0 burst 1: carrier 0 cut, carriers 1 and 2 dropped
+    run.stall(0, 0, 16000, "cut")
+    # burst 1 is half-slot 0 burst 2: just over the margin, carrier 2 cut
+    run.stall(1, 0, 5572, "cut")
+    # burst 3 is half-slot 1 burst 2: just under the margin
+    run.stall(3, 0, 5022, "exact")
+    run.read(STATUS, half_slot_cycle(1, 150))
+    run.write(STATUS, 0x0000)
+    run.read(STATUS)
+    run.write(STATUS, 0x0001, half_slot_cycle(1, 250))
+    run.read(STATUS, half_slot_cycle(1, 300))
+    return run
+
+
+def config_change():
+    run = Run("config_change", 2)
+    common_startup(run, default_settings(carriers=0x5, fingers=0x7FF))
+    # during the pilot burst of half-slot 0
+    pilot = half_slot_cycle(0, 505)
+    run.write(offset(2), 200, pilot)
+    run.write(FINGER_EN, 0xFFF)
+    run.write(LOAD, 0x180)
+    # during the second data field of half-slot 0
+    data = half_slot_cycle(0, 700)
+    run.write(CTRL, 0x3, data)
+    run.write(offset(4), 0)
+    run.write(offset(0), 100)
+    run.write(offset(8), 300)
+    run.write(FINGER_EN, 0xFFD)
+    run.write(LOAD, 0x20)
+    run.read(CTRL)
+    run.read(FINGER_EN)
+    run.read(LOAD)
+    status_reads(run, half_slot_cycle(1, 300), half_slot_cycle(1, 400), 5000)
+    return run
+
+
+def reset_dclk():
+    run = Run("reset_dclk", 2)
+    common_startup(run, default_settings())
+    status_reads(run, half_slot_cycle(0, 200), half_slot_cycle(0, 300), 5000)
+    assert_cycle = half_slot_cycle(0, 0) + 58900
+    edge_one = run.dclk_reset(assert_cycle, 300)
+    # ring traffic during the reset, the second offset write ending just after the release
+    release_edge = rclk_edge_after(edge_one)
+    run.read(STATUS, edge=release_edge - 40)
+    run.read(FRAME_ERR)
+    run.write(FINGER_EN, 0xF7F)
+    run.write(offset(3), 0x0FF, edge=release_edge - 6)
+    run.write(offset(3), 0x100, edge=release_edge - 2)
+    run.read(offset(3))
+    run.read(FINGER_EN)
+    run.read(STATUS, edge=release_edge + 60)
+    run.write(PN_PHASE, PHASE + 1024, edge=release_edge + 70)
+    run.read(PN_PHASE)
+    run.read(STATUS, edge=release_edge + 140)
+    run.tick_strobe(half_slot_cycle(1))
+    status_reads(run, half_slot_cycle(1, 300), half_slot_cycle(1, 400), 5000)
+    return run
+
+
+def reset_lanes():
+    run = Run("reset_lanes", 2)
+    common_startup(run, default_settings(load=0))
+    # lane 1 alone over the pilot burst of half-slot 0: antenna 1 is zero, so every determinant is 0
+    run.lane_reset(1, half_slot_cycle(0, 440), half_slot_cycle(0, 610))
+    run.read(STATUS, half_slot_cycle(0, 500))
+    run.write(LOAD, 0x40, half_slot_cycle(0, 700))
+    run.read(STATUS, half_slot_cycle(0, 720))
+    # each lane alone in the data of half-slot 1
+    run.lane_reset(0, half_slot_cycle(1, 80), half_slot_cycle(1, 92))
+    run.read(STATUS, half_slot_cycle(1, 85))
+    run.lane_reset(1, half_slot_cycle(1, 250), half_slot_cycle(1, 262))
+    run.read(STATUS, half_slot_cycle(1, 255))
+    # staggered releases, lane 1 about 3.5 samples after lane 0
+    run.lane_reset(0, half_slot_cycle(1, 700), half_slot_cycle(1, 712))
+    run.lane_reset(1, half_slot_cycle(1, 702), half_slot_cycle(1, 712) + 14)
+    status_reads(run, half_slot_cycle(1, 750), half_slot_cycle(1, 800), 5000)
+    return run
+
+
+def ring():
+    run = Run("ring", 2)
+    settings = default_settings(load=0x100)
+    common_startup(run, settings)
+
+    # register file and ring rules during the wait for the lock
+    cycle = 2000
+    run.read(ID, cycle)
+    for address in [CTRL, FINGER_EN, LOAD, PN_PHASE] + [offset(finger) for finger in range(12)]:
+        run.read(address)
+    run.read(STATUS)
+    run.read(FRAME_ERR)
+    for address in (0x07, 0x0F, 0x1C, 0x7F, 0x08, 0x20):
+        run.read(address)
+    run.write(0x07, 0xFFFF)
+    run.read(0x07)
+    run.write(ID, 0x1234)
+    run.read(ID)
+    run.write(CTRL, 0xFFF8)
+    run.read(CTRL)
+    run.write(CTRL, 0x0007)
+    run.write(FINGER_EN, 0xFFFF)
+    run.read(FINGER_EN)
+    run.write(LOAD, 0xFFFF)
+    run.read(LOAD)
+    run.write(LOAD, 0x0100)
+    run.write(offset(5), 0xFFFF)
+    run.read(offset(5))
+    run.write(offset(5), WORKLOAD_OFFSETS[5])
+    run.write(STATUS, 0xFFFE)
+    run.read(STATUS)
+    run.write(FRAME_ERR, 0x1234)
+    run.read(FRAME_ERR)
+    # frames for other nodes pass unchanged and change nothing
+    run.write(CTRL, 0x0000, node=0x20)
+    run.write(offset(0), 0x0155, node=0x22)
+    run.frame([0x01, 0x22, 0xAB, 0xCD])
+    run.frame([0x81, 0x7F, 0x12, 0x34])
+    run.read(CTRL)
+    run.read(offset(0))
+    # partial frames are dropped
+    run.frame([0x81, 0x21, 0x00])
+    run.frame([0x81, 0x21])
+    run.frame([0x82])
+    run.frame([0x81, 0x21, 0x00, 0x07, 0x81, 0x21])
+    run.read(CTRL)
+    # back-to-back frames
+    run.frame([0x90, 0x21, 0x00, 0x22, 0x10, 0x21, 0xEE, 0xEE])
+    run.frame([0x10, 0x21, 0x00, 0x00, 0x90, 0x21, 0x00, 0x00, 0x10, 0x21, 0x00, 0x00])
+    run.frame([0x82, 0x21, 0x0F, 0xFF] + [0x01, 0x21, 0x00, 0x00] * 3)
+    run.write(offset(0), WORKLOAD_OFFSETS[0])
+    run.read(offset(0))
+    run.read(PN_PHASE)
+    run.read(STATUS, 30000)
+
+    # the pn phase applies at the strobe after the load, not at an earlier one
+    load = half_slot_cycle(0, 300)
+    frame = run.write(PN_PHASE, PHASE + 1024, load)
+    run.read(PN_PHASE)
+    early = frame.edge_cycle() + 400
+    run.tick_strobe(early - (early - 24) % 12)
+    run.read(STATUS, half_slot_cycle(0, 330))
+
+    # rclk reset alone over the lock and every finger's first boundary
+    reset_edge = rclk_edge_after(half_slot_cycle(1) - 3000)
+    run.frame([0x81, 0x21, 0x00, 0x00], edge=reset_edge + 10)
+    run.frame([0x00, 0x21, 0x00, 0x00], edge=reset_edge + 20)
+    first = run.rclk_reset(reset_edge, rclk_edge_after(half_slot_cycle(1) + 5000))
+    run.tick_strobe(half_slot_cycle(1))
+    run.write(CTRL, 0x7, edge=first)
+    run.read(offset(0))
+    run.read(LOAD)
+    run.read(PN_PHASE)
+    run.write(FINGER_EN, 0xFFF)
+    for finger in range(12):
+        if finger != 5:
+            run.write(offset(finger), WORKLOAD_OFFSETS[finger])
+    run.read(offset(5))
+    run.read(STATUS, edge=first + 120)
+    run.read(FRAME_ERR)
+    status_reads(run, half_slot_cycle(1, 700), half_slot_cycle(1, 800), 5000)
+    return run
+
+
+def lane_faults():
+    run = Run("lane_faults", 2)
+    common_startup(run, default_settings())
+    lane0, lane1 = run.lanes
+    lane0.random_jitter.append((16, 0x1234567, 0, lane0.slots - 1))
+    lane1.random_jitter.append((8, 0x7654321, 0, lane1.slots - 1))
+    # late lane 1 samples, one tick after their usual tick
+    for slot in range(9000, lane1.slots, 701):
+        lane1.jitter[slot] = 32
+
+    # frame bit on every lane 1 sample while waiting for the lock: the count saturates
+    first = int((2000 * 64 - lane1.base) // 256)
+    last = int((12000 * 64 - lane1.base) // 256)
+    lane1.frame_overrides.append((first, last, 1))
+    run.read(FRAME_ERR, 13000)
+    run.read(STATUS)
+    run.write(FRAME_ERR, 0x0000, 14000)
+    run.read(FRAME_ERR, 15000)
+
+    # misplaced frame bit on lane 0 in the first data field of half-slot 0
+    slot = int((half_slot_cycle(0, 120) * 64 - lane0.base) // 256)
+    while lane0.frame(slot) != 1:
+        slot += 1
+    lane0.frame_overrides.append((slot, slot, 0))
+    lane0.frame_overrides.append((slot + 1, slot + 1, 1))
+    run.read(FRAME_ERR, half_slot_cycle(0, 200))
+
+    # lane 1 outage of 20 samples
+    slot = int((half_slot_cycle(0, 300) * 64 - lane1.base) // 256)
+    lane1.gaps.append((slot, slot + 19))
+    run.read(STATUS, half_slot_cycle(0, 300) + 40)
+    run.read(STATUS, half_slot_cycle(0, 320))
+
+    # lane 0 overflow: frame error into search, then a carrier 0 sample waits as head while a burst of
+    # samples at eight times the lane rate fills the FIFO, so the first aligned tick sees 8 entries
+    slot = int((half_slot_cycle(1, 150) * 64 - lane0.base) // 256)
+    while (slot - lane0.frame_phase) % 3:
+        slot += 1
+    lane0.frame_overrides.append((slot, slot + 5, 0))
+    lane0.fast.append((slot + 6, slot + 8, lane0.slot_time(slot + 6) - 16, 32, 24, 0))
+    lane0.frame_overrides.append((slot + 9, slot + 20, 0))
+    for index in range(slot - 2, slot + 24):
+        lane0.jitter[index] = 0
+    run.read(FRAME_ERR, half_slot_cycle(1, 200))
+    status_reads(run, half_slot_cycle(1, 300), half_slot_cycle(1, 400), 5000)
+    return run
+
+
+RUNS = [workload, one_offset, offset_range, stall, config_change, reset_dclk, reset_lanes, ring, lane_faults]
