@@ -24,6 +24,8 @@ def status_reads(run, first, last, step):
 def workload():
     run = Run("workload", 3, ready_low=0, figures=True)
     common_startup(run, default_settings())
+    # the next slot strobe, one slot after the lock, leaves the timing where it is
+    run.tick_strobe(half_slot_cycle(2))
     for half in range(3):
         status_reads(run, half_slot_cycle(half, 150), half_slot_cycle(half, 1000), 20000)
     return run
