@@ -19,7 +19,9 @@ module sample_ram (
     .A_ADDR      (wr_addr),
     .A_DIN       (wr_data),
     .A_DLY       (1'b1),
+    /* verilator lint_off PINCONNECTEMPTY */
     .A_DOUT      (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .A_BM        (wr_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
