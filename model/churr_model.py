@@ -64,12 +64,14 @@ def sat(value, bits):
     return max(low, min(high, value))
 
 
+# a code bit of 1 negates a sample of -128, so a sum can reach 256: it is held to the nine bits
+# that the specification gives the stripped chip, and the stored chip to eight bits
 def strip(xi, xq, pi, pq):
-    return xi * pi + xq * pq, xq * pi - xi * pq
+    return sat(xi * pi + xq * pq, 9), sat(xq * pi - xi * pq, 9)
 
 
 def stored(y):
-    return (y + 1) >> 1
+    return sat((y + 1) >> 1, 8)
 
 
 class PilotSums:

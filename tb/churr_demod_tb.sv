@@ -72,6 +72,7 @@ module churr_demod_tb;
 
   // case files
   string test_name;
+  string cases;
   real period;
   logic [31:0] event_words [EVENT_WORDS];
   logic [31:0] expect_words [EXPECT_WORDS];
@@ -179,14 +180,19 @@ module churr_demod_tb;
     if (!$value$plusargs("period_ns=%f", period)) begin
       period = 8.477;
     end
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
     foreach (event_words[word]) event_words[word] = 32'h0;
     foreach (expect_words[word]) expect_words[word] = 32'h0;
-    path = $sformatf("tests/cases/%s_events.hex", test_name);
+    path = $sformatf("%s/%s_events.hex", cases, test_name);
     $readmemh(path, event_words);
-    path = $sformatf("tests/cases/%s_expect.hex", test_name);
+    path = $sformatf("%s/%s_expect.hex", cases, test_name);
     $readmemh(path, expect_words);
-    $readmemh("tests/cases/lane0.hex", lane0_samples);
-    $readmemh("tests/cases/lane1.hex", lane1_samples);
+    path = $sformatf("%s/lane0.hex", cases);
+    $readmemh(path, lane0_samples);
+    path = $sformatf("%s/lane1.hex", cases);
+    $readmemh(path, lane1_samples);
 
     for (int side = 0; side < 2; side++) begin
       gap_count[side] = 0;
