@@ -192,11 +192,12 @@ Arithmetic
 Each antenna sample is ``xi``, ``xq`` (8-bit signed) and each PN chip ``pi``, ``pq`` (+1 or -1). The
 stripped chip is
 
-* ``yi = xi*pi + xq*pq``
-* ``yq = xq*pi - xi*pq``
+* ``yi = sat(xi*pi + xq*pq, 9)``
+* ``yq = sat(xq*pi - xi*pq, 9)``
 
-in -256 to +254, nine bits. Data chips are stored as ``(yi + 1) >> 1`` and ``(yq + 1) >> 1``, which lie
-in -128 to +127.
+The sums lie in -256 to +256, and only two samples of -128 against chips of -1 reach +256, which is held
+to +255 so that the chip fits nine bits. Data chips are stored as ``sat((yi + 1) >> 1, 8)`` and
+``sat((yq + 1) >> 1, 8)``.
 
 Over the 96 pilot chips of a finger's half-slot, with antenna chips ``y0`` and ``y1``:
 
@@ -240,9 +241,11 @@ sends, for each carrier 0, 1, 2 that has an enabled finger in the half-slot, its
 ``out_carrier`` gives the carrier, and ``out_first`` is high on the burst's first chip only.
 
 The burst's first buffer read is in its start cycle, and its first chip is on ``out_valid`` six cycles
-later. With ``out_ready`` high a chip leaves every second cycle. ``out_valid``, ``out_i``, ``out_q``,
+later. With ``out_ready`` high and the default four multipliers a chip leaves every second cycle. ``out_valid``, ``out_i``, ``out_q``,
 ``out_carrier`` and ``out_first`` hold while ``out_valid`` is high and ``out_ready`` low. A burst that is
-requested while another runs starts when that one ends. The figure ``combine_cycles`` counts, for each
+requested while another runs starts after that one's last buffer read. At most two bursts wait, and a third
+request is dropped and sets ``STATUS.overrun``. A half-slot without a finished solve sends neither burst.
+The figure ``combine_cycles`` counts, for each
 burst, the cycles from its first buffer read to its last output transfer, inclusive, summed over the two
 bursts of a three-carrier half-slot. The figure ``solve_cycles`` is the number of edges from the write
 of the latest finger's last pilot sample to the last weight write.
@@ -253,10 +256,13 @@ Overrun
 Each carrier's buffers hold 512 data chips, addressed as (800\ *h* + *d*) mod 512, so the next
 half-slot's chip *d* overwrites this one's chip *d* + 112 of burst 2 and chip *d* - 512 of burst 1. Before
 each buffer read of chip *d* the combiner checks that the carrier's chip 512 further on has not yet been
-written by any finger. If it has, the read is not made: the rest of that carrier's chips in the burst are
-sent as zero, the later carriers of the burst are dropped, and ``STATUS.overrun`` is set. A burst still
-reading when the solver writes the first weight of the next half-slot is cut in the same way. The next
-burst starts with ``out_first`` as usual.
+written by any finger. If it has, the read's data is not used: the rest of that carrier's chips in the
+burst are sent as zero, the later carriers of the burst are dropped, and ``STATUS.overrun`` is set. A burst
+still reading when the solver writes the first weight of the next half-slot is cut in the same way at that
+write, and chips whose products are not complete by then are also sent as zero, because they would mix
+two half-slots' weights. A burst still waiting at that write sends its first carrier as zeros, drops the
+later ones and sets ``STATUS.overrun``. The next burst starts with ``out_first`` as usual. When the core
+sets ``STATUS.overrun`` in the cycle that a clear arrives, the bit stays set.
 
 For burst 2 of a three-carrier half-slot with ``out_ready`` low from its first chip, and a spread of *D*
 chips between the earliest and latest finger offsets, the earliest finger writes chip 112 of the next
