@@ -157,7 +157,7 @@ module ring_if (
     end
   end
 
-  // events wait for the next snapshot; none is kept over a reset of the crossing
+  // events wait for the next snapshot and are dropped while the crossing is in reset
   always_ff @(posedge rclk or negedge rclk_side_rst_n) begin
     if (!rclk_side_rst_n) begin
       pn_pending <= 1'b0;
