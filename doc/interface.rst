@@ -110,7 +110,9 @@ frequency-locked to ``dclk``/4 with unknown phase.
 The pair is written into the lane's eight-entry FIFO at the next rising edge of ``rxclk``. An entry
 written at a rising edge of ``rxclk`` is visible to the core from the cycle that begins at the second
 rising edge of ``dclk`` after it, provided the two edges are at least 1 ns apart. A full FIFO takes no new
-entry, and the sample is lost.
+entry, and the sample is lost. The write side sees the read pointer two to three lane cycles late, so an
+overfull lane loses a sample before the core sees a count of 8. The lane then writes at most two samples on
+the tick of the next carrier before the frame check finds the mismatch, flushes and realigns.
 
 In every tick cycle the core decides, for each lane, which sample of that antenna the tick writes. The
 lane is either searching or aligned. *count* is the number of visible entries and *head* the oldest one.
@@ -131,7 +133,9 @@ aligned    otherwise                             take head
 =========  ====================================  ================================================
 
 Flush discards every visible entry. A lane leaving reset is searching with an empty FIFO. The frame error
-counts saturate at 255. A zero sample is I = Q = 0. Once aligned, every later sample of the lane lands on
+counts saturate at 255, survive a lane reset, clear with a dclk reset, and a clear wins over an increment
+in the same cycle. A frame bit on a wrong sample can make a searching lane start on it; the next carrier 0
+check then finds the mismatch, so one such fault can count two frame errors. A zero sample is I = Q = 0. Once aligned, every later sample of the lane lands on
 its own carrier's tick, so an outage leaves a gap in one antenna's history and never a shift between the
 antennas.
 
@@ -154,6 +158,8 @@ Writing ``PN_PHASE`` with *P* stops despreading at once. The core then steps its
 after that strobe uses index (*P* + *m*) mod 32,768 and the code steps on by one per reference chip from
 then on. A value written at least 33,000 ``dclk`` cycles before a strobe is in use from that strobe.
 ``STATUS.pn_locked`` shows the lock. After ``rst_dclk_n`` the code stays unlocked until the next write.
+A ``PN_PHASE`` write that is taken while the dclk logic is in reset, or within 4 ``rclk`` cycles of its
+release, is kept in the register file but starts no load, so software writes the phase after that.
 
 Fingers
 -------
@@ -315,6 +321,8 @@ address    name            bits   reset    function
 =========  ==============  =====  =======  =======================================================
 
 Status bits and counts reach the register file within 20 ``rclk`` cycles of changing in the core.
+``STATUS`` and ``FRAME_ERR`` read as zero while the configuration crossing is in reset, that is during a
+dclk reset and for up to 4 ``rclk`` cycles after the release of either reset.
 
 Where requests meet
 -------------------
