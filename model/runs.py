@@ -52,19 +52,22 @@ def offset_range():
 
 
 def stall():
-    run = Run("stall", 2, ready_low=0)
+    run = Run("stall", 3, ready_low=0)
     common_startup(run, default_settings())
     # burst 0 is half-slot 0 burst 1: carrier 0 cut, carriers 1 and 2 dropped
     run.stall(0, 0, 16000, "cut")
     # burst 1 is half-slot 0 burst 2: just over the margin, carrier 2 cut
     run.stall(1, 0, 5572, "cut")
-    # burst 3 is half-slot 1 burst 2: just under the margin
-    run.stall(3, 0, 5022, "exact")
     run.read(STATUS, half_slot_cycle(1, 150))
     run.write(STATUS, 0x0000)
     run.read(STATUS)
     run.write(STATUS, 0x0001, half_slot_cycle(1, 250))
     run.read(STATUS, half_slot_cycle(1, 300))
+    # burst 3 is half-slot 1 burst 2, still stalled when half-slot 2 requests its burst 1, which waits
+    run.stall(3, 0, 58000, "cut")
+    run.read(STATUS, half_slot_cycle(2, 700))
+    # burst 5 is half-slot 2 burst 2: just under the margin
+    run.stall(5, 0, 5022, "exact")
     return run
 
 
