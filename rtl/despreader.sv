@@ -1,0 +1,388 @@
+module despreader (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [1:0]   tick_phase,
+  input  logic [1:0]   tick_carrier,
+  input  logic [9:0]   tick_sample,
+  input  logic [12:0]  ref_sample,
+  input  logic [3:0]   half_count,
+  input  logic [41:0]  pn_history_i,
+  input  logic [41:0]  pn_history_q,
+  input  logic         pn_locked,
+  input  logic         finger_restart,
+  input  logic         cfg_valid,
+  input  logic [2:0]   cfg_carrier_en,
+  input  logic [11:0]  cfg_finger_en,
+  input  logic [119:0] cfg_offset,
+  input  logic         cfg_pn_load,
+  output logic         rd_en,
+  output logic [8:0]   rd_addr,
+  input  logic [31:0]  rd_data0,
+  input  logic [31:0]  rd_data1,
+  output logic         pil_valid,
+  output logic [3:0]   pil_finger,
+  output logic         pil_first,
+  output logic         pil_last,
+  output logic [3:0]   pil_hs,
+  output logic [8:0]   pil_y0i,
+  output logic [8:0]   pil_y0q,
+  output logic [8:0]   pil_y1i,
+  output logic [8:0]   pil_y1q,
+  output logic [11:0]  fin_en,
+  output logic         sym_valid,
+  output logic [1:0]   sym_carrier,
+  output logic [1:0]   sym_finger,
+  output logic [3:0]   sym_hs,
+  output logic [9:0]   sym_d,
+  output logic [15:0]  sym_x0,
+  output logic [15:0]  sym_x1,
+  output logic         data_done,
+  output logic [3:0]   data_hs
+);
+
+  localparam int JOB_STAGES = 5;
+  localparam logic [1:0] ZERO_PHASE = 2'd0;
+
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] finger;
+    logic [9:0] chip;
+    logic       pn_i;
+    logic       pn_q;
+  } job_t;
+
+  logic [11:0][8:0] finger_offset;
+  logic [11:0]      finger_wait;
+  logic [11:0]      finger_enable;
+  logic [11:0][3:0] finger_hs;
+  logic [11:0][5:0] zero_count;
+  logic [1:0][11:0] pending;
+  logic             clear;
+
+  logic [3:0]  eval_finger;
+  logic [8:0]  eval_offset;
+  logic        eval_wait;
+  logic        eval_enable;
+  logic [11:0][9:0] offset_field;
+  logic [9:0]  raw_offset;
+  logic [8:0]  new_offset;
+  logic        new_enable;
+  logic        at_offset;
+  logic [12:0] position;
+  logic        boundary;
+  logic [9:0]  offset_drop;
+  logic        offset_rise;
+  logic [5:0]  skip_count;
+  logic        due;
+  logic [9:0]  chip;
+  logic [5:0]  lag;
+  logic        job_enable;
+  job_t        eval_job;
+  job_t [JOB_STAGES-1:0] job_pipe;
+
+  logic [3:0]  read_hint;
+  logic [1:0]  read_pipe;
+  logic [2:0]  half_pipe;
+  logic [15:0] sample0;
+  logic [15:0] sample1;
+
+  job_t        job;
+  logic [3:0]  job_hs;
+  logic        job_pilot;
+  logic        job_data;
+  logic        job_last;
+  logic [9:0]  job_d;
+  logic [8:0]  y0i;
+  logic [8:0]  y0q;
+  logic [8:0]  y1i;
+  logic [8:0]  y1q;
+  logic        data_write;
+
+  logic [11:0] zero_pending;
+  logic [3:0]  zero_finger;
+  logic        zero_write;
+
+  logic [11:0] job_finger_mask;
+  logic [11:0] pending_left;
+  logic        done_next;
+  logic        done_stage;
+  logic [3:0]  done_hs;
+
+  // a pn load stops at once, a restart begins every finger at reference sample 0
+  assign clear = cfg_pn_load || finger_restart;
+
+  // evaluation: finger 4c+f in cycle f of carrier c's tick
+  assign offset_field = cfg_offset;
+  assign eval_finger = {tick_carrier, tick_phase};
+  assign eval_offset = finger_offset[eval_finger];
+  assign eval_wait = finger_wait[eval_finger];
+  assign eval_enable = finger_enable[eval_finger];
+  assign raw_offset = offset_field[eval_finger];
+  assign new_enable = cfg_valid && cfg_finger_en[eval_finger] && cfg_carrier_en[tick_carrier];
+
+  always_comb begin
+    if (raw_offset[9]) begin
+      new_offset = 9'd0;
+    end else if (raw_offset[8:0] > 9'd335) begin
+      new_offset = 9'd335;
+    end else begin
+      new_offset = raw_offset[8:0];
+    end
+  end
+
+  assign at_offset = (ref_sample == {4'd0, eval_offset});
+  assign position = ref_sample - {4'd0, eval_offset};
+  assign boundary = pn_locked && at_offset && !eval_wait;
+
+  assign offset_drop = {1'b0, eval_offset} - {1'b0, new_offset};
+  assign offset_rise = offset_drop[9];
+  assign skip_count = offset_drop[8:3] + {5'd0, offset_drop[2:0] != 3'd0};
+
+  always_comb begin
+    if (boundary) begin
+      due = !offset_rise && offset_drop[2:0] == 3'd0;
+      chip = {4'd0, offset_drop[8:3]};
+      lag = new_offset[8:3];
+      job_enable = new_enable;
+    end else if (eval_wait) begin
+      due = pn_locked && at_offset;
+      chip = 10'd0;
+      lag = eval_offset[8:3];
+      job_enable = eval_enable;
+    end else begin
+      due = pn_locked && position[2:0] == 3'd0;
+      chip = position[12:3];
+      lag = eval_offset[8:3];
+      job_enable = eval_enable;
+    end
+  end
+
+  assign eval_job.valid = due && job_enable;
+  assign eval_job.finger = eval_finger;
+  assign eval_job.chip = chip;
+  assign eval_job.pn_i = pn_history_i[lag];
+  assign eval_job.pn_q = pn_history_q[lag];
+
+  // finger timelines
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finger_offset <= '0;
+      finger_wait <= '0;
+      finger_enable <= '0;
+      finger_hs <= '0;
+    end else if (clear) begin
+      finger_offset <= '0;
+      finger_wait <= '0;
+      finger_enable <= '0;
+    end else if (boundary) begin
+      finger_offset[eval_finger] <= new_offset;
+      finger_wait[eval_finger] <= offset_rise;
+      finger_enable[eval_finger] <= new_enable;
+      finger_hs[eval_finger] <= half_count;
+    end else if (pn_locked && eval_wait && at_offset) begin
+      finger_wait[eval_finger] <= 1'b0;
+    end
+  end
+
+  // skipped chips, written as zero one per tick
+  always_comb begin
+    zero_finger = 4'd0;
+    for (int i = 11; i >= 0; i--) begin
+      if (zero_pending[i]) begin
+        zero_finger = 4'(i);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 12; i++) begin : g_zero
+    assign zero_pending[i] = (zero_count[i] != 6'd0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_count <= '0;
+    end else if (clear) begin
+      zero_count <= '0;
+    end else begin
+      if (zero_write) begin
+        zero_count[zero_finger] <= zero_count[zero_finger] - 6'd1;
+      end
+      if (boundary) begin
+        zero_count[eval_finger] <= (new_enable && !offset_rise) ? skip_count : 6'd0;
+      end
+    end
+  end
+
+  // port b read in cycle 2 when a finger of the carrier may be due
+  for (genvar f = 0; f < 4; f++) begin : g_hint
+    assign read_hint[f] = (ref_sample[2:0] == finger_offset[{tick_carrier, 2'(f)}][2:0]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en <= 1'b0;
+      read_pipe <= 2'd0;
+      half_pipe <= 3'd0;
+    end else begin
+      rd_en <= pn_locked && tick_phase == 2'd1 && read_hint != 4'd0;
+      read_pipe <= {read_pipe[0], rd_en};
+      half_pipe <= {half_pipe[1:0], tick_sample[0]};
+    end
+  end
+
+  assign rd_addr = tick_sample[9:1];
+
+  always_ff @(posedge clk) begin
+    if (read_pipe[1]) begin
+      sample0 <= half_pipe[2] ? rd_data0[31:16] : rd_data0[15:0];
+      sample1 <= half_pipe[2] ? rd_data1[31:16] : rd_data1[15:0];
+    end
+  end
+
+  // jobs wait for their sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_pipe <= '0;
+    end else begin
+      job_pipe <= {job_pipe[JOB_STAGES-2:0], eval_job};
+      if (clear) begin
+        for (int s = 0; s < JOB_STAGES; s++) begin
+          job_pipe[s].valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // strip and route
+  assign job = job_pipe[JOB_STAGES-1];
+  assign job_hs = finger_hs[job.finger];
+  assign job_pilot = (job.chip >= 10'd464) && (job.chip <= 10'd559);
+  assign job_data = (job.chip < 10'd400) || (job.chip >= 10'd624);
+  assign job_last = (job.chip == 10'd1023);
+  assign job_d = (job.chip >= 10'd624) ? job.chip - 10'd224 : job.chip;
+
+  assign y0i = strip_i(sample0, job.pn_i, job.pn_q);
+  assign y0q = strip_q(sample0, job.pn_i, job.pn_q);
+  assign y1i = strip_i(sample1, job.pn_i, job.pn_q);
+  assign y1q = strip_q(sample1, job.pn_i, job.pn_q);
+
+  assign data_write = job.valid && job_data;
+  assign zero_write = !data_write && zero_pending != 12'd0 && tick_phase == ZERO_PHASE && !clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pil_valid <= 1'b0;
+      pil_finger <= 4'd0;
+      pil_first <= 1'b0;
+      pil_last <= 1'b0;
+      pil_hs <= 4'd0;
+    end else begin
+      pil_valid <= job.valid && job_pilot && !clear;
+      pil_finger <= job.finger;
+      pil_first <= job.chip == 10'd464;
+      pil_last <= job.chip == 10'd559;
+      pil_hs <= job_hs;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pil_y0i <= y0i;
+    pil_y0q <= y0q;
+    pil_y1i <= y1i;
+    pil_y1q <= y1q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_valid <= 1'b0;
+      sym_carrier <= 2'd0;
+      sym_finger <= 2'd0;
+      sym_hs <= 4'd0;
+      sym_d <= 10'd0;
+    end else begin
+      sym_valid <= (data_write && !clear) || zero_write;
+      if (data_write) begin
+        sym_carrier <= job.finger[3:2];
+        sym_finger <= job.finger[1:0];
+        sym_hs <= job_hs;
+        sym_d <= job_d;
+      end else begin
+        sym_carrier <= zero_finger[3:2];
+        sym_finger <= zero_finger[1:0];
+        sym_hs <= finger_hs[zero_finger];
+        sym_d <= {4'd0, zero_count[zero_finger] - 6'd1};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_write) begin
+      sym_x0 <= {round_chip(y0i), round_chip(y0q)};
+      sym_x1 <= {round_chip(y1i), round_chip(y1q)};
+    end else begin
+      sym_x0 <= 16'd0;
+      sym_x1 <= 16'd0;
+    end
+  end
+
+  // half-slot completion, one set of fingers per half-slot parity
+  assign job_finger_mask = 12'd1 << job.finger;
+  assign pending_left = pending[job_hs[0]] & ~job_finger_mask;
+  assign done_next = data_write && job_last && pending_left == 12'd0 && !clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else if (clear) begin
+      pending <= '0;
+    end else begin
+      if (data_write && job_last) begin
+        pending[job_hs[0]] <= pending_left;
+      end
+      if (boundary && new_enable) begin
+        pending[half_count[0]][eval_finger] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_stage <= 1'b0;
+      done_hs <= 4'd0;
+      data_done <= 1'b0;
+      data_hs <= 4'd0;
+    end else begin
+      done_stage <= done_next;
+      done_hs <= job_hs;
+      data_done <= done_stage && !clear;
+      data_hs <= done_hs;
+    end
+  end
+
+  assign fin_en = finger_enable;
+
+  // a code bit of 1 negates, so 256 is possible and saturates to 255
+  function automatic logic [8:0] saturate_chip(input logic [9:0] sum);
+    saturate_chip = (sum[9:8] == 2'b01) ? 9'd255 : sum[8:0];
+  endfunction
+
+  function automatic logic [9:0] signed_part(input logic [7:0] value, input logic negate);
+    signed_part = negate ? -{{2{value[7]}}, value} : {{2{value[7]}}, value};
+  endfunction
+
+  function automatic logic [8:0] strip_i(input logic [15:0] sample, input logic pn_i, input logic pn_q);
+    strip_i = saturate_chip(signed_part(sample[15:8], pn_i) + signed_part(sample[7:0], pn_q));
+  endfunction
+
+  function automatic logic [8:0] strip_q(input logic [15:0] sample, input logic pn_i, input logic pn_q);
+    strip_q = saturate_chip(signed_part(sample[7:0], pn_i) + signed_part(sample[15:8], !pn_q));
+  endfunction
+
+  // (y + 1) >> 1, saturated because y = 255 rounds to 128
+  function automatic logic [7:0] round_chip(input logic [8:0] y);
+    logic [8:0] half;
+    half = {y[8], y[8:1]} + {8'd0, y[0]};
+    round_chip = (half[8:7] == 2'b01) ? 8'd127 : half[7:0];
+  endfunction
+
+endmodule

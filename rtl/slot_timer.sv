@@ -1,0 +1,155 @@
+module slot_timer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        slot_strobe,
+  input  logic        cfg_pn_load,
+  input  logic [14:0] cfg_pn_phase,
+  output logic [1:0]  tick_phase,
+  output logic [1:0]  tick_carrier,
+  output logic [9:0]  tick_sample,
+  output logic [12:0] ref_sample,
+  output logic [3:0]  half_count,
+  output logic [41:0] pn_history_i,
+  output logic [41:0] pn_history_q,
+  output logic        finger_restart,
+  output logic        stat_pn_locked
+);
+
+  localparam logic [14:0] PN_LAST = 15'h7FFF;
+  localparam logic [14:0] PN_START = 15'h4000;
+
+  logic        tick_end;
+  logic        triple_end;
+  logic        half_end;
+  logic        chip_start;
+  logic [14:0] pn_index;
+  logic [14:0] pn_target;
+  logic [14:0] pn_window_i;
+  logic [14:0] pn_window_q;
+  logic        pn_chip_i;
+  logic        pn_chip_q;
+  logic        pn_stepping;
+  logic        pn_locked;
+  logic        pn_ready;
+  logic        pn_lock;
+  logic        pn_advance;
+  logic        pn_step;
+
+  // tick structure
+  assign tick_end = (tick_phase == 2'd3);
+  assign triple_end = tick_end && (tick_carrier == 2'd2);
+  assign half_end = triple_end && (ref_sample == 13'd8191);
+  assign chip_start = slot_strobe || (triple_end && ref_sample[2:0] == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_phase <= 2'd0;
+    end else if (slot_strobe) begin
+      tick_phase <= 2'd0;
+    end else begin
+      tick_phase <= tick_phase + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_carrier <= 2'd0;
+    end else if (slot_strobe || triple_end) begin
+      tick_carrier <= 2'd0;
+    end else if (tick_end) begin
+      tick_carrier <= tick_carrier + 2'd1;
+    end
+  end
+
+  // a strobe starts a new tick, so the history place moves on as well
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_sample <= 10'd0;
+    end else if (slot_strobe || tick_end) begin
+      tick_sample <= tick_sample + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_sample <= 13'd0;
+    end else if (slot_strobe) begin
+      ref_sample <= 13'd0;
+    end else if (triple_end) begin
+      ref_sample <= ref_sample + 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_count <= 4'd0;
+    end else if (slot_strobe || half_end) begin
+      half_count <= half_count + 4'd1;
+    end
+  end
+
+  // code generator, index 32767 is the inserted zero
+  assign pn_chip_i = (pn_index != PN_LAST) & (pn_window_i[1] ^ pn_window_i[5] ^ pn_window_i[6] ^ pn_window_i[7] ^ pn_window_i[9] ^ pn_window_i[14]);
+  assign pn_chip_q = (pn_index != PN_LAST) & (pn_window_q[2] ^ pn_window_q[3] ^ pn_window_q[4] ^ pn_window_q[8] ^ pn_window_q[9] ^ pn_window_q[10] ^ pn_window_q[11] ^ pn_window_q[14]);
+
+  assign pn_ready = pn_stepping && (pn_index == pn_target);
+  assign pn_lock = pn_ready && slot_strobe;
+  assign pn_advance = pn_lock || (pn_locked && chip_start);
+  assign pn_step = pn_advance || (pn_stepping && !pn_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pn_index <= 15'd0;
+      pn_window_i <= PN_START;
+      pn_window_q <= PN_START;
+    end else if (cfg_pn_load) begin
+      pn_index <= 15'd0;
+      pn_window_i <= PN_START;
+      pn_window_q <= PN_START;
+    end else if (pn_step) begin
+      pn_index <= pn_index + 15'd1;
+      if (pn_index != PN_LAST) begin
+        pn_window_i <= {pn_window_i[13:0], pn_chip_i};
+        pn_window_q <= {pn_window_q[13:0], pn_chip_q};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pn_target <= 15'd0;
+    end else if (cfg_pn_load) begin
+      pn_target <= cfg_pn_phase;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pn_stepping <= 1'b0;
+      pn_locked <= 1'b0;
+    end else if (cfg_pn_load) begin
+      pn_stepping <= 1'b1;
+      pn_locked <= 1'b0;
+    end else if (pn_lock) begin
+      pn_stepping <= 1'b0;
+      pn_locked <= 1'b1;
+    end
+  end
+
+  // reference chips, newest in bit 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pn_history_i <= 42'd0;
+      pn_history_q <= 42'd0;
+    end else if (pn_advance && !cfg_pn_load) begin
+      pn_history_i <= {pn_history_i[40:0], pn_chip_i};
+      pn_history_q <= {pn_history_q[40:0], pn_chip_q};
+    end
+  end
+
+  // a strobe off the half-slot grid while locked restarts the fingers as the lock does
+  assign finger_restart = slot_strobe && !cfg_pn_load && (pn_ready || (pn_locked && !half_end));
+
+  assign stat_pn_locked = pn_locked;
+
+endmodule
