@@ -247,15 +247,17 @@ class Evaluation:
                 registers = dict(model.REGISTER_RESET)
                 reset_index += 1
             ignored = [self.in_rclk_reset(frame.edge + index) for index in range(len(frame.data))]
-            if any(ignored):
-                if not all(ignored):
-                    raise ScheduleError("ring frame at edge %d straddles an rclk reset" % frame.edge)
-                frame.expected = []
-                continue
-            for group in range(len(frame.data) // 4):
-                command, node, high, low = frame.data[4 * group:4 * group + 4]
-                byte_one = frame.edge + 4 * group + 1
-                byte_three = frame.edge + 4 * group + 3
+            skipped = 0
+            while skipped < len(ignored) and ignored[skipped]:
+                frame.expected[skipped] = None
+                skipped += 1
+            if any(ignored[skipped:]):
+                raise ScheduleError("ring frame at edge %d straddles an rclk reset" % frame.edge)
+            data = frame.data[skipped:]
+            for group in range(len(data) // 4):
+                command, node, high, low = data[4 * group:4 * group + 4]
+                byte_one = frame.edge + skipped + 4 * group + 1
+                byte_three = frame.edge + skipped + 4 * group + 3
                 if node != model.NODE:
                     continue
                 address = command & 0x7F
@@ -270,11 +272,11 @@ class Evaluation:
                         self.frame_error_clears.append(self.config.window(byte_three))
                 else:
                     if address in (0x05, 0x06):
-                        self.status_reads.append((frame, 4 * group, address, byte_one))
+                        self.status_reads.append((frame, skipped + 4 * group, address, byte_one))
                         continue
                     value = registers.get(address, 0)
-                    frame.expected[4 * group + 2] = (value >> 8, 0xFF)
-                    frame.expected[4 * group + 3] = (value & 0xFF, 0xFF)
+                    frame.expected[skipped + 4 * group + 2] = (value >> 8, 0xFF)
+                    frame.expected[skipped + 4 * group + 3] = (value & 0xFF, 0xFF)
         self.registers_final = registers
         self.writes = writes
 
@@ -600,7 +602,7 @@ def events_file(run, evaluation):
     for frame in sorted(run.frames, key=lambda item: item.edge):
         payload = [frame.edge, len(frame.data)]
         for index, byte in enumerate(frame.data):
-            if frame.expected:
+            if frame.expected[index] is not None:
                 expected, mask = frame.expected[index]
                 payload.append(byte | (expected << 8) | (mask << 16) | (1 << 24))
             else:

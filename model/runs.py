@@ -207,7 +207,9 @@ def ring():
     run.frame([0x00, 0x21, 0x00, 0x00], edge=reset_edge + 20)
     first = run.rclk_reset(reset_edge, rclk_edge_after(half_slot_cycle(1) + 5000))
     run.tick_strobe(half_slot_cycle(1))
-    run.write(CTRL, 0x7, edge=first)
+    # bytes at edges 1 and 2 after the release are ignored, and the frame starts at edge 3
+    run.ring_cursor = first - 2
+    run.frame([0x00, 0x21, 0x81, 0x21, 0x00, 0x07], edge=first - 2)
     run.read(offset(0))
     run.read(LOAD)
     run.read(PN_PHASE)
