@@ -40,11 +40,28 @@ module despreader (
   output logic [3:0]   data_hs
 );
 
-  localparam int JOB_STAGES = 5;
+  localparam int JOB_STAGES = 4;
   localparam logic [1:0] ZERO_PHASE = 2'd0;
 
   typedef struct packed {
-    logic       valid;
+    logic        valid;
+    logic [3:0]  finger;
+    logic [8:0]  offset;
+    logic        waiting;
+    logic        enable;
+    logic [8:0]  new_offset;
+    logic        new_enable;
+    logic        at_offset;
+    logic        on_chip;
+    logic [9:0]  chip;
+    logic [3:0]  half;
+    logic        pn_i;
+    logic        pn_q;
+    logic        new_pn_i;
+    logic        new_pn_q;
+  } fetch_t;
+
+  typedef struct packed {
     logic [3:0] finger;
     logic [9:0] chip;
     logic       pn_i;
@@ -56,36 +73,39 @@ module despreader (
   logic [11:0]      finger_enable;
   logic [11:0][3:0] finger_hs;
   logic [11:0][5:0] zero_count;
-  logic [1:0][11:0] pending;
+  logic [11:0]      pending_even;
+  logic [11:0]      pending_odd;
   logic             clear;
 
-  logic [3:0]  eval_finger;
-  logic [8:0]  eval_offset;
-  logic        eval_wait;
-  logic        eval_enable;
+  logic [3:0]  fetch_finger;
+  logic [8:0]  fetch_offset;
   logic [11:0][9:0] offset_field;
   logic [9:0]  raw_offset;
   logic [8:0]  new_offset;
-  logic        new_enable;
-  logic        at_offset;
   logic [12:0] position;
+  fetch_t      fetch;
+
   logic        boundary;
+  logic        chip_start;
   logic [9:0]  offset_drop;
   logic        offset_rise;
   logic [5:0]  skip_count;
   logic        due;
   logic [9:0]  chip;
-  logic [5:0]  lag;
   logic        job_enable;
+  logic        eval_valid;
   job_t        eval_job;
+  logic [JOB_STAGES-1:0] job_valid_pipe;
   job_t [JOB_STAGES-1:0] job_pipe;
 
+  logic [3:0][8:0] carrier_offset;
   logic [3:0]  read_hint;
   logic [1:0]  read_pipe;
   logic [2:0]  half_pipe;
   logic [15:0] sample0;
   logic [15:0] sample1;
 
+  logic        job_valid;
   job_t        job;
   logic [3:0]  job_hs;
   logic        job_pilot;
@@ -103,6 +123,8 @@ module despreader (
   logic        zero_write;
 
   logic [11:0] job_finger_mask;
+  logic [11:0] start_mask;
+  logic [11:0] end_mask;
   logic [11:0] pending_left;
   logic        done_next;
   logic        done_stage;
@@ -111,14 +133,11 @@ module despreader (
   // a pn load stops at once, a restart begins every finger at reference sample 0
   assign clear = cfg_pn_load || finger_restart;
 
-  // evaluation: finger 4c+f in cycle f of carrier c's tick
+  // fetch finger 4c+f in cycle f of carrier c's tick, with the code of its lag in this tick
   assign offset_field = cfg_offset;
-  assign eval_finger = {tick_carrier, tick_phase};
-  assign eval_offset = finger_offset[eval_finger];
-  assign eval_wait = finger_wait[eval_finger];
-  assign eval_enable = finger_enable[eval_finger];
-  assign raw_offset = offset_field[eval_finger];
-  assign new_enable = cfg_valid && cfg_finger_en[eval_finger] && cfg_carrier_en[tick_carrier];
+  assign fetch_finger = {tick_carrier, tick_phase};
+  assign fetch_offset = finger_offset[fetch_finger];
+  assign raw_offset = offset_field[fetch_finger];
 
   always_comb begin
     if (raw_offset[9]) begin
@@ -130,11 +149,35 @@ module despreader (
     end
   end
 
-  assign at_offset = (ref_sample == {4'd0, eval_offset});
-  assign position = ref_sample - {4'd0, eval_offset};
-  assign boundary = pn_locked && at_offset && !eval_wait;
+  assign position = ref_sample - {4'd0, fetch_offset};
 
-  assign offset_drop = {1'b0, eval_offset} - {1'b0, new_offset};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch <= '0;
+    end else begin
+      fetch.valid <= pn_locked && !clear;
+      fetch.finger <= fetch_finger;
+      fetch.offset <= fetch_offset;
+      fetch.waiting <= finger_wait[fetch_finger];
+      fetch.enable <= finger_enable[fetch_finger];
+      fetch.new_offset <= new_offset;
+      fetch.new_enable <= cfg_valid && cfg_finger_en[fetch_finger] && cfg_carrier_en[tick_carrier];
+      fetch.at_offset <= (ref_sample == {4'd0, fetch_offset});
+      fetch.on_chip <= (position[2:0] == 3'd0);
+      fetch.chip <= position[12:3];
+      fetch.half <= half_count;
+      fetch.pn_i <= pn_history_i[fetch_offset[8:3]];
+      fetch.pn_q <= pn_history_q[fetch_offset[8:3]];
+      fetch.new_pn_i <= pn_history_i[new_offset[8:3]];
+      fetch.new_pn_q <= pn_history_q[new_offset[8:3]];
+    end
+  end
+
+  // evaluate one cycle later
+  assign boundary = fetch.valid && fetch.at_offset && !fetch.waiting;
+  assign chip_start = fetch.valid && fetch.at_offset && fetch.waiting;
+
+  assign offset_drop = {1'b0, fetch.offset} - {1'b0, fetch.new_offset};
   assign offset_rise = offset_drop[9];
   assign skip_count = offset_drop[8:3] + {5'd0, offset_drop[2:0] != 3'd0};
 
@@ -142,26 +185,23 @@ module despreader (
     if (boundary) begin
       due = !offset_rise && offset_drop[2:0] == 3'd0;
       chip = {4'd0, offset_drop[8:3]};
-      lag = new_offset[8:3];
-      job_enable = new_enable;
-    end else if (eval_wait) begin
-      due = pn_locked && at_offset;
+      job_enable = fetch.new_enable;
+    end else if (fetch.waiting) begin
+      due = chip_start;
       chip = 10'd0;
-      lag = eval_offset[8:3];
-      job_enable = eval_enable;
+      job_enable = fetch.enable;
     end else begin
-      due = pn_locked && position[2:0] == 3'd0;
-      chip = position[12:3];
-      lag = eval_offset[8:3];
-      job_enable = eval_enable;
+      due = fetch.valid && fetch.on_chip;
+      chip = fetch.chip;
+      job_enable = fetch.enable;
     end
   end
 
-  assign eval_job.valid = due && job_enable;
-  assign eval_job.finger = eval_finger;
+  assign eval_valid = due && job_enable;
+  assign eval_job.finger = fetch.finger;
   assign eval_job.chip = chip;
-  assign eval_job.pn_i = pn_history_i[lag];
-  assign eval_job.pn_q = pn_history_q[lag];
+  assign eval_job.pn_i = boundary ? fetch.new_pn_i : fetch.pn_i;
+  assign eval_job.pn_q = boundary ? fetch.new_pn_q : fetch.pn_q;
 
   // finger timelines
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,12 +215,12 @@ module despreader (
       finger_wait <= '0;
       finger_enable <= '0;
     end else if (boundary) begin
-      finger_offset[eval_finger] <= new_offset;
-      finger_wait[eval_finger] <= offset_rise;
-      finger_enable[eval_finger] <= new_enable;
-      finger_hs[eval_finger] <= half_count;
-    end else if (pn_locked && eval_wait && at_offset) begin
-      finger_wait[eval_finger] <= 1'b0;
+      finger_offset[fetch.finger] <= fetch.new_offset;
+      finger_wait[fetch.finger] <= offset_rise;
+      finger_enable[fetch.finger] <= fetch.new_enable;
+      finger_hs[fetch.finger] <= fetch.half;
+    end else if (chip_start) begin
+      finger_wait[fetch.finger] <= 1'b0;
     end
   end
 
@@ -208,14 +248,22 @@ module despreader (
         zero_count[zero_finger] <= zero_count[zero_finger] - 6'd1;
       end
       if (boundary) begin
-        zero_count[eval_finger] <= (new_enable && !offset_rise) ? skip_count : 6'd0;
+        zero_count[fetch.finger] <= (fetch.new_enable && !offset_rise) ? skip_count : 6'd0;
       end
     end
   end
 
   // port b read in cycle 2 when a finger of the carrier may be due
+  always_comb begin
+    case (tick_carrier)
+      2'd1: carrier_offset = finger_offset[7:4];
+      2'd2: carrier_offset = finger_offset[11:8];
+      default: carrier_offset = finger_offset[3:0];
+    endcase
+  end
+
   for (genvar f = 0; f < 4; f++) begin : g_hint
-    assign read_hint[f] = (ref_sample[2:0] == finger_offset[{tick_carrier, 2'(f)}][2:0]);
+    assign read_hint[f] = (ref_sample[2:0] == carrier_offset[f][2:0]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -242,18 +290,16 @@ module despreader (
   // jobs wait for their sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      job_valid_pipe <= '0;
       job_pipe <= '0;
     end else begin
+      job_valid_pipe <= clear ? '0 : {job_valid_pipe[JOB_STAGES-2:0], eval_valid};
       job_pipe <= {job_pipe[JOB_STAGES-2:0], eval_job};
-      if (clear) begin
-        for (int s = 0; s < JOB_STAGES; s++) begin
-          job_pipe[s].valid <= 1'b0;
-        end
-      end
     end
   end
 
   // strip and route
+  assign job_valid = job_valid_pipe[JOB_STAGES-1];
   assign job = job_pipe[JOB_STAGES-1];
   assign job_hs = finger_hs[job.finger];
   assign job_pilot = (job.chip >= 10'd464) && (job.chip <= 10'd559);
@@ -266,7 +312,7 @@ module despreader (
   assign y1i = strip_i(sample1, job.pn_i, job.pn_q);
   assign y1q = strip_q(sample1, job.pn_i, job.pn_q);
 
-  assign data_write = job.valid && job_data;
+  assign data_write = job_valid && job_data;
   assign zero_write = !data_write && zero_pending != 12'd0 && tick_phase == ZERO_PHASE && !clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -277,7 +323,7 @@ module despreader (
       pil_last <= 1'b0;
       pil_hs <= 4'd0;
     end else begin
-      pil_valid <= job.valid && job_pilot && !clear;
+      pil_valid <= job_valid && job_pilot && !clear;
       pil_finger <= job.finger;
       pil_first <= job.chip == 10'd464;
       pil_last <= job.chip == 10'd559;
@@ -286,10 +332,12 @@ module despreader (
   end
 
   always_ff @(posedge clk) begin
-    pil_y0i <= y0i;
-    pil_y0q <= y0q;
-    pil_y1i <= y1i;
-    pil_y1q <= y1q;
+    if (job_valid && job_pilot) begin
+      pil_y0i <= y0i;
+      pil_y0q <= y0q;
+      pil_y1i <= y1i;
+      pil_y1q <= y1q;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -319,7 +367,7 @@ module despreader (
     if (data_write) begin
       sym_x0 <= {round_chip(y0i), round_chip(y0q)};
       sym_x1 <= {round_chip(y1i), round_chip(y1q)};
-    end else begin
+    end else if (zero_write) begin
       sym_x0 <= 16'd0;
       sym_x1 <= 16'd0;
     end
@@ -327,21 +375,21 @@ module despreader (
 
   // half-slot completion, one set of fingers per half-slot parity
   assign job_finger_mask = 12'd1 << job.finger;
-  assign pending_left = pending[job_hs[0]] & ~job_finger_mask;
+  assign pending_left = (job_hs[0] ? pending_odd : pending_even) & ~job_finger_mask;
   assign done_next = data_write && job_last && pending_left == 12'd0 && !clear;
+  assign start_mask = (boundary && fetch.new_enable) ? 12'd1 << fetch.finger : 12'd0;
+  assign end_mask = (data_write && job_last) ? job_finger_mask : 12'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= '0;
+      pending_even <= 12'd0;
+      pending_odd <= 12'd0;
     end else if (clear) begin
-      pending <= '0;
+      pending_even <= 12'd0;
+      pending_odd <= 12'd0;
     end else begin
-      if (data_write && job_last) begin
-        pending[job_hs[0]] <= pending_left;
-      end
-      if (boundary && new_enable) begin
-        pending[half_count[0]][eval_finger] <= 1'b1;
-      end
+      pending_even <= (pending_even & ~(job_hs[0] ? 12'd0 : end_mask)) | (fetch.half[0] ? 12'd0 : start_mask);
+      pending_odd <= (pending_odd & ~(job_hs[0] ? end_mask : 12'd0)) | (fetch.half[0] ? start_mask : 12'd0);
     end
   end
 
