@@ -18,6 +18,7 @@ module slot_timer (
   localparam logic [14:0] PN_LAST = 15'h7FFF;
   localparam logic [14:0] PN_START = 15'h4000;
 
+  logic        strobe;
   logic        tick_end;
   logic        triple_end;
   logic        half_end;
@@ -35,16 +36,25 @@ module slot_timer (
   logic        pn_advance;
   logic        pn_step;
 
+  // strobe register, tick 0 follows the sampling edge by one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe <= 1'b0;
+    end else begin
+      strobe <= slot_strobe;
+    end
+  end
+
   // tick structure
   assign tick_end = (tick_phase == 2'd3);
   assign triple_end = tick_end && (tick_carrier == 2'd2);
   assign half_end = triple_end && (ref_sample == 13'd8191);
-  assign chip_start = slot_strobe || (triple_end && ref_sample[2:0] == 3'd7);
+  assign chip_start = strobe || (triple_end && ref_sample[2:0] == 3'd7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_phase <= 2'd0;
-    end else if (slot_strobe) begin
+    end else if (strobe) begin
       tick_phase <= 2'd0;
     end else begin
       tick_phase <= tick_phase + 2'd1;
@@ -54,7 +64,7 @@ module slot_timer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_carrier <= 2'd0;
-    end else if (slot_strobe || triple_end) begin
+    end else if (strobe || triple_end) begin
       tick_carrier <= 2'd0;
     end else if (tick_end) begin
       tick_carrier <= tick_carrier + 2'd1;
@@ -65,7 +75,7 @@ module slot_timer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_sample <= 10'd0;
-    end else if (slot_strobe || tick_end) begin
+    end else if (strobe || tick_end) begin
       tick_sample <= tick_sample + 10'd1;
     end
   end
@@ -73,7 +83,7 @@ module slot_timer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_sample <= 13'd0;
-    end else if (slot_strobe) begin
+    end else if (strobe) begin
       ref_sample <= 13'd0;
     end else if (triple_end) begin
       ref_sample <= ref_sample + 13'd1;
@@ -83,7 +93,7 @@ module slot_timer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_count <= 4'd0;
-    end else if (slot_strobe || half_end) begin
+    end else if (strobe || half_end) begin
       half_count <= half_count + 4'd1;
     end
   end
@@ -93,7 +103,7 @@ module slot_timer (
   assign pn_chip_q = (pn_index != PN_LAST) & (pn_window_q[2] ^ pn_window_q[3] ^ pn_window_q[4] ^ pn_window_q[8] ^ pn_window_q[9] ^ pn_window_q[10] ^ pn_window_q[11] ^ pn_window_q[14]);
 
   assign pn_ready = pn_stepping && (pn_index == pn_target);
-  assign pn_lock = pn_ready && slot_strobe;
+  assign pn_lock = pn_ready && strobe;
   assign pn_advance = pn_lock || (pn_locked && chip_start);
   assign pn_step = pn_advance || (pn_stepping && !pn_ready);
 
@@ -148,7 +158,7 @@ module slot_timer (
   end
 
   // a strobe off the half-slot grid while locked restarts the fingers as the lock does
-  assign finger_restart = slot_strobe && !cfg_pn_load && (pn_ready || (pn_locked && !half_end));
+  assign finger_restart = strobe && !cfg_pn_load && (pn_ready || (pn_locked && !half_end));
 
   assign stat_pn_locked = pn_locked;
 
