@@ -246,37 +246,46 @@ class Evaluation:
             while reset_index < len(resets) and resets[reset_index][0] < rclk_units(frame.edge):
                 registers = dict(model.REGISTER_RESET)
                 reset_index += 1
-            ignored = [self.in_rclk_reset(frame.edge + index) for index in range(len(frame.data))]
-            skipped = 0
-            while skipped < len(ignored) and ignored[skipped]:
-                frame.expected[skipped] = None
-                skipped += 1
-            if any(ignored[skipped:]):
-                raise ScheduleError("ring frame at edge %d straddles an rclk reset" % frame.edge)
-            data = frame.data[skipped:]
-            for group in range(len(data) // 4):
-                command, node, high, low = data[4 * group:4 * group + 4]
-                byte_one = frame.edge + skipped + 4 * group + 1
-                byte_three = frame.edge + skipped + 4 * group + 3
-                if node != model.NODE:
-                    continue
-                address = command & 0x7F
-                if command & 0x80:
-                    value = (high << 8) | low
-                    if address in (0x01, 0x02, 0x03, 0x04) or 0x10 <= address <= 0x1B:
-                        registers[address] = value & model.REGISTER_MASK[address]
-                        writes.append((byte_three, address, registers[address]))
-                    elif address == 0x05 and value & 1:
-                        self.overrun_clears.append(self.config.window(byte_three))
-                    elif address == 0x06:
-                        self.frame_error_clears.append(self.config.window(byte_three))
-                else:
-                    if address in (0x05, 0x06):
-                        self.status_reads.append((frame, skipped + 4 * group, address, byte_one))
+            active = [not self.in_rclk_reset(frame.edge + index) for index in range(len(frame.data))]
+            for index in range(len(frame.data)):
+                sampled = rclk_units(frame.edge + index)
+                forwarded = rclk_units(frame.edge + index + 2)
+                cut = any(sampled < assert_time <= forwarded for assert_time, _ in resets)
+                if not active[index] or cut:
+                    frame.expected[index] = None
+            # the byte count restarts at each run of bytes that the ring port takes
+            runs = []
+            for index in range(len(frame.data)):
+                if active[index] and (index == 0 or not active[index - 1]):
+                    runs.append([index])
+                elif active[index]:
+                    runs[-1].append(index)
+            for taken in runs:
+                for group in range(len(taken) // 4):
+                    positions = taken[4 * group:4 * group + 4]
+                    command, node, high, low = [frame.data[position] for position in positions]
+                    byte_one = frame.edge + positions[1]
+                    byte_three = frame.edge + positions[3]
+                    if node != model.NODE:
                         continue
-                    value = registers.get(address, 0)
-                    frame.expected[skipped + 4 * group + 2] = (value >> 8, 0xFF)
-                    frame.expected[skipped + 4 * group + 3] = (value & 0xFF, 0xFF)
+                    address = command & 0x7F
+                    if command & 0x80:
+                        value = (high << 8) | low
+                        if address in (0x01, 0x02, 0x03, 0x04) or 0x10 <= address <= 0x1B:
+                            registers[address] = value & model.REGISTER_MASK[address]
+                            writes.append((byte_three, address, registers[address]))
+                        elif address == 0x05 and value & 1:
+                            self.overrun_clears.append(self.config.window(byte_three))
+                        elif address == 0x06:
+                            self.frame_error_clears.append(self.config.window(byte_three))
+                    else:
+                        if address in (0x05, 0x06):
+                            self.status_reads.append((frame, positions[0], address, byte_one))
+                            continue
+                        value = registers.get(address, 0)
+                        for position, byte in ((positions[2], value >> 8), (positions[3], value & 0xFF)):
+                            if frame.expected[position] is not None:
+                                frame.expected[position] = (byte, 0xFF)
         self.registers_final = registers
         self.writes = writes
 
@@ -433,28 +442,59 @@ class Evaluation:
             burst.start_latest = max(latest, previous_end[1])
             length = 2 * len(burst.chips) + 8
             stall = stalls.get(index)
+            if stall is not None and stall.outcome == "cut":
+                end_earliest = burst.start_earliest + stall.delay + stall.length
+            elif stall is not None:
+                end_earliest = burst.start_earliest + length + stall.length
+            else:
+                end_earliest = burst.start_earliest + length
             extra = stall.delay + stall.length if stall else 0
-            end_earliest = burst.start_earliest + length
             end_latest = burst.start_latest + int(length * slow) + 40 + extra
             if burst.kill is not None and burst.start_earliest >= burst.kill:
                 continue
             if burst.kill is not None and end_latest + 20 > burst.kill:
-                if burst.start_latest + 100 > burst.kill:
-                    raise ScheduleError("dclk reset too near the start of burst %d" % index)
                 burst.mode = 2
             burst.measure_solve = burst.number == 1 and previous_end[1] < burst.write_edge
             burst.figure = len(burst.carriers) == 3 and run.figures and burst.mode == 0
+            burst.end_earliest = end_earliest
+            burst.end_latest = end_latest
             previous_end = (end_earliest, end_latest)
-            self.check_overwrite(burst, stall, slow)
+            self.check_cut(burst, stall, slow)
             kept.append(burst)
         self.bursts = kept
         if kept:
             run.end_cycle = max(run.end_cycle, previous_end[1] + 500)
 
-    def check_overwrite(self, burst, stall, slow):
+    def next_weights(self, burst):
+        """earliest and latest cycle of the first weight write of the half-slot after the burst's"""
+        halves = burst.epoch_halves
+        for later in halves[halves.index(burst.half_slot) + 1:]:
+            enabled = [finger for finger in range(12) if later.enabled[finger]]
+            if later.dropped:
+                return None
+            if enabled:
+                first = min(model.sample_cycle(later.start, model.PILOT_LAST, later.offsets[finger], finger // 4)
+                            for finger in enabled)
+                return first + 3, later.pilot_edge + 96
+        return None
+
+    def check_cut(self, burst, stall, slow):
+        """a burst is cut by an overwrite of a chip it has yet to read, by the next half-slot's first
+        weight write while it still reads, or at that write while it waits"""
         half = burst.half_slot
         halves = burst.epoch_halves
-        cut_sure = False
+        sure = []
+        possible = []
+        weights = self.next_weights(burst)
+        if weights is not None and burst.mode != 2:
+            if burst.start_earliest > weights[1] + 10:
+                sure.append("waiting at the next half-slot's first weight write")
+            elif burst.start_latest > weights[0] - 10:
+                possible.append("may still wait at the next half-slot's first weight write")
+            elif stall is not None and stall.delay < 24 and burst.start_earliest + stall.length > weights[1] + 40:
+                sure.append("reading at the next half-slot's first weight write")
+            elif burst.end_latest > weights[0] - 40:
+                possible.append("may still read at the next half-slot's first weight write")
         for position, (carrier, _) in enumerate(burst.chips):
             data_chip = (position % 400) + (0 if burst.number == 1 else 400)
             overwrite = model.overwrite_cycle(halves, half, carrier, data_chip)
@@ -466,28 +506,30 @@ class Evaluation:
                 read_latest += stall.delay + stall.length + 8
                 if position * 2 > stall.delay + 24:
                     read_earliest += stall.length
-            if stall is not None and stall.outcome == "cut":
-                if read_earliest > overwrite + 40:
-                    cut_sure = True
-                continue
+            if read_earliest > overwrite + 40:
+                sure.append("overwrite of chip %d" % position)
+                break
             if read_latest > overwrite - 40:
-                raise ScheduleError("burst %d chip %d may be overwritten before it is read (margin %d)" %
-                                    (burst.index, position, overwrite - read_latest))
+                possible.append("chip %d may be overwritten before it is read (margin %d)" %
+                                (position, overwrite - read_latest))
         if stall is not None and stall.outcome == "cut":
-            if not cut_sure:
-                raise ScheduleError("stall of burst %d does not surely overrun" % burst.index)
+            if not sure:
+                raise ScheduleError("stall of burst %d does not surely cut it" % burst.index)
             burst.mode = 1
-            self.overrun.change(burst.start_earliest * UNITS, (burst.start_latest + 20000) * UNITS, 1)
-        if stall is not None:
+            self.overrun.change(burst.start_earliest * UNITS, (burst.end_latest + 200) * UNITS, 1)
+            self.run.notes.append("burst %d stalled %d cycles: cut by %s" % (burst.index, stall.length, sure[0]))
+        elif sure or possible:
+            if burst.mode != 2:
+                raise ScheduleError("burst %d: %s" % (burst.index, (sure + possible)[0]))
+        if stall is not None and stall.outcome == "exact":
             margins = []
             for position, (carrier, _) in enumerate(burst.chips):
                 data_chip = (position % 400) + (0 if burst.number == 1 else 400)
                 overwrite = model.overwrite_cycle(halves, half, carrier, data_chip)
                 if overwrite is not None and position * 2 > stall.delay:
-                    margins.append(overwrite - (burst.write_edge + 2 * position))
-            self.run.notes.append("burst %d stalled %d cycles (%s), overwrite of its tightest chip %d cycles "
-                                  "after the burst's last sample write" %
-                                  (burst.index, stall.length, stall.outcome, min(margins)))
+                    margins.append(overwrite - burst.start_latest - stall.length - 2 * position)
+            self.run.notes.append("burst %d stalled %d cycles: read %d cycles or more before the overwrite of "
+                                  "its tightest chip" % (burst.index, stall.length, min(margins)))
 
     def status(self):
         run = self.run
@@ -549,8 +591,10 @@ class Evaluation:
                 else:
                     run.notes.append("read of 0x%02x at rclk edge %d: bits %d+ unchecked" %
                                      (address, byte_one, shift))
-            frame.expected[offset + 2] = ((value >> 8) & 0xFF, (mask >> 8) & 0xFF)
-            frame.expected[offset + 3] = (value & 0xFF, mask & 0xFF)
+            if frame.expected[offset + 2] is not None:
+                frame.expected[offset + 2] = ((value >> 8) & 0xFF, (mask >> 8) & 0xFF)
+            if frame.expected[offset + 3] is not None:
+                frame.expected[offset + 3] = (value & 0xFF, mask & 0xFF)
 
 
 RING_RELOAD = model.RING_WINDOW

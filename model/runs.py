@@ -32,7 +32,8 @@ def workload():
 
 
 def one_offset():
-    run = Run("one_offset", 1)
+    # a second half-slot, so that burst 2 drains while four fingers of each carrier write in consecutive cycles
+    run = Run("one_offset", 2)
     common_startup(run, default_settings(offsets=[150] * 12, load=0x0400))
     status_reads(run, half_slot_cycle(0, 300), half_slot_cycle(0, 400), 5000)
     return run
@@ -52,22 +53,25 @@ def offset_range():
 
 
 def stall():
-    run = Run("stall", 3, ready_low=0)
+    run = Run("stall", 4, ready_low=0)
     common_startup(run, default_settings())
-    # burst 0 is half-slot 0 burst 1: carrier 0 cut, carriers 1 and 2 dropped
-    run.stall(0, 0, 16000, "cut")
-    # burst 1 is half-slot 0 burst 2: just over the margin, carrier 2 cut
-    run.stall(1, 0, 5572, "cut")
-    run.read(STATUS, half_slot_cycle(1, 150))
+    # burst 0 (half-slot 0, burst 1) stalls until half-slot 1 writes its first weight: carrier 0 is cut by
+    # the overwrite, burst 1 still waits at that write, and burst 2 is requested behind both
+    run.stall(0, 0, 100000, "cut")
+    run.stall(1, 0, 0, "cut")
+    # carrier 0 off for half-slot 2, so burst 3 still reads carrier 0 when half-slot 2 writes its first weight
+    run.write(CTRL, 0x6, half_slot_cycle(1, 200))
+    run.stall(3, 0, 60000, "cut")
+    run.write(CTRL, 0x7, half_slot_cycle(2, 200))
+    # burst 5 (half-slot 2, burst 2, carriers 1 and 2): just over the margin, carrier 2 cut
+    run.stall(5, 0, 6372, "cut")
+    run.read(STATUS, half_slot_cycle(3, 150))
     run.write(STATUS, 0x0000)
     run.read(STATUS)
-    run.write(STATUS, 0x0001, half_slot_cycle(1, 250))
-    run.read(STATUS, half_slot_cycle(1, 300))
-    # burst 3 is half-slot 1 burst 2, still stalled when half-slot 2 requests its burst 1, which waits
-    run.stall(3, 0, 58000, "cut")
-    run.read(STATUS, half_slot_cycle(2, 700))
-    # burst 5 is half-slot 2 burst 2: just under the margin
-    run.stall(5, 0, 5022, "exact")
+    run.write(STATUS, 0x0001, half_slot_cycle(3, 250))
+    run.read(STATUS, half_slot_cycle(3, 300))
+    # burst 7 (half-slot 3, burst 2): just under the margin
+    run.stall(7, 0, 5022, "exact")
     return run
 
 
@@ -203,6 +207,8 @@ def ring():
 
     # rclk reset alone over the lock and every finger's first boundary
     reset_edge = rclk_edge_after(half_slot_cycle(1) - 3000)
+    # bytes sampled just before the reset are not forwarded once it is asserted
+    run.frame([0x00, 0x22, 0x12, 0x34, 0x81, 0x21, 0x00, 0x00], edge=reset_edge - 6)
     run.frame([0x81, 0x21, 0x00, 0x00], edge=reset_edge + 10)
     run.frame([0x00, 0x21, 0x00, 0x00], edge=reset_edge + 20)
     first = run.rclk_reset(reset_edge, rclk_edge_after(half_slot_cycle(1) + 5000))
@@ -268,6 +274,16 @@ def lane_faults():
     for index in range(slot - 2, slot + 24):
         lane0.jitter[index] = 0
     run.read(FRAME_ERR, half_slot_cycle(1, 200))
+    # the same on lane 1
+    slot = int((half_slot_cycle(1, 700) * 64 - lane1.base) // 256)
+    while (slot - lane1.frame_phase) % 3:
+        slot += 1
+    lane1.frame_overrides.append((slot, slot + 5, 0))
+    lane1.fast.append((slot + 6, slot + 8, lane1.slot_time(slot + 6) + 3, 32, 24, 0))
+    lane1.frame_overrides.append((slot + 9, slot + 20, 0))
+    for index in range(slot - 2, slot + 24):
+        lane1.jitter[index] = 0
+    run.read(FRAME_ERR, half_slot_cycle(1, 760))
     status_reads(run, half_slot_cycle(1, 300), half_slot_cycle(1, 400), 5000)
     return run
 
