@@ -19,31 +19,91 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "dclk", "period_ns": 8.477, "target_ns": 8.477},
-    {"port": "rxclk0", "period_ns": 33.908, "target_ns": 33.908},
-    {"port": "rxclk1", "period_ns": 33.908, "target_ns": 33.908},
-    {"port": "rclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "dclk",
+      "period_ns": 8.477,
+      "target_ns": 8.477
+    },
+    {
+      "port": "rxclk0",
+      "period_ns": 33.908,
+      "target_ns": 33.908
+    },
+    {
+      "port": "rxclk1",
+      "period_ns": 33.908,
+      "target_ns": 33.908
+    },
+    {
+      "port": "rclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_dclk_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_dclk_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rx0_n", "active": "low", "sync": false},
-    {"port": "rst_rx1_n", "active": "low", "sync": false},
-    {"port": "rst_rclk_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rx0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rx1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rclk_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "churr_demod_tb",
-    "files": ["tb/churr_demod_tb.sv"],
+    "files": [
+      "tb/churr_demod_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=one_offset",
+      "+test=offset_range",
+      "+test=stall",
+      "+test=config_change",
+      "+test=reset_dclk",
+      "+test=reset_lanes",
+      "+test=ring",
+      "+test=lane_faults"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/churr_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/churr_demod_func.sdc"]},
-  "goal": {"figure": "bench_combine_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/churr_demod_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_combine_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
