@@ -480,47 +480,55 @@ class Evaluation:
 
     def check_cut(self, burst, stall, slow):
         """a burst is cut by an overwrite of a chip it has yet to read, by the next half-slot's first
-        weight write while it still reads, or at that write while it waits"""
+        weight write while it still reads, or at that write while it waits; gives the range of chip
+        positions at which the cut may first show"""
         half = burst.half_slot
         halves = burst.epoch_halves
         sure = []
         possible = []
         weights = self.next_weights(burst)
+        waiting = False
         if weights is not None and burst.mode != 2:
             if burst.start_earliest > weights[1] + 10:
-                sure.append("waiting at the next half-slot's first weight write")
+                waiting = True
+                sure.append((0, "waiting at the next half-slot's first weight write"))
             elif burst.start_latest > weights[0] - 10:
-                possible.append("may still wait at the next half-slot's first weight write")
-            elif stall is not None and stall.delay < 24 and burst.start_earliest + stall.length > weights[1] + 40:
-                sure.append("reading at the next half-slot's first weight write")
-            elif burst.end_latest > weights[0] - 40:
-                possible.append("may still read at the next half-slot's first weight write")
+                possible.append((0, "may still wait at the next half-slot's first weight write"))
         for position, (carrier, _) in enumerate(burst.chips):
+            if waiting:
+                break
             data_chip = (position % 400) + (0 if burst.number == 1 else 400)
-            overwrite = model.overwrite_cycle(halves, half, carrier, data_chip)
-            if overwrite is None:
-                continue
             read_latest = burst.start_latest + int(2 * position * slow) + 8
             read_earliest = burst.start_earliest + 2 * position - 24
             if stall is not None:
-                read_latest += stall.delay + stall.length + 8
-                if position * 2 > stall.delay + 24:
+                if 2 * position >= stall.delay + 4:
+                    read_latest += stall.delay + stall.length + 8
+                if 2 * position > stall.delay + 24:
                     read_earliest += stall.length
-            if read_earliest > overwrite + 40:
-                sure.append("overwrite of chip %d" % position)
+            overwrite = model.overwrite_cycle(halves, half, carrier, data_chip)
+            if overwrite is not None:
+                if read_earliest > overwrite + 100:
+                    sure.append((position, "overwrite of chip %d" % position))
+                elif read_latest > overwrite - 40:
+                    possible.append((position, "chip %d may be overwritten before it is read" % position))
+            if weights is not None and burst.mode != 2:
+                if read_earliest > weights[1] + 40:
+                    sure.append((position, "reading at the next half-slot's first weight write"))
+                elif read_latest > weights[0] - 40:
+                    possible.append((position, "may still read at the next half-slot's first weight write"))
+            if sure:
                 break
-            if read_latest > overwrite - 40:
-                possible.append("chip %d may be overwritten before it is read (margin %d)" %
-                                (position, overwrite - read_latest))
         if stall is not None and stall.outcome == "cut":
             if not sure:
                 raise ScheduleError("stall of burst %d does not surely cut it" % burst.index)
             burst.mode = 1
+            burst.cut_range = (min(position for position, _ in possible + sure), sure[0][0])
             self.overrun.change(burst.start_earliest * UNITS, (burst.end_latest + 200) * UNITS, 1)
-            self.run.notes.append("burst %d stalled %d cycles: cut by %s" % (burst.index, stall.length, sure[0]))
+            self.run.notes.append("burst %d stalled %d cycles: cut by %s, first zero chip at %d to %d" %
+                                  (burst.index, stall.length, sure[0][1], burst.cut_range[0], burst.cut_range[1]))
         elif sure or possible:
             if burst.mode != 2:
-                raise ScheduleError("burst %d: %s" % (burst.index, (sure + possible)[0]))
+                raise ScheduleError("burst %d: %s" % (burst.index, (sure + possible)[0][1]))
         if stall is not None and stall.outcome == "exact":
             margins = []
             for position, (carrier, _) in enumerate(burst.chips):
@@ -528,8 +536,12 @@ class Evaluation:
                 overwrite = model.overwrite_cycle(halves, half, carrier, data_chip)
                 if overwrite is not None and position * 2 > stall.delay:
                     margins.append(overwrite - burst.start_latest - stall.length - 2 * position)
-            self.run.notes.append("burst %d stalled %d cycles: read %d cycles or more before the overwrite of "
-                                  "its tightest chip" % (burst.index, stall.length, min(margins)))
+            if margins:
+                self.run.notes.append("burst %d stalled %d cycles: read %d cycles or more before the overwrite "
+                                      "of its tightest chip" % (burst.index, stall.length, min(margins)))
+            else:
+                self.run.notes.append("burst %d stalled %d cycles: none of its chips is overwritten" %
+                                      (burst.index, stall.length))
 
     def status(self):
         run = self.run
@@ -667,6 +679,8 @@ def expect_file(run, evaluation):
         lines.append(word((0xB << 28) | (burst.mode << 24) | (len(burst.carriers) << 16) | len(burst.chips)))
         lines.append(word(burst.write_edge))
         lines.append(word(flags))
+        first, last = getattr(burst, "cut_range", (0, 0xFFFF))
+        lines.append(word((last << 16) | first))
         for carrier, value in burst.chips:
             if value is model.UNKNOWN:
                 lines.append(word((1 << 27) | (carrier << 24)))

@@ -41,8 +41,9 @@ def one_offset():
 
 def offset_range():
     run = Run("offset_range", 2)
-    first = [-1, 0, 335, 336, -512, 511, 40, 290, 7, 100, 200, 334]
-    second = [336, 335, 0, -1, 511, -512, 33, 290, 15, 92, 200, 511]
+    # finger 1 is the latest by 85 samples in half-slot 0, so burst 2 must wait for its last chip
+    first = [-1, 336, 0, 200, -512, 40, 41, 150, 7, 100, 200, 250]
+    second = [335, -1, 511, 0, 336, 33, 41, -512, 15, 92, 200, 334]
     common_startup(run, default_settings(offsets=first, load=0))
     run.configure(offsets_settings(second) + [(LOAD, 1)], cycle=half_slot_cycle(0, 700))
     run.read(LOAD)
@@ -72,6 +73,26 @@ def stall():
     run.read(STATUS, half_slot_cycle(3, 300))
     # burst 7 (half-slot 3, burst 2): just under the margin
     run.stall(7, 0, 5022, "exact")
+    return run
+
+
+def drain_rules():
+    # each half-slot has one carrier, which the next half-slot leaves off, so nothing overwrites its chips
+    run = Run("drain_rules", 3, ready_low=0)
+    common_startup(run, default_settings(carriers=0x1))
+    # burst 0 stalls past half-slot 1's first weight write, and burst 1 still waits at that write
+    run.stall(0, 0, 100000, "cut")
+    run.stall(1, 0, 0, "cut")
+    run.write(CTRL, 0x2, half_slot_cycle(0, 200))
+    # burst 3 still reads when half-slot 2 writes its first weight
+    run.stall(3, 0, 60000, "cut")
+    run.write(CTRL, 0x4, half_slot_cycle(1, 200))
+    # burst 5 stalls, but no finger writes its chips again before it ends
+    run.stall(5, 0, 30000, "exact")
+    run.write(CTRL, 0x1, half_slot_cycle(2, 200))
+    run.read(STATUS, half_slot_cycle(2, 250))
+    run.write(STATUS, 0x0001)
+    run.read(STATUS, half_slot_cycle(2, 300))
     return run
 
 
@@ -288,4 +309,4 @@ def lane_faults():
     return run
 
 
-RUNS = [workload, one_offset, offset_range, stall, config_change, reset_dclk, reset_lanes, ring, lane_faults]
+RUNS = [workload, one_offset, offset_range, stall, drain_rules, config_change, reset_dclk, reset_lanes, ring, lane_faults]

@@ -141,6 +141,8 @@ module churr_demod_tb;
   int unsigned burst_edge [LIST];
   int unsigned burst_flags [LIST];
   int unsigned burst_base [LIST];
+  int unsigned burst_cut_first [LIST];
+  int unsigned burst_cut_last [LIST];
 
   // clock counters
   int unsigned dclk_edge = 0;
@@ -302,8 +304,10 @@ module churr_demod_tb;
       burst_chips[burst] = expect_words[index][15:0];
       burst_edge[burst] = expect_words[index + 1];
       burst_flags[burst] = expect_words[index + 2];
-      burst_base[burst] = index + 3;
-      index += 3 + burst_chips[burst];
+      burst_cut_first[burst] = expect_words[index + 3][15:0];
+      burst_cut_last[burst] = expect_words[index + 3][31:16];
+      burst_base[burst] = index + 4;
+      index += 4 + burst_chips[burst];
     end
     loaded = 1'b1;
   endtask
@@ -647,6 +651,10 @@ module churr_demod_tb;
       if (burst_mode[burst_index] == 1 && out_i == 12'h000 && out_q == 12'h000) begin
         burst_cut = 1'b1;
         cut_carrier = out_carrier;
+        if (burst_position < burst_cut_first[burst_index] || burst_position > burst_cut_last[burst_index]) begin
+          fail($sformatf("burst %0d cut at chip %0d, outside chips %0d to %0d where the overrun rules put it",
+                         burst_index, burst_position, burst_cut_first[burst_index], burst_cut_last[burst_index]));
+        end
       end
       else begin
         fail($sformatf("burst %0d chip %0d carrier %0d: %0d %0d, expected %0d %0d", burst_index,
@@ -656,6 +664,9 @@ module churr_demod_tb;
     end
     previous_transfer = cycle;
     burst_position++;
+    if (burst_mode[burst_index] == 1 && !burst_cut && burst_position > burst_cut_last[burst_index]) begin
+      fail($sformatf("burst %0d not cut by chip %0d", burst_index, burst_cut_last[burst_index]));
+    end
     if (burst_position == burst_chips[burst_index]) begin
       finish_burst(cycle);
     end
