@@ -22,6 +22,7 @@ module rx_lane (
   logic [3:0] wr_ptr_next;
   logic       full;
   logic       write;
+  logic [16:0] entry_word [8];
 
   // held while the lane or the core is in reset
   reset_sync u_core_reset (
@@ -80,12 +81,16 @@ module rx_lane (
     end
   end
 
-  always_ff @(posedge rxclk or negedge lane_rst_n) begin
-    if (!lane_rst_n) begin
-      fifo_words <= '0;
-    end else if (write) begin
-      fifo_words[17*wr_ptr[2:0] +: 17] <= {frame_rise, i_rise, q_fall};
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    always_ff @(posedge rxclk or negedge lane_rst_n) begin
+      if (!lane_rst_n) begin
+        entry_word[entry] <= '0;
+      end else if (write && wr_ptr[2:0] == entry) begin
+        entry_word[entry] <= {frame_rise, i_rise, q_fall};
+      end
     end
+
+    assign fifo_words[17*entry +: 17] = entry_word[entry];
   end
 
 endmodule
