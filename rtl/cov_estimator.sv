@@ -42,14 +42,20 @@ module cov_estimator (
   logic signed [8:0]  product_y1i;
   logic signed [8:0]  product_y1q;
 
-  logic signed [17:0] square_y0i;
-  logic signed [17:0] square_y0q;
-  logic signed [17:0] square_y1i;
-  logic signed [17:0] square_y1q;
-  logic signed [17:0] cross_ii;
-  logic signed [17:0] cross_qq;
-  logic signed [17:0] cross_qi;
-  logic signed [17:0] cross_iq;
+  logic               partial_valid;
+  logic [3:0]         partial_finger;
+  logic               partial_first;
+  logic               partial_last;
+  logic [3:0]         partial_hs;
+  logic signed [8:0]  partial_y0i;
+  logic signed [8:0]  partial_y0q;
+  logic signed [8:0]  partial_y1i;
+  logic signed [8:0]  partial_y1q;
+  logic signed [8:0]  operand_a [8];
+  logic signed [8:0]  operand_b [8];
+  logic signed [13:0] partial_low [8];
+  logic signed [13:0] partial_high [8];
+  logic signed [17:0] full [8];
 
   logic [23:0]        sum_r00;
   logic [23:0]        sum_r11;
@@ -81,37 +87,75 @@ module cov_estimator (
   logic [FINGERS-1:0] bank_enable;
   logic [FINGERS-1:0] bank_clk;
 
-  // chip products
-  assign square_y0i = pil_y0i * pil_y0i;
-  assign square_y0q = pil_y0q * pil_y0q;
-  assign square_y1i = pil_y1i * pil_y1i;
-  assign square_y1q = pil_y1q * pil_y1q;
-  assign cross_ii = pil_y0i * pil_y1i;
-  assign cross_qq = pil_y0q * pil_y1q;
-  assign cross_qi = pil_y0q * pil_y1i;
-  assign cross_iq = pil_y0i * pil_y1q;
+  // chip products: squares of y0 and y1, then the cross terms
+  assign operand_a[0] = pil_y0i;
+  assign operand_b[0] = pil_y0i;
+  assign operand_a[1] = pil_y0q;
+  assign operand_b[1] = pil_y0q;
+  assign operand_a[2] = pil_y1i;
+  assign operand_b[2] = pil_y1i;
+  assign operand_a[3] = pil_y1q;
+  assign operand_b[3] = pil_y1q;
+  assign operand_a[4] = pil_y0i;
+  assign operand_b[4] = pil_y1i;
+  assign operand_a[5] = pil_y0q;
+  assign operand_b[5] = pil_y1q;
+  assign operand_a[6] = pil_y0q;
+  assign operand_b[6] = pil_y1i;
+  assign operand_a[7] = pil_y0i;
+  assign operand_b[7] = pil_y1q;
+
+  // partial products split at bit 4 of the second operand, since a whole 9x9 product and its sum
+  // do not fit one cycle at the slow corner
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= pil_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_finger <= pil_finger;
+    partial_first <= pil_first;
+    partial_last <= pil_last;
+    partial_hs <= pil_hs;
+    partial_y0i <= pil_y0i;
+    partial_y0q <= pil_y0q;
+    partial_y1i <= pil_y1i;
+    partial_y1q <= pil_y1q;
+  end
+
+  for (genvar m = 0; m < 8; m++) begin : g_partial
+    always_ff @(posedge clk) begin
+      partial_low[m] <= operand_a[m] * $signed({1'b0, operand_b[m][3:0]});
+      partial_high[m] <= operand_a[m] * $signed(operand_b[m][8:4]);
+    end
+
+    assign full[m] = 18'(partial_low[m]) + (18'(partial_high[m]) <<< 4);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= pil_valid;
+      product_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_finger <= pil_finger;
-    product_first <= pil_first;
-    product_last <= pil_last;
-    product_hs <= pil_hs;
-    product_r00 <= $unsigned(square_y0i) + $unsigned(square_y0q);
-    product_r11 <= $unsigned(square_y1i) + $unsigned(square_y1q);
-    product_ar <= 19'(cross_ii) + 19'(cross_qq);
-    product_ai <= 19'(cross_qi) - 19'(cross_iq);
-    product_y0i <= pil_y0i;
-    product_y0q <= pil_y0q;
-    product_y1i <= pil_y1i;
-    product_y1q <= pil_y1q;
+    product_finger <= partial_finger;
+    product_first <= partial_first;
+    product_last <= partial_last;
+    product_hs <= partial_hs;
+    product_r00 <= $unsigned(full[0]) + $unsigned(full[1]);
+    product_r11 <= $unsigned(full[2]) + $unsigned(full[3]);
+    product_ar <= 19'(full[4]) + 19'(full[5]);
+    product_ai <= 19'(full[6]) - 19'(full[7]);
+    product_y0i <= partial_y0i;
+    product_y0q <= partial_y0q;
+    product_y1i <= partial_y1i;
+    product_y1q <= partial_y1q;
   end
 
   // one-cycle accumulate: read, add and write back the chip's finger
