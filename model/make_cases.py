@@ -442,7 +442,7 @@ class Evaluation:
             burst.start_latest = max(latest, previous_end[1])
             length = 2 * len(burst.chips) + 8
             stall = stalls.get(index)
-            if stall is not None and stall.outcome == "cut":
+            if stall is not None and stall.outcome in ("cut", "reset"):
                 end_earliest = burst.start_earliest + stall.delay + stall.length
             elif stall is not None:
                 end_earliest = burst.start_earliest + length + stall.length

@@ -36,6 +36,8 @@ def one_offset():
     run = Run("one_offset", 2)
     common_startup(run, default_settings(offsets=[150] * 12, load=0x0400))
     status_reads(run, half_slot_cycle(0, 300), half_slot_cycle(0, 400), 5000)
+    # then finger 6 alone at the end of the range, so burst 2 must wait for its last chip
+    run.write(offset(6), 335, half_slot_cycle(0, 700))
     return run
 
 
@@ -120,10 +122,12 @@ def config_change():
 
 
 def reset_dclk():
-    run = Run("reset_dclk", 2)
+    run = Run("reset_dclk", 3)
     common_startup(run, default_settings())
     status_reads(run, half_slot_cycle(0, 200), half_slot_cycle(0, 300), 5000)
-    assert_cycle = half_slot_cycle(0, 0) + 58900
+    # burst 0 is held by out_ready and burst 1 waits behind it when the reset comes
+    run.stall(0, 0, 60000, "reset")
+    assert_cycle = half_slot_cycle(1, 0) + 6000
     edge_one = run.dclk_reset(assert_cycle, 300)
     # ring traffic during the reset, the second offset write ending just after the release
     release_edge = rclk_edge_after(edge_one)
@@ -135,11 +139,11 @@ def reset_dclk():
     run.read(offset(3))
     run.read(FINGER_EN)
     run.read(STATUS, edge=release_edge + 60)
-    run.write(PN_PHASE, PHASE + 1024, edge=release_edge + 70)
+    run.write(PN_PHASE, PHASE + 2048, edge=release_edge + 70)
     run.read(PN_PHASE)
     run.read(STATUS, edge=release_edge + 140)
-    run.tick_strobe(half_slot_cycle(1))
-    status_reads(run, half_slot_cycle(1, 300), half_slot_cycle(1, 400), 5000)
+    run.tick_strobe(half_slot_cycle(2))
+    status_reads(run, half_slot_cycle(2, 300), half_slot_cycle(2, 400), 5000)
     return run
 
 
@@ -225,6 +229,17 @@ def ring():
     early = frame.edge_cycle() + 400
     run.tick_strobe(early - (early - 24) % 12)
     run.read(STATUS, half_slot_cycle(0, 330))
+
+    # rclk reset alone while the load is pending: its first transfer loads the default phase into the
+    # shadow, which must not move the pending load
+    reset_edge = rclk_edge_after(half_slot_cycle(0, 420))
+    first = run.rclk_reset(reset_edge, reset_edge + 50)
+    run.write(CTRL, 0x7, edge=first)
+    run.write(FINGER_EN, 0xFFF)
+    run.write(LOAD, 0x100)
+    for finger in range(12):
+        run.write(offset(finger), WORKLOAD_OFFSETS[finger])
+    run.read(PN_PHASE)
 
     # rclk reset alone over the lock and every finger's first boundary
     reset_edge = rclk_edge_after(half_slot_cycle(1) - 3000)
