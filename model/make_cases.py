@@ -52,10 +52,9 @@ def frame_phase(lane):
 
 
 class Frame:
-    def __init__(self, edge, data, note):
+    def __init__(self, edge, data):
         self.edge = edge
         self.data = list(data)
-        self.note = note
         self.expected = [(byte, 0xFF) for byte in self.data]
 
     def edge_cycle(self):
@@ -82,7 +81,6 @@ class Run:
         self.frames = []
         self.stalls = []
         self.ring_cursor = 0
-        self.variants = {}
         self.notes = []
 
     # stimulus helpers
@@ -96,20 +94,20 @@ class Run:
             raise ScheduleError("strobe off the carrier grid")
         self.strobes.append(cycle - 1)
 
-    def frame(self, data, cycle=None, edge=None, note=""):
+    def frame(self, data, cycle=None, edge=None):
         if edge is None:
             edge = rclk_edge_after(cycle) if cycle is not None else self.ring_cursor
         edge = max(edge, self.ring_cursor)
-        frame = Frame(edge, data, note)
+        frame = Frame(edge, data)
         self.frames.append(frame)
         self.ring_cursor = edge + len(frame.data) + 1
         return frame
 
     def write(self, address, value, cycle=None, edge=None, node=model.NODE):
-        return self.frame([0x80 | address, node, (value >> 8) & 0xFF, value & 0xFF], cycle, edge, "write")
+        return self.frame([0x80 | address, node, (value >> 8) & 0xFF, value & 0xFF], cycle, edge)
 
     def read(self, address, cycle=None, edge=None, node=model.NODE):
-        return self.frame([address, node, 0, 0], cycle, edge, "read")
+        return self.frame([address, node, 0, 0], cycle, edge)
 
     def configure(self, settings, cycle=None, edge=None):
         first = None
@@ -235,7 +233,6 @@ class Evaluation:
         registers = dict(model.REGISTER_RESET)
         resets = sorted(run.resets["rclk"])
         reset_index = 0
-        self.reads = []
         self.status_reads = []
         writes = []
         last_edge = -10

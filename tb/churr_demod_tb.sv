@@ -517,7 +517,6 @@ module churr_demod_tb;
   int burst_index = 0;
   int unsigned burst_position = 0;
   int unsigned burst_start = 0;
-  int unsigned burst_last = 0;
   bit burst_cut = 1'b0;
   bit burst_done = 1'b0;
   logic [1:0] cut_carrier = 2'd0;
@@ -536,7 +535,6 @@ module churr_demod_tb;
   bit combine_pending = 1'b0;
   int chips_checked = 0;
   int chips_unchecked = 0;
-  bit dclk_in_reset = 1'b1;
 
   function automatic void close_burst();
     if (burst_open) begin
@@ -553,7 +551,6 @@ module churr_demod_tb;
   endfunction
 
   function automatic void dclk_reset_begins();
-    dclk_in_reset = 1'b1;
     if (burst_open) begin
       if (burst_mode[burst_index] != 2) begin
         fail($sformatf("burst %0d open at a dclk reset", burst_index));
@@ -683,14 +680,8 @@ module churr_demod_tb;
     bit ready;
     bit transfer;
     if (loaded && !finished) begin
-      if (!rst_dclk_n) begin
-        dclk_in_reset = 1'b1;
-        if (out_valid !== 1'b0 && dclk_edge > 0) begin
-          fail("out_valid not low during the dclk reset");
-        end
-      end
-      else begin
-        dclk_in_reset = 1'b0;
+      if (!rst_dclk_n && out_valid !== 1'b0 && dclk_edge > 0) begin
+        fail("out_valid not low during the dclk reset");
       end
 
       slot_strobe <= 1'b0;
