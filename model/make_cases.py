@@ -427,7 +427,8 @@ class Evaluation:
         self.overrun = Signal(0)
         previous_end = (0, 0)
         kept = []
-        for index, burst in enumerate(bursts):
+        for burst in bursts:
+            index = len(kept)
             burst.index = index
             if burst.number == 1:
                 earliest = burst.write_edge + 1
@@ -435,6 +436,18 @@ class Evaluation:
             else:
                 earliest = burst.write_edge + 3
                 latest = burst.write_edge + 200
+            # at most two requested bursts wait; a third request is dropped
+            waiting_sure = [other for other in kept if other.start_earliest > latest]
+            waiting_maybe = [other for other in kept if other.start_latest >= earliest and other not in waiting_sure]
+            if burst.kill is None or earliest < burst.kill:
+                if len(waiting_sure) >= 2:
+                    burst.index = None
+                    self.overrun.change(earliest * UNITS, (latest + 2) * UNITS, 1)
+                    self.run.notes.append("burst of the half-slot at cycle %d dropped: two bursts wait" %
+                                          burst.half_slot.start)
+                    continue
+                if len(waiting_sure) + len(waiting_maybe) >= 2:
+                    raise ScheduleError("burst %d may find two bursts waiting" % index)
             burst.start_earliest = max(earliest, previous_end[0])
             burst.start_latest = max(latest, previous_end[1])
             length = 2 * len(burst.chips) + 8

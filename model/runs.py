@@ -98,6 +98,19 @@ def drain_rules():
     return run
 
 
+def burst_queue():
+    # burst 0 stalls until a third burst is requested behind it, which is dropped
+    run = Run("burst_queue", 3, ready_low=0)
+    common_startup(run, default_settings())
+    run.stall(0, 0, 150000, "cut")
+    run.stall(1, 0, 0, "cut")
+    run.stall(2, 0, 0, "cut")
+    run.read(STATUS, half_slot_cycle(2, 300))
+    run.write(STATUS, 0x0001)
+    run.read(STATUS, half_slot_cycle(2, 350))
+    return run
+
+
 def config_change():
     run = Run("config_change", 2)
     common_startup(run, default_settings(carriers=0x5, fingers=0x7FF))
@@ -324,4 +337,4 @@ def lane_faults():
     return run
 
 
-RUNS = [workload, one_offset, offset_range, stall, drain_rules, config_change, reset_dclk, reset_lanes, ring, lane_faults]
+RUNS = [workload, one_offset, offset_range, stall, drain_rules, burst_queue, config_change, reset_dclk, reset_lanes, ring, lane_faults]
