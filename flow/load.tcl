@@ -17,8 +17,9 @@ proc read_abstracts {} {
     }
 }
 
-# the flow times shift paths with the functional constraints by leaving the test inputs free
-# a name in the constraints that matches nothing stops the flow
+# A name in the constraints that matches nothing stops the flow. The flow times shift paths with the
+# functional constraints by leaving the scan enable free; test mode stays off, since it only ever changes
+# with the clocks stopped.
 proc read_constraints {} {
     global sdc
     utl::teeStringBegin
@@ -28,7 +29,6 @@ proc read_constraints {} {
         utl::error FLW 10 "constraints: $warning"
     }
     unset_case_analysis [get_ports scan_en]
-    unset_case_analysis [get_ports test_mode]
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 

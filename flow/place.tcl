@@ -35,7 +35,8 @@ set density [expr {min(0.8, max(0.6, $cell_area / $row_area + 0.15))}]
 utl::report [format "cells fill %.1f%% of the rows, placement density %.2f" [expr {100 * $cell_area / $row_area}] $density]
 
 # The placer counts the macro keep-outs as fixed cells inside each lane fence and then diverges, so the
-# fences are taken down for global placement, and set up again with their cells moved inside for the legalizer.
+# fences become plain blockages for global placement, which keep the other cells out of them. The lane
+# cells are then moved inside and the fences set up again for the legalizer.
 set fences {}
 foreach group [$block getGroups] {
     set region [$group getRegion]
@@ -43,13 +44,16 @@ foreach group [$block getGroups] {
         continue
     }
     set box [lindex [$region getBoundaries] 0]
-    lappend fences [$group getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$group getInsts]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set blockage [odb::dbBlockage_create $block {*}$corners]
+    lappend fences [$group getName] $corners [$group getInsts] $blockage
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
 }
 global_placement -timing_driven -density $density
-foreach {name box members} $fences {
-    lassign $box llx lly urx ury
+foreach {name corners members blockage} $fences {
+    odb::dbBlockage_destroy $blockage
+    lassign $corners llx lly urx ury
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $llx $lly $urx $ury
@@ -218,8 +222,10 @@ foreach chain $chains {
     incr chain_index
 }
 
-# electrical repair, then legal rows
+# electrical repair, setup repair on the placed wires, then legal rows
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -max_passes 5
 detailed_placement
 optimize_mirroring
 check_placement -verbose

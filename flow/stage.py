@@ -48,7 +48,7 @@ def main():
     os.makedirs(os.path.join(arguments.build, "logs"), exist_ok=True)
     log = os.path.join(arguments.build, "logs", f"{arguments.name}.log")
     print(f"{arguments.name}: running, log in {log}")
-    with open(log, "w") as file:
+    with open(log, "w", buffering=1) as file:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             file.write(line)

@@ -13,6 +13,10 @@ foreach lib $libs(slow) {
 read_slang -D SYNTHESIS --keep-hierarchy --top $top {*}$::env(DESIGN_FILES)
 hierarchy -check -top $top
 
+# assertions and prints are for simulation
+chformal -remove
+delete t:\$print
+
 # the solver and the combiner keep their own modules, so that their arithmetic is mapped as one piece
 foreach module {weight_solver combiner} {
     set found [string trim [tee -q -s result.string select -list-mod $module\$*]]
@@ -24,9 +28,10 @@ foreach module {weight_solver combiner} {
 }
 
 # everything else flat, with the instance paths of the RTL
-synth -top $top -run :fine
+# multipliers as Booth arrays and carry chains as Kogge-Stone trees, for the dclk period
+synth -top $top -booth -run :fine
 flatten -separator /
-synth -top $top -run fine:
+synth -top $top -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:
 opt -purge
 
 # registers named after their RTL signals
