@@ -53,7 +53,7 @@ place-report: place
 ci-flow: place
 
 ci-early: place
-	signoff run signoff/churr_demod.toml --early $(BUILD)/5_place.odb --out $(BUILD)/signoff_early
+	signoff run signoff/churr_demod.toml --early $(BUILD)/5_place.odb --out $(BUILD)/signoff_early -j $(THREADS)
 
 # the placed design against the floorplan and scan plan
 check-floorplan: place
