@@ -66,3 +66,71 @@ check-floorplan-fault: place
 		test $$? -ne 0 && grep "FAIL: utilization" $(BUILD)/check_fault_setting.log
 	CHECK_DATABASE=$(BUILD)/missing.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_fault_missing.log 2>&1; \
 		test $$? -ne 0 && grep "missing.odb" $(BUILD)/check_fault_missing.log
+
+# the project's own checks beside the sign-off command, each ending in a PASS or FAIL line and failing when it
+# cannot run; DATABASE selects the database that the layout checks read
+CHECKS ?= build/checks
+DATABASE ?= $(BUILD)/5_place.odb
+
+.PHONY: scan-shift scan-shift-fault reset-x reset-x-fault solve-bound solve-bound-fault \
+	accumulate-check accumulate-check-fault
+
+# chains traced from scan_in to scan_out in the database's netlist and shifted one clock at a time
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --database $(DATABASE) --build $(CHECKS)/scan
+
+# a bit corrupted on its way into chain 7 must show at its output, and a missing database must fail
+scan-shift-fault:
+	@mkdir -p $(CHECKS)
+	! $(PYTHON) scripts/scan_shift.py --database $(DATABASE) --build $(CHECKS)/scan_fault --corrupt-chain 7 \
+		> $(CHECKS)/scan_fault.log 2>&1
+	grep -E "^chain 7 cycle [0-9]+: scan_out" $(CHECKS)/scan_fault.log
+	grep "SCAN SHIFT FAIL" $(CHECKS)/scan_fault.log
+	! $(PYTHON) scripts/scan_shift.py --database $(CHECKS)/missing.odb --build $(CHECKS)/scan_fault \
+		> $(CHECKS)/scan_missing.log 2>&1
+	grep "SCAN SHIFT FAIL: no database" $(CHECKS)/scan_missing.log
+
+# four-state simulation of the RTL in Icarus: no control output unknown after the resets
+reset-x:
+	$(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x
+
+# an output forced unknown after reset must fail, and so must a bench that is not there
+reset-x-fault:
+	@mkdir -p $(CHECKS)
+	! $(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x_fault --cycles 4000 --force-x out_valid \
+		> $(CHECKS)/reset_x_fault.log 2>&1
+	grep -m1 "^unknown out_valid x" $(CHECKS)/reset_x_fault.log
+	grep "RESET X FAIL" $(CHECKS)/reset_x_fault.log
+	! $(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x_fault --bench tests/missing_tb.sv \
+		> $(CHECKS)/reset_x_missing.log 2>&1
+	grep "RESET X FAIL: no file tests/missing_tb.sv" $(CHECKS)/reset_x_missing.log
+
+# solve_cycles of the workload and one-offset runs of the sign-off bench held to the solve bound
+solve-bound:
+	$(PYTHON) scripts/solve_bound.py --build $(CHECKS)/bench --threads $(THREADS)
+
+# a bound below the measured figure must fail, and so must runs without their case files
+solve-bound-fault:
+	@mkdir -p $(CHECKS)
+	! $(PYTHON) scripts/solve_bound.py --build $(CHECKS)/bench --threads $(THREADS) --runs workload --limit 20 \
+		> $(CHECKS)/solve_bound_fault.log 2>&1
+	grep -E "solve_cycles [0-9]+ over 20" $(CHECKS)/solve_bound_fault.log
+	! $(PYTHON) scripts/solve_bound.py --build $(CHECKS)/bench --threads $(THREADS) --cases $(CHECKS)/missing \
+		> $(CHECKS)/solve_bound_missing.log 2>&1
+	grep "SOLVE BOUND FAIL: run workload did not end with BENCH PASS" $(CHECKS)/solve_bound_missing.log
+
+# every covariance accumulator bit of the synthesized netlist loops back to itself through logic alone
+accumulate-check:
+	$(PYTHON) scripts/accumulate_check.py --netlist $(BUILD)/1_synth.v --build $(CHECKS)/accumulate
+
+# a register added in one accumulator loop must fail, and so must a missing netlist
+accumulate-check-fault:
+	@mkdir -p $(CHECKS)/accumulate_fault
+	$(PYTHON) tests/accumulate_fault.py $(BUILD)/1_synth.v $(CHECKS)/accumulate_fault/netlist.v \
+		'u_cov_estimator/bank_ar[7]'
+	! $(PYTHON) scripts/accumulate_check.py --netlist $(CHECKS)/accumulate_fault/netlist.v \
+		--build $(CHECKS)/accumulate_fault > $(CHECKS)/accumulate_fault.log 2>&1
+	grep -F 'u_cov_estimator/bank_ar[7]$$_DFF_P_: its output does not reach its input' $(CHECKS)/accumulate_fault.log
+	! $(PYTHON) scripts/accumulate_check.py --netlist $(CHECKS)/missing.v --build $(CHECKS)/accumulate_fault \
+		> $(CHECKS)/accumulate_missing.log 2>&1
+	grep "ACCUMULATE FAIL: no netlist" $(CHECKS)/accumulate_missing.log
