@@ -71,13 +71,15 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=one_offset",
       "+test=offset_range",
       "+test=stall",
+      "+test=drain_rules",
+      "+test=burst_queue",
       "+test=config_change",
       "+test=reset_dclk",
       "+test=reset_lanes",

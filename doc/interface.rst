@@ -98,7 +98,10 @@ Within a slot the reference sample index *k* of a carrier counts that carrier's 
 is 8,192 reference samples (1,024 chips). Reference chip *m* of a half-slot covers samples 8\ *m* to
 8\ *m* + 7. Each strobe starts a new reference half-slot, and the next one starts 8,192 samples later.
 The core keeps a half-slot count *h* that advances by one at every reference half-slot start, strobe or
-not, and runs on across strobes and PN phase loads.
+not, and runs on across strobes and PN phase loads. A strobe that comes while the code is locked but off the
+half-slot grid, that is anywhere but at the natural end of a half-slot, restarts every finger as a lock
+does: the half-slots in flight are dropped and send no bursts, and the code steps on once per reference
+chip.
 
 Lanes
 -----
