@@ -134,3 +134,61 @@ accumulate-check-fault:
 	! $(PYTHON) scripts/accumulate_check.py --netlist $(CHECKS)/missing.v --build $(CHECKS)/accumulate_fault \
 		> $(CHECKS)/accumulate_missing.log 2>&1
 	grep "ACCUMULATE FAIL: no netlist" $(CHECKS)/accumulate_missing.log
+
+# layout targets of the specification that the sign-off command does not measure; the clock parts fail until a
+# tree is built, and the SRAM hold until the database is routed
+SPEF_SLOW ?=
+SPEF_FAST ?=
+TIMING_CHECK = $(PYTHON) scripts/timing_checks.py --database $(DATABASE) --threads $(THREADS) \
+	--spef-slow "$(SPEF_SLOW)" --spef-fast "$(SPEF_FAST)"
+
+.PHONY: utilization utilization-fault clock-report clock-report-fault lane-report lane-report-fault \
+	sram-hold sram-hold-fault
+
+utilization:
+	$(TIMING_CHECK) utilization --build $(CHECKS)/timing
+
+# a target far from the measured figure must fail, and so must a missing database
+utilization-fault:
+	@mkdir -p $(CHECKS)
+	! $(TIMING_CHECK) utilization --build $(CHECKS)/timing_fault --utilization 0.40 > $(CHECKS)/utilization_fault.log 2>&1
+	grep -E "UTILIZATION FAIL: utilization [0-9.]+% outside 37% to 43%" $(CHECKS)/utilization_fault.log
+	! $(PYTHON) scripts/timing_checks.py utilization --database $(CHECKS)/missing.odb > $(CHECKS)/utilization_missing.log 2>&1
+	grep "UTILIZATION FAIL: no database" $(CHECKS)/utilization_missing.log
+
+# dclk insertion delay and skew, and each SRAM clock pin ahead of its read data capture registers
+clock-report:
+	$(TIMING_CHECK) clock --build $(CHECKS)/timing
+
+# limits below any tree's figures must fail, and so must a missing database
+clock-report-fault:
+	@mkdir -p $(CHECKS)
+	! $(TIMING_CHECK) clock --build $(CHECKS)/timing_fault --insertion-limit 0.1 --skew-limit 0.01 \
+		> $(CHECKS)/clock_report_fault.log 2>&1
+	grep -E "CLOCK REPORT FAIL: (no clock tree yet|insertion delay [0-9.]+ ns over 0.1)" $(CHECKS)/clock_report_fault.log
+	! $(PYTHON) scripts/timing_checks.py clock --database $(CHECKS)/missing.odb > $(CHECKS)/clock_report_missing.log 2>&1
+	grep "CLOCK REPORT FAIL: no database" $(CHECKS)/clock_report_missing.log
+
+# per lane at both corners: clock skew, data spread across the nine bits and slack against the window
+lane-report:
+	$(TIMING_CHECK) lane --build $(CHECKS)/timing
+
+# a spread limit below the measured spread must fail, and so must a missing database
+lane-report-fault:
+	@mkdir -p $(CHECKS)
+	! $(TIMING_CHECK) lane --build $(CHECKS)/timing_fault --spread-limit 0.01 > $(CHECKS)/lane_report_fault.log 2>&1
+	grep -E "miss: lane 0: data spread [0-9.]+ ns over 0.01 at the slow corner" $(CHECKS)/lane_report_fault.log
+	! $(PYTHON) scripts/timing_checks.py lane --database $(CHECKS)/missing.odb > $(CHECKS)/lane_report_missing.log 2>&1
+	grep "LANE REPORT FAIL: no database" $(CHECKS)/lane_report_missing.log
+
+# hold slack of every SRAM input pin at both corners, routed
+sram-hold:
+	$(TIMING_CHECK) sram --build $(CHECKS)/timing
+
+# a required hold slack above any pin's must fail, and so must a missing database
+sram-hold-fault:
+	@mkdir -p $(CHECKS)
+	! $(TIMING_CHECK) sram --build $(CHECKS)/timing_fault --hold-required 5.0 > $(CHECKS)/sram_hold_fault.log 2>&1
+	grep -E "miss: u_smp0/u_ram: [0-9]+ input pins with hold below 5.0 ns at the fast corner" $(CHECKS)/sram_hold_fault.log
+	! $(PYTHON) scripts/timing_checks.py sram --database $(CHECKS)/missing.odb > $(CHECKS)/sram_hold_missing.log 2>&1
+	grep "SRAM HOLD FAIL: no database" $(CHECKS)/sram_hold_missing.log
