@@ -192,3 +192,9 @@ sram-hold-fault:
 	grep -E "miss: u_smp0/u_ram: [0-9]+ input pins with hold below 5.0 ns at the fast corner" $(CHECKS)/sram_hold_fault.log
 	! $(PYTHON) scripts/timing_checks.py sram --database $(CHECKS)/missing.odb > $(CHECKS)/sram_hold_missing.log 2>&1
 	grep "SRAM HOLD FAIL: no database" $(CHECKS)/sram_hold_missing.log
+
+# every own check, and every fault run; make -k runs them all past a failure
+.PHONY: own-checks own-checks-fault
+own-checks: scan-shift reset-x solve-bound accumulate-check utilization clock-report lane-report sram-hold
+own-checks-fault: scan-shift-fault reset-x-fault solve-bound-fault accumulate-check-fault utilization-fault \
+	clock-report-fault lane-report-fault sram-hold-fault

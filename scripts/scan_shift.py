@@ -184,8 +184,11 @@ for name in scan_flops:
     falling[name] = inverted
 
 
-# a synchronizer's first stage takes a register of another domain or a constant
+# a synchronizer's first stage takes a register of another domain or a constant, or is named as the
+# first stage of the synchronizer wrapper
 def first_stage(name):
+    if re.search(r"u_sync/stage\$", name):
+        return True
     bit = pin_bit(name, "D")
     for _ in range(50):
         if bit is None or bit not in driver:
@@ -251,7 +254,7 @@ for index, (members, parity) in enumerate(chains):
     edges = [falling[name] for name in members]
     falls = sum(edges)
     print(f"chain {index}: {len(members)} flops on {', '.join(clocks) or 'no clock'}, {falls} on the falling edge"
-          f"{', inverting' if parity else ''}")
+          f"{', inverting' if parity else ''}, last {members[-1] if members else 'none'}")
     if not members:
         problems.append(f"chain {index} is empty")
         continue

@@ -134,7 +134,9 @@ if arguments.report == "clock":
     print(f"insertion delay {latest[3]:.3f} ns at {latest[0]}, limit {arguments.insertion_limit}")
     print(f"earliest {earliest[3]:.3f} ns at {earliest[0]}")
     skew = latest[3] - earliest[3]
-    print(f"skew {skew:.3f} ns, limit {arguments.skew_limit}")
+    early = min(sink[4] for sink in sinks)
+    print(f"skew {skew:.3f} ns between late arrivals, limit {arguments.skew_limit}; "
+          f"{latest[3] - early:.3f} ns from the earliest early arrival, with the derates")
     if latest[3] > arguments.insertion_limit:
         failures.append(f"insertion delay {latest[3]:.3f} ns over {arguments.insertion_limit}")
     if skew > arguments.skew_limit:
