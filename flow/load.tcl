@@ -48,3 +48,51 @@ proc check_constraints {} {
         utl::error FLW 11 "check_setup: $warning"
     }
 }
+
+# macros fixed, inside the core, on the manufacturing grid and clear of each other
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            utl::error FLW 12 "macro $name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            utl::error FLW 13 "macro $name is outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            utl::error FLW 14 "macro $name is off the manufacturing grid"
+        }
+        foreach other $boxes {
+            lassign $other other_name llx lly urx ury
+            if {[$box xMin] < $urx && $llx < [$box xMax] && [$box yMin] < $ury && $lly < [$box yMax]} {
+                utl::error FLW 15 "macros $name and $other_name overlap"
+            }
+        }
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# every supply pin on the net of its kind
+proc check_supplies {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            switch [[$iterm getMTerm] getSigType] {
+                POWER {set expected VDD}
+                GROUND {set expected VSS}
+                default {continue}
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne $expected} {
+                utl::error FLW 16 "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+            }
+        }
+    }
+}

@@ -230,8 +230,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# supplies of the new cells
+# legal macros, and supplies of the new cells
+check_macros
 global_connect
+check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 
