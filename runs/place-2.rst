@@ -27,6 +27,9 @@ largest move       197.6 um     130.9 um
 cells              80,277       81,168
 =================  ===========  ===========
 
+Place-3 also carries the covariance estimator's new partial-product stage (commit 363263d), which split the
+9x9 products of that path over two cycles, so the gain is not the fences' alone.
+
 Both runs time the functional mode with ideal clocks and placement parasitics. Hold is repaired after the
 clock tree, which this flow does not build yet. The remaining setup misses are in the combiner's multipliers
 and output stage (-0.35 ns) and the weight solver (-0.17 ns). The SRAM read paths have 0.72 to 0.92 ns of
