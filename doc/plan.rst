@@ -192,3 +192,71 @@ six-cycle pipeline, and two bursts are about 4,810 cycles against the bound of 4
 the other cycles: a carrier gets at most four finger writes per chip, that is 96 cycles, so the queues
 never fill. With 8 multipliers a pending write takes a read cycle, and with 2 a half-slot takes about
 9,600 cycles and misses the bound, so the usable settings are 4 and 8.
+
+Size
+----
+
+The first synthesis of the full RTL with ``COMBINER_CMULS`` = 4 gave 73,973 cells, of which about 9,600 are
+mapping buffers that the floorplan stage removes, and 8,815 flip-flops. With 8 the combiner alone grows from
+about 18,600 to 33,000 cells. Both settings are far above the planned 32,000 placed cells, because SG13G2 has
+no full-adder cell and every adder bit of the sixteen 16x8 combiner multipliers, the four 18x18 solver
+multipliers and the eight 9x9 covariance products takes several simple gates. Two misses the throughput, so
+4 is both the smallest usable setting and the one nearest the planned size, and it is the one built. No
+logic is added or cut to reach a size. The placed design holds 81,168 cells (run place-3), of which 6,492
+are tie cells for the reset pins of flip-flops without a reset and about 9,100 are repair buffers.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized area. With 1.057 mm2 of cells after buffer removal, 15% of room
+for the clock tree, hold and repair buffers, and 1.202 mm2 of macros at 53% utilization, the core is
+2,662.6 um by 1,776.6 um (3:2, long side east-west), with a margin of 21 sites and 3 rows to the die edge.
+That is about 300 um wider than the plan's estimate, which assumed 0.7 to 0.8 mm2 of cells.
+
+====================================  ==================================================================
+place                                 contents
+====================================  ==================================================================
+north edge, east part                 ``u_sym_c0a0``, ``u_sym_c1a0``, R0, pins facing south, 120 um apart
+south edge, east part                 ``u_sym_c0a1``, ``u_sym_c1a1``, MX, pins facing north
+west of centre, 260 um from the edge  ``u_smp0`` (R0) over ``u_smp1`` (MX), 140 um channel
+east of centre, 220 um from the edge  ``u_sym_c2a0`` (R0) over ``u_sym_c2a1`` (MX), 120 um channel
+west edge, middle                     lane 0 and lane 1 capture regions beside their pins, lane 0 above
+====================================  ==================================================================
+
+Each edge row is two 1P macros, 1,568.96 um plus the 120 um gap, flush with the east edge of the core,
+which leaves 974 um of the north and south edges west of the rows for the north and south pins. Each
+macro keeps 40 um on its pin edge and 20 um elsewhere; the rows run under the 20 um halo and the rest of
+the keep-out is a placement blockage. The floorplan stage stops when a macro or its keep-out leaves the
+core or two keep-outs overlap.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 stripes that also cross the SRAMs'
+Metal4 supply pins, and TopMetal1 stripes that are the block's supply pins. TopMetal2 is left to the chip.
+
+Scan
+----
+
+The flow swaps every flip-flop for its scan twin after synthesis and stitches the chains by location after
+placement. Chains stay within one clock: seven ``dclk`` chains of about 1,150 flip-flops, and one chain each
+for ``rxclk0`` and ``rxclk1`` (173 flip-flops) and ``rclk`` (408). The lane chains start with their
+falling-edge flip-flops, and no chain ends on a synchronizer's first stage. The clock gates take their test
+enable from ``scan_en``.
+
+Budgets
+-------
+
+=============================  ==========================================================================
+path                           budget
+=============================  ==========================================================================
+SRAM read to capture flop      8.477 - 0.25 uncertainty - about 7.0 derated 2P access - 0.34 scan flop
+                               setup leaves about 0.9 ns for wire, clock OCV and skew; each macro's clock
+                               pin is clocked ahead of its capture flops
+lane pin to capture flop       setup 5.0 - 0.7 = 4.3 ns less flop setup for data delay minus clock delay;
+                               hold 5.0 - 0.05 ns plus the same difference; the nine bits of a lane
+                               within 0.5 ns of each other
+dclk tree                      insertion at most 2.7 ns to every sink, SRAM clock pins included; skew
+                               at most 0.6 ns
+lane clock tree                skew at most 0.5 ns across the lane's flip-flops
+weight solve                   at most 96 cycles from the latest finger's last pilot sample write
+combine                        under 5,000 busy cycles for a three-carrier half-slot
+static IR drop                 at most 3% on VDD and on VSS
+=============================  ==========================================================================
