@@ -29,3 +29,54 @@ reason = "scan chains are swapped in and stitched by the flow's own script after
 
 [power]
 workload = "test=workload"
+
+# every crossing of the four asynchronous clocks, and every reset pin
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_if.acknowledge", "u_ring_if.request", "u_rx_lane0.g_rd_sync[*].u_sync.d", "u_rx_lane1.g_rd_sync[*].u_sync.d", "u_sample_store.g_lane[*].g_wr_sync[*].u_sync.d"]
+reason = "Gray FIFO pointers of both lanes and the request and acknowledge of the configuration handshake, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dclk_n"]
+to = ["u_dclk_reset.synced_n", "u_dclk_reset.u_sync.stage"]
+reason = "core reset pin, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx0_n"]
+to = ["u_rx0_reset.synced_n", "u_rx0_reset.u_sync.stage"]
+reason = "lane 0 reset pin, released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx1_n"]
+to = ["u_rx1_reset.synced_n", "u_rx1_reset.u_sync.stage"]
+reason = "lane 1 reset pin, released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rclk_n"]
+to = ["u_rclk_reset.synced_n", "u_rclk_reset.u_sync.stage"]
+reason = "ring reset pin, released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_dclk_reset.synced_n", "u_rclk_reset.synced_n", "u_rx0_reset.synced_n", "u_rx1_reset.synced_n"]
+reason = "each side of a lane FIFO and of the configuration crossing is also held in reset by the other side's reset, released again through a reset_sync in its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["fifo_words0", "fifo_words1"]
+reason = "lane FIFO entries, read by the core only once the synchronized Gray write pointer shows them, and not written again until the synchronized read pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.snapshot"]
+reason = "configuration snapshot, held from the request to the acknowledge and loaded into the dclk shadows only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.status_hold"]
+to = ["u_ring_if.status"]
+reason = "status copy, held by the core from the acknowledge to the next request and taken by the ring side after the synchronized acknowledge"
