@@ -94,13 +94,17 @@ scan-shift-fault:
 reset-x:
 	$(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x
 
-# an output forced unknown after reset must fail, and so must a bench that is not there
+# an output forced unknown after reset must fail, as must an unknown ring input that the ring forwards, and a
+# bench that is not there
 reset-x-fault:
 	@mkdir -p $(CHECKS)
 	! $(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x_fault --cycles 4000 --force-x out_valid \
 		> $(CHECKS)/reset_x_fault.log 2>&1
 	grep -m1 "^unknown out_valid x" $(CHECKS)/reset_x_fault.log
 	grep "RESET X FAIL" $(CHECKS)/reset_x_fault.log
+	! $(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x_fault --cycles 4000 --unknown-input ring_in_valid \
+		> $(CHECKS)/reset_x_input.log 2>&1
+	grep -m1 "^unknown ring_out_valid x" $(CHECKS)/reset_x_input.log
 	! $(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x_fault --bench tests/missing_tb.sv \
 		> $(CHECKS)/reset_x_missing.log 2>&1
 	grep "RESET X FAIL: no file tests/missing_tb.sv" $(CHECKS)/reset_x_missing.log

@@ -13,6 +13,7 @@ parser.add_argument("--build", default="build/checks/reset_x")
 parser.add_argument("--bench", default="tests/reset_x_tb.sv")
 parser.add_argument("--cycles", type=int, default=140000)
 parser.add_argument("--force-x", default="")
+parser.add_argument("--unknown-input", default="")
 arguments = parser.parse_args()
 
 design, files = design_files(TAG)
@@ -60,6 +61,8 @@ if result.returncode != 0:
 command = ["vvp", "-n", str(simulation), f"+cycles={arguments.cycles}"]
 if arguments.force_x:
     command.append(f"+force_x={arguments.force_x}")
+if arguments.unknown_input:
+    command.append(f"+unknown_input={arguments.unknown_input}")
 result = run(command, build / "simulation.log", 900)
 lines = [line.strip() for line in result.stdout.splitlines() if line.strip()]
 for line in lines:
@@ -68,6 +71,9 @@ for line in lines:
 verdicts = [line for line in lines if line.startswith(TAG)]
 if result.returncode != 0 or not verdicts:
     fail(TAG, f"the simulation ended without a verdict (exit {result.returncode}), see {build / 'simulation.log'}")
+assertions = [line for line in lines if line.startswith("ERROR:")]
+if assertions:
+    fail(TAG, f"{len(assertions)} assertions of the RTL failed, the first {assertions[0]}")
 if verdicts != [f"{TAG} PASS"]:
     sys.exit(1)
 print(f"{TAG} PASS: no control output unknown over {arguments.cycles} dclk cycles, after the resets together "

@@ -68,6 +68,7 @@ module reset_x_tb;
   // run length and the fault run's forced output
   int unsigned cycles;
   string force_name;
+  string unknown_name;
   int unsigned dclk_cycle = 0;
   int unsigned rclk_cycle = 0;
   int unsigned errors = 0;
@@ -189,6 +190,9 @@ module reset_x_tb;
     if (!$value$plusargs("force_x=%s", force_name)) begin
       force_name = "";
     end
+    if (!$value$plusargs("unknown_input=%s", unknown_name)) begin
+      unknown_name = "";
+    end
 
     wait_dclk(8);
     checking = 1'b1;
@@ -231,9 +235,17 @@ module reset_x_tb;
     end
   end
 
-  // fault run: one output forced unknown for 100 cycles after reset
+  // fault runs: one output forced unknown, or one input driven unknown, for 100 cycles after reset
   initial begin
     wait_dclk(500);
+    if (unknown_name == "ring_in_valid") begin
+      ring_in_valid = 1'bx;
+    end else if (unknown_name == "slot_strobe") begin
+      slot_strobe = 1'bx;
+    end else if (unknown_name != "") begin
+      $display("RESET X FAIL: unknown unknown_input %s", unknown_name);
+      $finish;
+    end
     if (force_name == "out_valid") begin
       force out_valid = 1'bx;
     end else if (force_name == "out_first") begin
@@ -247,6 +259,11 @@ module reset_x_tb;
       $finish;
     end
     wait_dclk(600);
+    if (unknown_name == "ring_in_valid") begin
+      ring_in_valid = 1'b0;
+    end else if (unknown_name == "slot_strobe") begin
+      slot_strobe = 1'b0;
+    end
     release out_valid;
     release out_first;
     release out_carrier;
