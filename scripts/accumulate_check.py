@@ -14,6 +14,14 @@ FINGERS = 12
 WIDTHS = {"r00": 24, "r11": 24, "ar": 25, "ai": 25, "h0i": 16, "h0q": 16, "h1i": 16, "h1q": 16}
 
 
+def crash(kind, value, traceback):
+    print(f"{TAG} FAIL: the check stopped on {kind.__name__}: {value}")
+    sys.exit(1)
+
+
+sys.excepthook = crash
+
+
 def fail(message):
     print(f"{TAG} FAIL: {message}")
     sys.exit(1)

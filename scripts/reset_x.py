@@ -8,6 +8,14 @@ from bench_build import design_files, fail, sram_models
 
 TAG = "RESET X"
 
+
+def crash(kind, value, traceback):
+    print(f"{TAG} FAIL: the check stopped on {kind.__name__}: {value}")
+    sys.exit(1)
+
+
+sys.excepthook = crash
+
 parser = argparse.ArgumentParser(description="four-state simulation: no control output unknown after reset")
 parser.add_argument("--build", default="build/checks/reset_x")
 parser.add_argument("--bench", default="tests/reset_x_tb.sv")

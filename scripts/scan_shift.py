@@ -16,6 +16,14 @@ PERIOD_NS = 40.0
 PATTERN_EXTRA = 96
 
 
+def crash(kind, value, traceback):
+    print(f"{TAG} FAIL: the check stopped on {kind.__name__}: {value}")
+    sys.exit(1)
+
+
+sys.excepthook = crash
+
+
 def fail(message):
     print(f"{TAG} FAIL: {message}")
     sys.exit(1)

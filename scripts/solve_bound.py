@@ -9,6 +9,14 @@ from bench_build import bench_binary, fail
 
 TAG = "SOLVE BOUND"
 
+
+def crash(kind, value, traceback):
+    print(f"{TAG} FAIL: the check stopped on {kind.__name__}: {value}")
+    sys.exit(1)
+
+
+sys.excepthook = crash
+
 parser = argparse.ArgumentParser(description="weight solve figure of the bench runs held to the solve bound")
 parser.add_argument("--build", default="build/checks/bench")
 parser.add_argument("--runs", nargs="+", default=["workload", "one_offset"])

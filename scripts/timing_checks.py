@@ -28,6 +28,14 @@ tag = TAGS[arguments.report]
 failures = []
 
 
+def crash(kind, value, traceback):
+    print(f"{tag} FAIL: the check stopped on {kind.__name__}: {value}")
+    sys.exit(1)
+
+
+sys.excepthook = crash
+
+
 def fail(message):
     print(f"{tag} FAIL: {message}")
     sys.exit(1)
@@ -164,6 +172,8 @@ if arguments.report == "clock":
 # per lane: clock skew, data spread across the nine bits, and window slack at both corners
 if arguments.report == "lane":
     table = []
+    detail_lines = ["corner  pin            capture register                           data delay (ns)"]
+    slack_lines = ["corner  pin            setup slack (ns)  hold slack (ns)"]
     for corner in ("slow", "fast"):
         records = measure(corner)
         database, trees = header(records, corner)
@@ -179,6 +189,10 @@ if arguments.report == "lane":
                       in records["slack"] if slack_lane == lane]
             if len(slacks) != 9:
                 fail(f"lane {lane} has slack for {len(slacks)} pins, expected nine")
+            for port, register, delay in sorted(set(delays)):
+                detail_lines.append(f"{corner:6}  {name(port):13}  {name(register):42} {delay:8.3f}")
+            for port, setup_slack, hold_slack in sorted(slacks):
+                slack_lines.append(f"{corner:6}  {name(port):13}  {setup_slack:16.3f}  {hold_slack:15.3f}")
             setup = min(slacks, key=lambda item: item[1])
             hold = min(slacks, key=lambda item: item[2])
             sinks = sinks_of(records, clock)
@@ -202,6 +216,9 @@ if arguments.report == "lane":
                                 f"at the {corner} corner")
             if not trees[clock]:
                 failures.append(f"lane {lane}: window slack at the {corner} corner taken with ideal clocks")
+    details = Path(arguments.build) / "lane_report.txt"
+    details.write_text("\n".join(detail_lines + [""] + slack_lines) + "\n")
+    print(f"per pin figures in {details}")
     print("")
     print("corner  lane  clock skew (ns)  data spread (ns)  paths  setup slack (ns)           hold slack (ns)")
     for corner, lane, skew_text, spread, paths, setup, hold in table:
