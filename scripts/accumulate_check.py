@@ -103,9 +103,8 @@ pattern = re.compile(re.escape(arguments.prefix) + r"(\w+)\[(\d+)\]")
 accumulators = {}
 for name, cell in cells.items():
     match = pattern.match(name)
-    if match and match.group(1) in WIDTHS:
-        if cell["type"] not in sequential:
-            fail(f"{name} is a {cell['type']}, not a register")
+    # the placer names tie cells after the register that they serve
+    if match and match.group(1) in WIDTHS and cell["type"] in sequential:
         if "D" not in cell["connections"]:
             fail(f"register {name} has no D pin")
         accumulators[name] = match.group(1)
