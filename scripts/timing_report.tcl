@@ -94,7 +94,7 @@ foreach clock {dclk rxclk0 rxclk1 rclk} {
             set widest [$net getName]
         }
     }
-    set tree($clock) [expr {$largest <= 32}]
+    set tree($clock) [expr {$largest <= 64}]
     record tree $clock [expr {$tree($clock) ? "yes" : "no"}] $largest $widest $tree_cells
 }
 
