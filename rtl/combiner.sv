@@ -53,6 +53,7 @@ module combiner #(
   } chip_t;
 
   logic [11:0][63:0] weight;
+  logic [63:0]       weight_word;
 
   logic        wfirst;
   logic        last_valid;
@@ -405,16 +406,19 @@ module combiner #(
     end
   end
 
+  // the finger's whole weight word is picked first and its antenna half after it
   always_comb begin
     for (int m = 0; m < COMBINER_CMULS; m++) begin
+      weight_word = weight[4*tag_carrier[2]+m%4];
       x_first[16*m +: 16] = masked[16*m +: 16];
-      w_first_pass[32*m +: 32] = weight[4*tag_carrier[2]+m%4][32*(m/4) +: 32];
+      w_first_pass[32*m +: 32] = weight_word[32*(m/4) +: 32];
       x_next[16*m +: 16] = '0;
       w_next[32*m +: 32] = '0;
       for (int k = 1; k < PASSES; k++) begin
         if (pass == 2'(k - 1)) begin
+          weight_word = weight[4*operand_carrier+(k*COMBINER_CMULS+m)%4];
           x_next[16*m +: 16] = held[16*(k*COMBINER_CMULS+m) +: 16];
-          w_next[32*m +: 32] = weight[4*operand_carrier+(k*COMBINER_CMULS+m)%4][32*((k*COMBINER_CMULS+m)/4) +: 32];
+          w_next[32*m +: 32] = weight_word[32*((k*COMBINER_CMULS+m)/4) +: 32];
         end
       end
     end

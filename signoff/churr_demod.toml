@@ -80,3 +80,8 @@ scheme = "qualified"
 from = ["u_ring_if.status_hold"]
 to = ["u_ring_if.status"]
 reason = "status copy, held by the core from the acknowledge to the next request and taken by the ring side after the synchronized acknowledge"
+
+# the solve bound holds in every run, the one with all twelve fingers at one offset included
+[[goal]]
+figure = "bench_max_solve_cycles"
+max = 96

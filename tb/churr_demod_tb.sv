@@ -821,6 +821,8 @@ module churr_demod_tb;
              chips_unchecked, ring_checked);
     if ((run_flags & 1) != 0) begin
       $display("FIGURE combine_cycles %0d", combine_worst);
+    end
+    if (solve_worst > 0) begin
       $display("FIGURE solve_cycles %0d", solve_worst);
     end
     if (errors == 0) begin
