@@ -17,37 +17,37 @@ a *b*-bit signed number. ``bitlen(v)`` is the number of bits of a positive integ
 Ports
 -----
 
-=================  =====  =====  ===========  ==================================================
-port               dir    width  clock        function
-=================  =====  =====  ===========  ==================================================
-``dclk``           in     1                   core clock, 117.9648 MHz (96 times the chip rate)
-``rst_dclk_n``     in     1      async        core reset, active low
-``slot_strobe``    in     1      dclk         one-cycle pulse at the start of each slot
-``rxclk0``         in     1                   lane 0 clock, 29.4912 MHz, forwarded with the data
-``rst_rx0_n``      in     1      async        lane 0 reset, active low
-``rx0_data``       in     8      rxclk0 DDR   I on the rising edge, Q on the falling edge
-``rx0_frame``      in     1      rxclk0       marks the sample of carrier 0, rising edge
-``rxclk1``         in     1                   lane 1 clock
-``rst_rx1_n``      in     1      async        lane 1 reset, active low
-``rx1_data``       in     8      rxclk1 DDR   as lane 0
-``rx1_frame``      in     1      rxclk1       as lane 0
-``rclk``           in     1                   register ring clock, 25 MHz
-``rst_rclk_n``     in     1      async        ring reset, active low
-``ring_in_valid``  in     1      rclk         a ring byte is present
-``ring_in_data``   in     8      rclk         ring byte
-``ring_out_valid`` out    1      rclk         forwarded ring byte is present
-``ring_out_data``  out    8      rclk         forwarded ring byte
-``out_valid``      out    1      dclk         a combined chip is present
-``out_ready``      in     1      dclk         the decoder takes the chip
-``out_i``          out    12     dclk         combined chip, in-phase
-``out_q``          out    12     dclk         combined chip, quadrature
-``out_carrier``    out    2      dclk         carrier of the chip, 0 to 2
-``out_first``      out    1      dclk         first chip of a drain burst
-``scan_en``        in     1                   scan shift enable, 0 in functional mode
-``test_mode``      in     1                   bypasses the reset synchronizers, 0 in functional mode
-``scan_in``        in     10     chain clock  scan chain inputs
-``scan_out``       out    10     chain clock  scan chain outputs
-=================  =====  =====  ===========  ==================================================
+==================  =====  =====  ===========  ==================================================
+port                dir    width  clock        function
+==================  =====  =====  ===========  ==================================================
+``dclk``            in     1                   core clock, 117.9648 MHz (96 times the chip rate)
+``rst_dclk_n``      in     1      async        core reset, active low
+``slot_strobe``     in     1      dclk         one-cycle pulse at the start of each slot
+``rxclk0``          in     1                   lane 0 clock, 29.4912 MHz, forwarded with the data
+``rst_rx0_n``       in     1      async        lane 0 reset, active low
+``rx0_data``        in     8      rxclk0 DDR   I on the rising edge, Q on the falling edge
+``rx0_frame``       in     1      rxclk0       marks the sample of carrier 0, rising edge
+``rxclk1``          in     1                   lane 1 clock
+``rst_rx1_n``       in     1      async        lane 1 reset, active low
+``rx1_data``        in     8      rxclk1 DDR   as lane 0
+``rx1_frame``       in     1      rxclk1       as lane 0
+``rclk``            in     1                   register ring clock, 25 MHz
+``rst_rclk_n``      in     1      async        ring reset, active low
+``ring_in_valid``   in     1      rclk         a ring byte is present
+``ring_in_data``    in     8      rclk         ring byte
+``ring_out_valid``  out    1      rclk         forwarded ring byte is present
+``ring_out_data``   out    8      rclk         forwarded ring byte
+``out_valid``       out    1      dclk         a combined chip is present
+``out_ready``       in     1      dclk         the decoder takes the chip
+``out_i``           out    12     dclk         combined chip, in-phase
+``out_q``           out    12     dclk         combined chip, quadrature
+``out_carrier``     out    2      dclk         carrier of the chip, 0 to 2
+``out_first``       out    1      dclk         first chip of a drain burst
+``scan_en``         in     1                   scan shift enable, 0 in functional mode
+``test_mode``       in     1                   bypasses the reset synchronizers, 0 in functional mode
+``scan_in``         in     10     chain clock  scan chain inputs
+``scan_out``        out    10     chain clock  scan chain outputs
+==================  =====  =====  ===========  ==================================================
 
 Chains 0 to 6 are clocked by ``dclk``, chain 7 by ``rxclk0``, chain 8 by ``rxclk1`` and chain 9 by
 ``rclk``. The chain map is in the scan section of the plan.

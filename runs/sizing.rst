@@ -1,17 +1,14 @@
 sizing: the combiner's multiplier count
-=======================================
-
-The first synthesis of the full RTL (commit d62d4bf, ``COMBINER_CMULS`` = 4) gave these counts, with Yosys
-and ABC mapped for delay on the slow corner's library:
-
-====================  =========  ==========
-module                cells      flip-flops
-====================  =========  ==========
+====================  ==============
+module                cells
+====================  ==============
 weight_solver         about 28,600
 combiner              about 21,900
 rest of the top       about 22,600
-whole design          73,973     8,815
-====================  =========  ==========
+whole design          73,973
+====================  ==============
+
+The whole design has 8,815 flip-flops.
 
 A synthesis of the combiner alone with 8 multipliers gave about 33,000 cells against about 18,600 with 4, so
 the design would grow by about 14,000 cells. With 2 multipliers a three-carrier half-slot takes about 9,610
