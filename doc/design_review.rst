@@ -28,7 +28,7 @@ R6     After ``rst_dclk_n`` alone the shadows hold     serious     Crossing rese
        defaults while the register file is                         acknowledge, shadows reloaded after a dclk reset.
        programmed; a second write can mix bits.
 R7     An offset or enable written mid-pilot mixes     serious     Offsets and enables take effect at the finger's own    ``config_change``
-       two paths or gives a weight from a few chips.               half-slot boundary; skipped chips are written as zero.
+       two paths or gives a weight from a few chips.               half-slot boundary; skipped chips are zero-filled.   
 R8     Edge rows of three macros exceed the core       serious     Two 1P macros per edge row; the sample pair and the    floorplan check in CI
        width.                                                      carrier 2 pair as facing pairs in the middle band.
 R9     The 2P read path leaves 0.05 ns when the        minor       Each macro's clock pin is clocked ahead of its         routed slow-corner timing (open)
