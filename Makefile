@@ -48,6 +48,72 @@ place-report: place
 		-- sh -c '$(OPENROAD) flow/report.tcl && klayout -zz -r flow/image.py -rd shapes=$(BUILD)/5_place_shapes.txt -rd image=$(BUILD)/place.png -rd width=1200'
 	@cat $(BUILD)/reports/place_summary.txt
 
+# clock tree, timing repair on it, routing, fill and the layout stream
+ROUTE_COMMON = flow/repair.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+GDS_LAYOUTS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+.PHONY: cts grt drt final gds
+
+cts: place
+	@$(STAGE) cts --build $(BUILD) --outputs 6_cts.odb \
+		--inputs $(BUILD)/place.stamp flow/cts.tcl $(ROUTE_COMMON) -- $(OPENROAD) flow/cts.tcl
+
+grt: cts
+	@$(STAGE) grt --build $(BUILD) --outputs 7_grt.odb \
+		--inputs $(BUILD)/cts.stamp flow/grt.tcl $(ROUTE_COMMON) -- $(OPENROAD) flow/grt.tcl
+
+drt: grt
+	@$(STAGE) drt --build $(BUILD) --outputs 8_drt.odb \
+		--inputs $(BUILD)/grt.stamp flow/drt.tcl $(ROUTE_COMMON) -- $(OPENROAD) flow/drt.tcl
+
+final: drt
+	@$(STAGE) final --build $(BUILD) --outputs 9_final.odb 9_final.def 9_final.v \
+		--inputs $(BUILD)/drt.stamp flow/final.tcl $(FLOW_COMMON) -- $(OPENROAD) flow/final.tcl
+
+gds: final
+	@$(STAGE) gds --build $(BUILD) --outputs $(DESIGN_TOP).gds \
+		--inputs $(BUILD)/final.stamp flow/gds.py $(GDS_LEFS) $(GDS_LAYOUTS) \
+		-- klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/9_final.def -rd top_name=$(DESIGN_TOP) \
+		-rd gds_file=$(BUILD)/$(DESIGN_TOP).gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
+
+# ECO on the routed database for the last setup and hold misses, with sign-off's parasitics once a run has
+# left them, and its own layout stream
+.PHONY: eco eco-gds views signoff
+eco: final
+	@$(STAGE) eco --build $(BUILD) --outputs 10_eco.odb 10_eco.def 10_eco.v \
+		--inputs $(BUILD)/final.stamp flow/eco.tcl $(ROUTE_COMMON) -- $(OPENROAD) flow/eco.tcl
+
+eco-gds: eco
+	@$(STAGE) eco-gds --build $(BUILD) --outputs $(DESIGN_TOP)_eco.gds \
+		--inputs $(BUILD)/eco.stamp flow/gds.py $(GDS_LEFS) $(GDS_LAYOUTS) \
+		-- klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/10_eco.def -rd top_name=$(DESIGN_TOP) \
+		-rd gds_file=$(BUILD)/$(DESIGN_TOP)_eco.gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
+
+# hand-off views of the final database: abstract, timing models and parasitics at both corners, netlist and
+# the constraints of both modes, one openroad session a corner
+VIEWS ?= build/views
+VIEW_DATABASE ?= $(BUILD)/9_final.odb
+views: final
+	VIEWS=$(VIEWS) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_slow.log 2>&1
+	VIEWS=$(VIEWS) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_fast.log 2>&1
+	cp $(BUILD)/$(DESIGN_TOP).gds $(VIEWS)/
+	ls -l $(VIEWS)
+
+# the whole sign-off: every stage to the layout stream, the sign-off command and the project's own checks,
+# all of them run past a failure, which then fails the target
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+signoff: gds
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks DATABASE=$(BUILD)/9_final.odb \
+		SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+		|| status=1; \
+	exit $$status
+
 # continuous integration: the flow through placement stops on an unconstrained endpoint, a name in the
 # constraints that matches nothing, an illegal macro or cell, or an unconnected supply
 ci-flow: place

@@ -53,3 +53,36 @@ set threads $::env(THREADS)
 
 # the flow times the functional mode, with the test inputs left free
 set sdc constraints/churr_demod_func.sdc
+
+# clock tree: the kit's fanout limit of 8 binds the tree too, so leaf clusters of 8 at most
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 400
+
+# SRAM clock pins on branches of their own, this far ahead of their read data capture registers
+set sram_clock_lead 0.1
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_stage 0.2
+
+# repair after the tree, at both corners; SRAM inputs need up to 1.05 ns of hold at the slow corner
+set setup_margin 0.0
+set hold_margin 0.08
+
+# global route: Metal2 and Metal3 carry the pin access and the SRAM buses, so the router sees less of them
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+
+# detailed route: signals on Metal1 to Metal5
+set route_bottom Metal1
+set route_top Metal5
+
+# fill: plain fill cells, since decap cells break M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the routed database: the last setup and hold misses, with sign-off's parasitics where they exist
+set eco_spef_folder build/signoff/churr_demod/parasitics
+set eco_setup_margin 0.02

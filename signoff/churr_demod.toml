@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/churr_demod.v"
-odb = "build/flow/final/churr_demod.odb"
-gds = "build/flow/final/churr_demod.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/churr_demod.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -23,7 +23,7 @@ sdc = ["constraints/churr_demod_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by the flow's own script after synthesis and placement"
 
