@@ -4,3 +4,7 @@ place-2,9c69dea+,placement,-7.253,-125.537,-0.502,1441,,1195855,Booth and Kogge-
 place-3,d62d4bf,placement,-0.346,-6.598,-0.416,0,,1214842,lane fences as blockages during global placement; 81168 cells
 place-4,9a74ea4,placement,-0.346,-6.598,-0.416,0,,1214842,macro and supply stops added; same placement as place-3
 bench-1,aee6e64,bench,,,,,,,first bench and mutant runs on the integrated RTL: strobe tick fixed; Yosys part-select fixed; 11 of 11 runs pass
+cts-2,ee9de23-,clock tree,-0.269,-1.6,0.058,,,,buffer distance 200 um; dclk insertion 2.849 ns and skew 0.723 ns; root of small trees at fanout 32
+cts-3,ee9de23-,clock tree,-0.270,-1.1,-0.012,,,,buffer distance 400 um; insertion 2.533 ns and skew 0.759 ns; fanout 32 still
+cts-7,ee9de23,clock tree,-0.510,-10.1,-0.006,,,1328522,fanout split to 8 and SRAM branches; insertion 2.563 ns and skew 0.803 ns; -0.165 ns before legalization
+grt-1,ee9de23,global route,-0.924,-83.6,-0.029,0,,1328522,166 rebuffer cells removed; 274 diodes and 121 jumpers; 0 antenna violations; utilization 53.6%
