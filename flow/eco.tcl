@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 
 # parasitics: sign-off's own extraction of this database where a sign-off run left it, else the flow's
-set spef_slow $eco_spef_folder/$corner_macros(slow).spef
-set spef_fast $eco_spef_folder/$corner_cells(fast).spef
+set spef_slow $eco_spef_folder/slow_1p08V_125C.spef
+set spef_fast $eco_spef_folder/fast_1p32V_m40C.spef
 if {[file exists $spef_slow] && [file exists $spef_fast] && [file mtime $spef_slow] > [file mtime $build/9_final.odb]} {
     read_spef -corner slow $spef_slow
     read_spef -corner fast $spef_fast
