@@ -9,4 +9,3 @@ cts-3,ee9de23-,clock tree,-0.270,-1.1,-0.012,,,,buffer distance 400 um; insertio
 cts-7,ee9de23,clock tree,-0.510,-10.1,-0.006,,,1328522,fanout split to 8 and SRAM branches; insertion 2.563 ns and skew 0.803 ns; -0.165 ns before legalization
 grt-1,ee9de23,global route,-0.924,-83.6,-0.029,0,,1328522,166 rebuffer cells removed; 274 diodes and 121 jumpers; 0 antenna violations; utilization 53.6%
 drt-1,c338f82,routed and signed off,-2.160,,-0.032,0,0,1328790,detailed route 0 violations and 0 antenna violations; DRC and LVS pass; setup from u_combiner/tag_carrier to w_q
-route-1,HEAD,detailed route,-0.781 (grt),-40.3 (grt),-0.102 (grt),0,0,,first routed database and GDS; CTS placed tree setup -0.022 ns hold +0.024 ns; 0 antenna violations; sign-off not yet run
