@@ -4,8 +4,8 @@ churr-demod is the two-antenna MMSE-combining demodulator of an EV-DO Rev B hand
 samples of up to three carriers from two receive lanes, despreads four fingers per carrier, estimates each
 finger's spatial covariance over the pilot burst, solves the MMSE weights and sends combined 12-bit I/Q chips
 to the Walsh despreader. It is built in IHP SG13G2 at 117.9648 MHz with the project's own Yosys and OpenROAD
-Tcl flow. **It is not signed off:** the flow reaches placement and the clock tree, routing and the full
-sign-off run are open.
+Tcl flow. **It is not signed off:** the flow reaches a routed database and GDS (DRC, LVS, routing and antennas clean); setup (-2.16 ns), electrical and clock slew misses of the first full
+sign-off run are open (signoff/pending).
 
 ![placed layout](runs/place.png)
 
