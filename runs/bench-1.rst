@@ -39,4 +39,4 @@ branch coverage        not measured     98.1%
 =====================  ===============  ===============
 
 The mutant score over all modules stays one short of the bar of 26. The five survivors were each traced to
-logic that no input the specification allows can reach, and they are listed in ``tb/pending``.
+logic that no input the specification allows can reach, and they are listed in ``signoff/pending``.

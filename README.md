@@ -70,5 +70,5 @@ the bench's cases, and `--check` compares them with the committed ones.
 
 ## Open items
 
-Every open item stands in `signoff/pending` or `tb/pending` with its figure and reason. The largest are the
+Every open item stands in `signoff/pending` with its figure and reason. The largest are the
 clock tree, routing and the full sign-off run, and one mutant short of the bar over all modules.
