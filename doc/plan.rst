@@ -188,7 +188,7 @@ Combine budget
 
 With ``COMBINER_CMULS`` = 4 the combiner reads a buffer pair every second cycle and forms one chip from
 eight complex products in two cycles. A three-carrier burst is 1,200 chips, 2,400 cycles, plus the
-six-cycle pipeline, and two bursts are about 4,810 cycles against the bound of 4,999. Symbol writes take
+seven-cycle pipeline, and two bursts are about 4,810 cycles against the bound of 4,999. Symbol writes take
 the other cycles: a carrier gets at most four finger writes per chip, that is 96 cycles, so the queues
 never fill. With 8 multipliers a pending write takes a read cycle, and with 2 a half-slot takes about
 9,600 cycles and misses the bound, so the usable settings are 4 and 8.

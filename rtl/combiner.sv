@@ -34,7 +34,8 @@ module combiner #(
 
   // one chip takes PASSES cycles of the multipliers
   localparam int PASSES = 8 / COMBINER_CMULS;
-  localparam int LATENCY = (PASSES > 2) ? PASSES + 4 : 6;
+  // read, read data, operands, partial products, products, then one stage per further pass and the result
+  localparam int LATENCY = (PASSES > 2) ? PASSES + 5 : 7;
   localparam int SLOTS = (LATENCY + PASSES - 1) / PASSES + 1;
   localparam int SKID = SLOTS - 1;
 
@@ -118,6 +119,10 @@ module combiner #(
   logic [1:0]   operand_carrier;
   logic [1:0]   pass;
 
+  logic signed [23:0] partial_ii [COMBINER_CMULS];
+  logic signed [23:0] partial_qq [COMBINER_CMULS];
+  logic signed [23:0] partial_iq [COMBINER_CMULS];
+  logic signed [23:0] partial_qi [COMBINER_CMULS];
   logic signed [24:0] product_re [COMBINER_CMULS];
   logic signed [24:0] product_im [COMBINER_CMULS];
   logic signed [27:0] sum_re;
@@ -444,7 +449,8 @@ module combiner #(
     end
   end
 
-  // complex multipliers, conj(w) * x
+  // complex multipliers, conj(w) * x, in two stages: the four real products,
+  // then their sum and difference
   for (genvar m = 0; m < COMBINER_CMULS; m++) begin : g_cmul
     logic signed [7:0]  x_i;
     logic signed [7:0]  x_q;
@@ -458,11 +464,25 @@ module combiner #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        partial_ii[m] <= '0;
+        partial_qq[m] <= '0;
+        partial_iq[m] <= '0;
+        partial_qi[m] <= '0;
+      end else begin
+        partial_ii[m] <= w_i * x_i;
+        partial_qq[m] <= w_q * x_q;
+        partial_iq[m] <= w_i * x_q;
+        partial_qi[m] <= w_q * x_i;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         product_re[m] <= '0;
         product_im[m] <= '0;
       end else begin
-        product_re[m] <= w_i * x_i + w_q * x_q;
-        product_im[m] <= w_i * x_q - w_q * x_i;
+        product_re[m] <= 25'(partial_ii[m]) + 25'(partial_qq[m]);
+        product_im[m] <= 25'(partial_iq[m]) - 25'(partial_qi[m]);
       end
     end
   end
@@ -485,7 +505,7 @@ module combiner #(
       if (!rst_n) begin
         rounded_re_q <= '0;
         rounded_im_q <= '0;
-      end else if (tag_valid[4]) begin
+      end else if (tag_valid[5]) begin
         rounded_re_q <= 20'((sum_re + 28'sd128) >>> 8);
         rounded_im_q <= 20'((sum_im + 28'sd128) >>> 8);
       end
@@ -500,7 +520,7 @@ module combiner #(
 
     always_comb begin
       accumulate = 1'b0;
-      for (int j = 5; j <= PASSES + 2; j++) begin
+      for (int j = 6; j <= PASSES + 3; j++) begin
         accumulate = accumulate || tag_valid[j];
       end
     end
@@ -509,7 +529,7 @@ module combiner #(
       if (!rst_n) begin
         acc_re <= '0;
         acc_im <= '0;
-      end else if (tag_valid[4]) begin
+      end else if (tag_valid[5]) begin
         acc_re <= sum_re + 28'sd128;
         acc_im <= sum_im + 28'sd128;
       end else if (accumulate) begin
