@@ -18,8 +18,10 @@ proc read_abstracts {} {
 }
 
 # A name in the constraints that matches nothing stops the flow. The flow times shift paths with the
-# functional constraints by leaving the scan enable free; test mode stays off, since it only ever changes
-# with the clocks stopped.
+# functional constraints by leaving the scan enable free. It leaves test mode free too, so that the reset
+# pins' paths through the synchronizers' test bypass to every flop are repaired against their bound of one
+# dclk period, as the shift mode times them; paths from test mode itself are not timed, since it is held
+# constant in both modes and only ever changes with the clocks stopped.
 proc read_constraints {} {
     global sdc
     utl::teeStringBegin
@@ -29,6 +31,9 @@ proc read_constraints {} {
         utl::error FLW 10 "constraints: $warning"
     }
     unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    # test mode is constant in each mode that sign-off times
+    set_false_path -from [get_ports test_mode]
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
