@@ -75,41 +75,54 @@ final: drt
 		--inputs $(BUILD)/drt.stamp flow/final.tcl $(FLOW_COMMON) -- $(OPENROAD) flow/final.tcl
 
 gds: final
-	@$(STAGE) gds --build $(BUILD) --outputs $(DESIGN_TOP).gds \
+	@$(STAGE) gds --build $(BUILD) --outputs 9_final.gds \
 		--inputs $(BUILD)/final.stamp flow/gds.py $(GDS_LEFS) $(GDS_LAYOUTS) \
 		-- klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/9_final.def -rd top_name=$(DESIGN_TOP) \
-		-rd gds_file=$(BUILD)/$(DESIGN_TOP).gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
+		-rd gds_file=$(BUILD)/9_final.gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
 
-# ECO on the routed database for the last setup and hold misses, with sign-off's parasitics once a run has
-# left them, and its own layout stream
-.PHONY: eco eco-gds views signoff
-eco: final
-	@$(STAGE) eco --build $(BUILD) --outputs 10_eco.odb 10_eco.def 10_eco.v \
-		--inputs $(BUILD)/final.stamp flow/eco.tcl $(ROUTE_COMMON) -- $(OPENROAD) flow/eco.tcl
+# sign-off's own extraction of the routed database at the slow and fast corners, for the ECO
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml signoff/$(DESIGN_TOP).limits.toml design.json \
+	$(CONSTRAINTS) constraints/churr_demod_shift.sdc
+PARASITICS = parasitics_final/parasitics
+parasitics: final
+	@$(STAGE) parasitics --build $(BUILD) \
+		--outputs $(PARASITICS)/slow_1p08V_125C.spef $(PARASITICS)/fast_1p32V_m40C.spef \
+		--inputs $(BUILD)/final.stamp $(SIGNOFF_CONFIG) \
+		-- signoff run signoff/$(DESIGN_TOP).toml --only parasitics -D stage=9_final \
+		--out $(BUILD)/parasitics_final -j $(THREADS)
+
+# ECO on the routed database for the last electrical, setup and hold misses, with sign-off's parasitics, and
+# its own layout stream; the ECO database is the one that is signed off
+.PHONY: parasitics eco eco-gds views signoff
+eco: final parasitics
+	@ECO_SPEF_SLOW=$(BUILD)/$(PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(BUILD)/$(PARASITICS)/fast_1p32V_m40C.spef \
+		$(STAGE) eco --build $(BUILD) --outputs 10_eco.odb 10_eco.def 10_eco.v \
+		--inputs $(BUILD)/final.stamp $(BUILD)/parasitics.stamp flow/eco.tcl $(ROUTE_COMMON) \
+		-- $(OPENROAD) flow/eco.tcl
 
 eco-gds: eco
-	@$(STAGE) eco-gds --build $(BUILD) --outputs $(DESIGN_TOP)_eco.gds \
+	@$(STAGE) eco-gds --build $(BUILD) --outputs 10_eco.gds \
 		--inputs $(BUILD)/eco.stamp flow/gds.py $(GDS_LEFS) $(GDS_LAYOUTS) \
 		-- klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/10_eco.def -rd top_name=$(DESIGN_TOP) \
-		-rd gds_file=$(BUILD)/$(DESIGN_TOP)_eco.gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
+		-rd gds_file=$(BUILD)/10_eco.gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
 
 # hand-off views of the final database: abstract, timing models and parasitics at both corners, netlist and
 # the constraints of both modes, one openroad session a corner
 VIEWS ?= build/views
-VIEW_DATABASE ?= $(BUILD)/9_final.odb
-views: final
+VIEW_DATABASE ?= $(BUILD)/10_eco.odb
+views: eco-gds
 	VIEWS=$(VIEWS) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_slow.log 2>&1
 	VIEWS=$(VIEWS) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_fast.log 2>&1
-	cp $(BUILD)/$(DESIGN_TOP).gds $(VIEWS)/
+	cp $(BUILD)/10_eco.gds $(VIEWS)/$(DESIGN_TOP).gds
 	ls -l $(VIEWS)
 
 # the whole sign-off: every stage to the layout stream, the sign-off command and the project's own checks,
 # all of them run past a failure, which then fails the target
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
-signoff: gds
+signoff: eco-gds
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	$(MAKE) -k own-checks DATABASE=$(BUILD)/9_final.odb \
+	$(MAKE) -k own-checks DATABASE=$(BUILD)/10_eco.odb \
 		SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		|| status=1; \
 	exit $$status

@@ -9,17 +9,13 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 file mkdir $build/reports
 
-# parasitics: sign-off's own extraction of this database where a sign-off run left it, else the flow's
-set spef_slow $eco_spef_folder/slow_1p08V_125C.spef
-set spef_fast $eco_spef_folder/fast_1p32V_m40C.spef
-if {[file exists $spef_slow] && [file exists $spef_fast] && [file mtime $spef_slow] > [file mtime $build/9_final.odb]} {
-    read_spef -corner slow $spef_slow
-    read_spef -corner fast $spef_fast
-    utl::report "parasitics from $spef_slow and $spef_fast"
-} else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-    utl::report "parasitics extracted here"
+# parasitics: sign-off's own extraction of this database at each corner
+foreach {corner variable} {slow ECO_SPEF_SLOW fast ECO_SPEF_FAST} {
+    if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+        utl::error FLW 70 "no parasitics for the $corner corner in $variable"
+    }
+    read_spef -corner $corner $::env($variable)
+    utl::report "parasitics of the $corner corner from $::env($variable)"
 }
 timing_summary "routed"
 
@@ -35,6 +31,9 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+# slew and capacitance left by routing first, then setup and hold
+repair_design
+timing_summary "after electrical repair"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 join_lane_groups

@@ -2,10 +2,14 @@ include = "signoff/churr_demod.limits.toml"
 design = "design.json"
 patience = 4
 
+# the database signed off: the ECO's, or with -D stage=9_final the routed one before it
+[vars]
+stage = "10_eco"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/9_final.odb"
-gds = "build/flow/churr_demod.gds"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
