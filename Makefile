@@ -20,8 +20,8 @@ flow: place-report
 
 synth:
 	@$(STAGE) synth --build $(BUILD) --outputs 1_synth.v \
-		--inputs $(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/settings.tcl \
-		--settings top=$(DESIGN_TOP) -- yosys -c flow/synth.tcl
+		--inputs $(DESIGN_FILES) flow/synth.tcl flow/settings.tcl \
+		--settings top=$(DESIGN_TOP) files="$(DESIGN_FILES)" -- yosys -c flow/synth.tcl
 
 scan: synth
 	@$(STAGE) scan --build $(BUILD) --outputs 2_scan.odb \

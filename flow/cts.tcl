@@ -6,7 +6,7 @@ load_stage $build/5_place.odb
 read_constraints
 set_dont_use $dont_use
 set block [ord::get_db_block]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 
 # The SRAM clock pins are taken off dclk while the tree is built and hung on it afterwards, ahead of their
 # read data capture registers; the tree builder would otherwise balance them with the registers.
@@ -172,17 +172,18 @@ dict for {macro pins} $sram_clocks {
             dict set candidates [lindex $step 0] [lindex $step 1]
         }
     }
-    set chosen ""
-    set best -1.0
+    # nets with room under the fanout limit, the latest first
+    set options {}
     dict for {net arrival} $candidates {
-        if {$arrival <= $earliest - $sram_clock_lead - $sram_clock_stage && [load_count $net] < $cts_cluster_size && $arrival > $best} {
-            set chosen $net
-            set best $arrival
+        if {$arrival <= $earliest - $sram_clock_lead - $sram_clock_stage && [load_count $net] < $cts_cluster_size} {
+            lappend options [list $net $arrival]
         }
     }
-    if {$chosen eq ""} {
+    set options [lsort -real -decreasing -index 1 $options]
+    if {![llength $options]} {
         utl::error FLW 61 "no net with room ahead of the capture registers of [$macro getName]"
     }
+    lassign [lindex $options 0] chosen best
     set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_[$macro getId]_0]
     set output [odb::dbNet_create $block [$buffer getName]_clk]
     $output setSigType CLOCK
@@ -193,6 +194,19 @@ dict for {macro pins} $sram_clocks {
     $buffer setPlacementStatus PLACED
     foreach iterm $pins {
         $iterm connect $output
+    }
+    # the branch moves up the tree while its first buffer leaves the SRAM clock short of its lead
+    estimate_parasitics -placement
+    set option 0
+    while {[late_arrival [lindex $pins 0]] > $earliest - $sram_clock_lead} {
+        incr option
+        if {$option >= [llength $options]} {
+            utl::error FLW 62 "no net early enough ahead of the capture registers of [$macro getName]"
+        }
+        lassign [lindex $options $option] chosen best
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $chosen
+        estimate_parasitics -placement
     }
     dict set branches $macro [list $buffer $earliest]
     utl::report [format "%s: branch from %s at %.3f ns, capture registers from %.3f ns" [$macro getName] [$chosen getName] $best $earliest]

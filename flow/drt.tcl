@@ -5,7 +5,7 @@ load_stage $build/7_grt.odb
 set ::clock_tree_built 1
 read_constraints
 file mkdir $build/reports
-set_routing_layers -signal $route_bottom-$route_top -clock Metal2-$route_top
+set_routing_layers -signal $route_bottom-$route_top -clock $clock_route_layers
 
 detailed_route -output_drc $build/reports/drt_violations.rpt -verbose 1
 

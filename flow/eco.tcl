@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

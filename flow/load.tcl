@@ -35,6 +35,8 @@ proc read_constraints {} {
     # test mode is constant in each mode that sign-off times
     set_false_path -from [get_ports test_mode]
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    # clock nets are routed on Metal4 and Metal5
+    set_wire_rc -clock -layer $::clock_wire_layer
 }
 
 proc load_stage {odb} {

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build/reports
 file mkdir $reports
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 estimate_parasitics -placement
 
 # timing at placement: setup at the slow corner, hold at both

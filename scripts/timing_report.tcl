@@ -108,6 +108,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     record parasitics extracted
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    # the flow routes clock nets on Metal4 and Metal5
+    set_wire_rc -clock -layer Metal4
     estimate_parasitics -placement
     record parasitics placement
 }

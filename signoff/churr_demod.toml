@@ -1,6 +1,6 @@
 include = "signoff/churr_demod.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
 
 # the database signed off: the ECO's, or with -D stage=9_final the routed one before it
 [vars]
