@@ -84,7 +84,8 @@
       "+test=reset_dclk",
       "+test=reset_lanes",
       "+test=ring",
-      "+test=lane_faults"
+      "+test=lane_faults",
+      "+test=write_queue"
     ]
   },
   "spec": "doc/interface.rst",

@@ -249,7 +249,7 @@ cycle that begins with the edge of the half-slot's last weight write. Burst 2 ca
 sends, for each carrier 0, 1, 2 that has an enabled finger in the half-slot, its chips in order of *d*.
 ``out_carrier`` gives the carrier, and ``out_first`` is high on the burst's first chip only.
 
-The burst's first buffer read is in its start cycle, and its first chip is on ``out_valid`` six cycles
+The burst's first buffer read is in its start cycle, and its first chip is on ``out_valid`` seven cycles
 later. With ``out_ready`` high and the default four multipliers a chip leaves every second cycle. ``out_valid``, ``out_i``, ``out_q``,
 ``out_carrier`` and ``out_first`` hold while ``out_valid`` is high and ``out_ready`` low. A burst that is
 requested while another runs starts after that one's last buffer read. At most two bursts wait, and a third

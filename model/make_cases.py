@@ -512,7 +512,7 @@ class Evaluation:
             read_earliest = burst.start_earliest + 2 * position - 24
             if stall is not None:
                 if 2 * position >= stall.delay + 4:
-                    read_latest += stall.delay + stall.length + 8
+                    read_latest += stall.length + 16
                 if 2 * position > stall.delay + 24:
                     read_earliest += stall.length
             overwrite = model.overwrite_cycle(halves, half, carrier, data_chip)

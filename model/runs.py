@@ -254,8 +254,9 @@ def ring():
         run.write(offset(finger), WORKLOAD_OFFSETS[finger])
     run.read(PN_PHASE)
 
-    # rclk reset alone over the lock and every finger's first boundary
-    reset_edge = rclk_edge_after(half_slot_cycle(1) - 3000)
+    # rclk reset alone over the lock and every finger's first boundary. It is asserted while a transfer of
+    # the register file to the core is in flight, and the shadows must still keep their values.
+    reset_edge = rclk_edge_after(half_slot_cycle(1) - 3000) + 2
     # bytes sampled just before the reset are not forwarded once it is asserted
     run.frame([0x00, 0x22, 0x12, 0x34, 0x81, 0x21, 0x00, 0x00], edge=reset_edge - 6)
     run.frame([0x81, 0x21, 0x00, 0x00], edge=reset_edge + 10)
@@ -337,4 +338,22 @@ def lane_faults():
     return run
 
 
-RUNS = [workload, one_offset, offset_range, stall, drain_rules, burst_queue, config_change, reset_dclk, reset_lanes, ring, lane_faults]
+def write_queue():
+    run = Run("write_queue", 2, ready_low=0)
+    # carrier 2's four fingers are the latest and share one offset, so their last data chips are queued in
+    # consecutive cycles
+    offsets = [0, 9, 64, 335, 40, 41, 150, 290, 335, 335, 335, 335]
+    common_startup(run, default_settings(offsets=offsets))
+    # burst 0 reads up to about carrier 2's chip 300, then out_ready is low until about 100 cycles before
+    # those last chips are written, so the combiner still reads carrier 2 while they wait for the buffers;
+    # burst 1 must follow it
+    start = half_slot_cycle(0)
+    first_chip = model.sample_cycle(start, model.PILOT_LAST, 335, 2) + 40
+    last_write = model.sample_cycle(start, 1023, 335, 2) + 2
+    delay = 2 * 1100
+    run.stall(0, delay, last_write - 100 - first_chip - delay, "exact")
+    return run
+
+
+RUNS = [workload, one_offset, offset_range, stall, drain_rules, burst_queue, config_change, reset_dclk, reset_lanes,
+        ring, lane_faults, write_queue]

@@ -34,7 +34,7 @@ module combiner #(
 
   // one chip takes PASSES cycles of the multipliers
   localparam int PASSES = 8 / COMBINER_CMULS;
-  // read, read data, operands, partial products, products, then one stage per further pass and the result
+  // read, read data, operands, real products, pass sum, then one stage per further pass and the result
   localparam int LATENCY = (PASSES > 2) ? PASSES + 5 : 7;
   localparam int SLOTS = (LATENCY + PASSES - 1) / PASSES + 1;
   localparam int SKID = SLOTS - 1;
@@ -123,8 +123,8 @@ module combiner #(
   logic signed [23:0] partial_qq [COMBINER_CMULS];
   logic signed [23:0] partial_iq [COMBINER_CMULS];
   logic signed [23:0] partial_qi [COMBINER_CMULS];
-  logic signed [24:0] product_re [COMBINER_CMULS];
-  logic signed [24:0] product_im [COMBINER_CMULS];
+  logic signed [27:0] pass_re;
+  logic signed [27:0] pass_im;
   logic signed [27:0] sum_re;
   logic signed [27:0] sum_im;
   logic signed [19:0] rounded_re;
@@ -449,8 +449,7 @@ module combiner #(
     end
   end
 
-  // complex multipliers, conj(w) * x, in two stages: the four real products,
-  // then their sum and difference
+  // complex multipliers, conj(w) * x: the four real products of each
   for (genvar m = 0; m < COMBINER_CMULS; m++) begin : g_cmul
     logic signed [7:0]  x_i;
     logic signed [7:0]  x_q;
@@ -475,24 +474,26 @@ module combiner #(
         partial_qi[m] <= w_q * x_i;
       end
     end
+  end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        product_re[m] <= '0;
-        product_im[m] <= '0;
-      end else begin
-        product_re[m] <= 25'(partial_ii[m]) + 25'(partial_qq[m]);
-        product_im[m] <= 25'(partial_iq[m]) - 25'(partial_qi[m]);
-      end
+  // the real products of every multiplier summed into one pass sum, a carry-save
+  // tree and one carry chain, so that the accumulate stage adds only two terms
+  always_comb begin
+    pass_re = '0;
+    pass_im = '0;
+    for (int m = 0; m < COMBINER_CMULS; m++) begin
+      pass_re = pass_re + 28'(partial_ii[m]) + 28'(partial_qq[m]);
+      pass_im = pass_im + 28'(partial_iq[m]) - 28'(partial_qi[m]);
     end
   end
 
-  always_comb begin
-    sum_re = '0;
-    sum_im = '0;
-    for (int m = 0; m < COMBINER_CMULS; m++) begin
-      sum_re = sum_re + 28'(product_re[m]);
-      sum_im = sum_im + 28'(product_im[m]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_re <= '0;
+      sum_im <= '0;
+    end else begin
+      sum_re <= pass_re;
+      sum_im <= pass_im;
     end
   end
 

@@ -602,7 +602,7 @@ module churr_demod_tb;
       burst_cut = 1'b0;
       burst_done = 1'b0;
       burst_ready_low = present_cycle != cycle;
-      burst_start = present_cycle - 6;
+      burst_start = present_cycle - 7;
       if ((burst_flags[burst_index] & 1) != 0) begin
         solve_time = burst_start - burst_edge[burst_index];
         if (burst_start <= burst_edge[burst_index] || solve_time > 96) begin
