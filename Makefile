@@ -88,7 +88,7 @@ parasitics: final
 	@$(STAGE) parasitics --build $(BUILD) \
 		--outputs $(PARASITICS)/slow_1p08V_125C.spef $(PARASITICS)/fast_1p32V_m40C.spef \
 		--inputs $(BUILD)/final.stamp $(SIGNOFF_CONFIG) \
-		-- signoff run signoff/$(DESIGN_TOP).toml --only parasitics -D stage=9_final \
+		-- signoff run signoff/$(DESIGN_TOP).toml --only parasitics -D build=$(BUILD) -D stage=9_final \
 		--out $(BUILD)/parasitics_final -j $(THREADS)
 
 # ECO on the routed database for the last electrical, setup and hold misses, with sign-off's parasitics, and
@@ -121,7 +121,7 @@ views: eco-gds
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 signoff: eco-gds
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	$(MAKE) -k own-checks DATABASE=$(BUILD)/10_eco.odb \
 		SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		|| status=1; \
@@ -132,7 +132,7 @@ signoff: eco-gds
 ci-flow: place
 
 ci-early: place
-	signoff run signoff/churr_demod.toml --early $(BUILD)/5_place.odb --out $(BUILD)/signoff_early -j $(THREADS)
+	signoff run signoff/churr_demod.toml -D build=$(BUILD) --early $(BUILD)/5_place.odb --out $(BUILD)/signoff_early -j $(THREADS)
 
 # the placed design against the floorplan and scan plan
 check-floorplan: place

@@ -145,6 +145,10 @@ if arguments.report == "clock":
     early = min(sink[4] for sink in sinks)
     print(f"skew {skew:.3f} ns between late arrivals, limit {arguments.skew_limit}; "
           f"{latest[3] - early:.3f} ns from the earliest early arrival, with the derates")
+    registers = [sink for sink in sinks if sink[1] != "macro"]
+    register_skew = max(sink[3] for sink in registers) - min(sink[3] for sink in registers)
+    print(f"skew {register_skew:.3f} ns between late arrivals at the registers alone, for information; "
+          f"the limit applies to every sink, SRAM clock pins included")
     if latest[3] > arguments.insertion_limit:
         failures.append(f"insertion delay {latest[3]:.3f} ns over {arguments.insertion_limit}")
     if skew > arguments.skew_limit:

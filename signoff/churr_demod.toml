@@ -2,14 +2,16 @@ include = "signoff/churr_demod.limits.toml"
 design = "design.json"
 patience = 8
 
-# the database signed off: the ECO's, or with -D stage=9_final the routed one before it
+# the database signed off: the ECO's, or with -D stage=9_final the routed one before it; make passes the
+# flow's build folder as -D build=...
 [vars]
+build = "build/flow"
 stage = "10_eco"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/$stage.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
