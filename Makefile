@@ -1,6 +1,6 @@
 # flow: synthesis, scan, floorplan, power grid and placement, each stage run again only when the content
 # of its inputs changes (flow/stage.py keeps a digest of them beside each result)
-THREADS ?= 4
+THREADS ?= 8
 BUILD ?= build/flow
 DESIGN_JSON ?= design.json
 PYTHON ?= python3
