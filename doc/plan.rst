@@ -241,6 +241,35 @@ for ``rxclk0`` and ``rxclk1`` (173 flip-flops) and ``rclk`` (408). The lane chai
 falling-edge flip-flops, and no chain ends on a synchronizer's first stage. The clock gates take their test
 enable from ``scan_en``.
 
+Clock trees
+-----------
+
+Each clock gets a tree from the flow's tree stage: ``sg13g2_buf_4``, ``_8`` and ``_16``, leaf clusters of
+at most 8 sinks within 60 um, repeaters every 400 um, and no dummy loads, since the kit's fanout limit of 8
+binds clock nets too. A net that still drives more than 8 loads after the tree is built (the roots of the
+lane trees and of the gated branches) is split by location under buffers of its own. Clock nets route on
+Metal4 and Metal5, whose wires have a quarter of Metal2's resistance, and the tree is built and timed with
+Metal4's wire model.
+
+The SRAM clock pins are taken off ``dclk`` while the tree is built. Each SRAM then gets a branch of its own
+from the latest tree net that has room under the fanout limit and is ahead of the SRAM's read data capture
+registers; the branch moves up the tree until its pin leads the earliest capture register by 0.1 ns, and a
+buffer is added while the pin stays that far ahead. This is the tree constraint of the SRAM read budget
+below; the clock report prints each pin's lead.
+
+Implementation flow
+-------------------
+
+Synthesis, scan, floorplan, power grid, placement, clock tree, global route, detailed route and the final
+database are stages of the Makefile, each redone only when the content of its inputs changes, at a fixed
+count of 8 threads. The flow times the functional mode with ``scan_en`` and ``test_mode`` left free, so that
+shift paths get hold repair and the reset pins' paths through the synchronizers' test bypass are repaired
+against their bound of one ``dclk`` period, as the shift mode times them; paths from ``test_mode`` itself are
+not timed, since it is constant in both modes. Sign-off's own extraction of the routed database (at the
+slow and fast corners) is a stage too, and the ECO stage reads it: it repairs slew and capacitance, then
+setup and hold, reroutes every net on a changed cell and streams its own GDS. The ECO database is the one
+signed off.
+
 Budgets
 -------
 

@@ -9,3 +9,10 @@ cts-3,ee9de23-,clock tree,-0.270,-1.1,-0.012,,,,buffer distance 400 um; insertio
 cts-7,ee9de23,clock tree,-0.510,-10.1,-0.006,,,1328522,fanout split to 8 and SRAM branches; insertion 2.563 ns and skew 0.803 ns; -0.165 ns before legalization
 grt-1,ee9de23,global route,-0.924,-83.6,-0.029,0,,1328522,166 rebuffer cells removed; 274 diodes and 121 jumpers; 0 antenna violations; utilization 53.6%
 drt-1,c338f82,routed and signed off,-2.160,,-0.032,0,0,1328790,detailed route 0 violations and 0 antenna violations; DRC and LVS pass; setup from u_combiner/tag_carrier to w_q
+place-5,36e04a8,placement,0.036,0.0,,0,,,two-stage combiner multipliers; test-mode reset bypass timed in the flow
+cts-8,4f10e8d,clock tree,-0.010,0.0,0.070,,,,clock nets on Metal4 and Metal5; dclk insertion 2.062 ns and skew 0.590 ns; SRAM leads 0.039 to 0.256 ns
+grt-2,4f10e8d,global route,-0.847,-91.2,0.048,0,,,worst path the combiner's five-term output sum (u_combiner/out_q)
+drt-2,4f10e8d,detailed route,,,,0,0,,0 violations in 25 minutes at 8 threads; one antenna net left; not signed off since the RTL changed
+place-6,0b4153e,placement,-0.164,-0.6,,0,,,pass sum registered in the product stage; worst u_weight_solver/operand_a
+cts-9,0b4153e,clock tree,0.008,0.0,0.067,,,,dclk insertion 2.255 ns; skew 0.668 ns over all sinks and 0.516 ns over the registers
+grt-3,0b4153e,global route,-0.688,-10.5,0.001,0,,,failing endpoints spread over the covariance estimator and the weight solver
