@@ -20,9 +20,19 @@ foreach {corner variable} {slow ECO_SPEF_SLOW fast ECO_SPEF_FAST} {
 timing_summary "routed"
 
 # cells and connections before the repair, to find the nets that it touches
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {$iterm getName /}]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set connections {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set connections [$net getName] [net_pins $net]
+    }
 }
 
 remove_fillers
@@ -37,7 +47,27 @@ timing_summary "after electrical repair"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 join_lane_groups
-detailed_placement
+
+# cells that the repair left as they were stay put while new and resized cells are legalized, so that only
+# their nets are routed again; should that fail for want of room, every cell may move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set legalized [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {!$legalized} {
+    utl::warn FLW 71 "legalization around locked cells failed ($message); every cell may move"
+    detailed_placement
+}
+check_placement -verbose
 
 # every net on a cell that is new, resized or moved loses its wires and is routed again
 set touched {}
@@ -53,6 +83,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# and every net whose pins changed, such as one that took over the loads of a removed buffer
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} {
+        continue
+    }
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -60,12 +100,11 @@ dict for {name net} $touched {
 }
 utl::report "[dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
-    -output_drc $build/reports/eco_violations.rpt -verbose 1
+set_routing_layers -signal $route_bottom-$route_top -clock $clock_route_layers
+detailed_route -output_drc $build/reports/eco_violations.rpt -verbose 1
 if {[check_antennas -report_file $build/reports/eco_antennas.rpt]} {
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-    detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top \
-        -output_drc $build/reports/eco_violations.rpt -verbose 1
+    detailed_route -output_drc $build/reports/eco_violations.rpt -verbose 1
     check_antennas -report_file $build/reports/eco_antennas.rpt
 }
 
