@@ -93,7 +93,7 @@ parasitics: final
 
 # ECO on the routed database for the last electrical, setup and hold misses, with sign-off's parasitics, and
 # its own layout stream; the ECO database is the one that is signed off
-.PHONY: parasitics eco eco-gds views signoff
+.PHONY: parasitics eco eco-gds views signoff layout-image
 eco: final parasitics
 	@ECO_SPEF_SLOW=$(BUILD)/$(PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(BUILD)/$(PARASITICS)/fast_1p32V_m40C.spef \
 		$(STAGE) eco --build $(BUILD) --outputs 10_eco.odb 10_eco.def 10_eco.v \
@@ -281,3 +281,7 @@ sram-hold-fault:
 own-checks: scan-shift reset-x solve-bound accumulate-check utilization clock-report lane-report sram-hold
 own-checks-fault: scan-shift-fault reset-x-fault solve-bound-fault accumulate-check-fault utilization-fault \
 	clock-report-fault lane-report-fault sram-hold-fault
+
+# picture of the signed-off layout for the repository's front page
+layout-image: eco-gds
+	klayout -zz -r flow/layout_image.py -rd gds=$(BUILD)/10_eco.gds -rd image=$(BUILD)/layout.png -rd width=1200
