@@ -91,38 +91,57 @@ parasitics: final
 		-- signoff run signoff/$(DESIGN_TOP).toml --only parasitics -D build=$(BUILD) -D stage=9_final \
 		--out $(BUILD)/parasitics_final -j $(THREADS)
 
-# ECO on the routed database for the last electrical, setup and hold misses, with sign-off's parasitics, and
-# its own layout stream; the ECO database is the one that is signed off
-.PHONY: parasitics eco eco-gds views signoff layout-image
+# ECO rounds on the routed database for the last electrical, setup and hold misses, each on sign-off's own
+# extraction of the database it starts from; the second round's margins allow for rerouted nets that come out
+# longer than estimated. The last round's database and GDS are the ones signed off.
+.PHONY: parasitics parasitics-eco eco eco2 eco-gds views signoff layout-image
+ECO_ROUND1 = ECO_INPUT=9_final ECO_OUTPUT=10_eco ECO_DESIGN_MARGIN=0 ECO_SETUP_MARGIN=0.02 \
+	ECO_SPEF_SLOW=$(BUILD)/$(PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(BUILD)/$(PARASITICS)/fast_1p32V_m40C.spef
 eco: final parasitics
-	@ECO_SPEF_SLOW=$(BUILD)/$(PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(BUILD)/$(PARASITICS)/fast_1p32V_m40C.spef \
-		$(STAGE) eco --build $(BUILD) --outputs 10_eco.odb 10_eco.def 10_eco.v \
+	@$(ECO_ROUND1) $(STAGE) eco --build $(BUILD) --outputs 10_eco.odb 10_eco.def 10_eco.v \
 		--inputs $(BUILD)/final.stamp $(BUILD)/parasitics.stamp flow/eco.tcl $(ROUTE_COMMON) \
-		-- $(OPENROAD) flow/eco.tcl
+		--settings $(ECO_ROUND1) -- $(OPENROAD) flow/eco.tcl
 
-eco-gds: eco
-	@$(STAGE) eco-gds --build $(BUILD) --outputs 10_eco.gds \
-		--inputs $(BUILD)/eco.stamp flow/gds.py $(GDS_LEFS) $(GDS_LAYOUTS) \
-		-- klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/10_eco.def -rd top_name=$(DESIGN_TOP) \
-		-rd gds_file=$(BUILD)/10_eco.gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
+PARASITICS_ECO = parasitics_eco/parasitics
+parasitics-eco: eco
+	@$(STAGE) parasitics-eco --build $(BUILD) \
+		--outputs $(PARASITICS_ECO)/slow_1p08V_125C.spef $(PARASITICS_ECO)/fast_1p32V_m40C.spef \
+		--inputs $(BUILD)/eco.stamp $(SIGNOFF_CONFIG) \
+		-- signoff run signoff/$(DESIGN_TOP).toml --only parasitics -D build=$(BUILD) -D stage=10_eco \
+		--out $(BUILD)/parasitics_eco -j $(THREADS)
+
+ECO_ROUND2 = ECO_INPUT=10_eco ECO_OUTPUT=11_eco ECO_DESIGN_MARGIN=20 ECO_SETUP_MARGIN=0.1 \
+	ECO_SPEF_SLOW=$(BUILD)/$(PARASITICS_ECO)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(BUILD)/$(PARASITICS_ECO)/fast_1p32V_m40C.spef
+eco2: eco parasitics-eco
+	@$(ECO_ROUND2) $(STAGE) eco2 --build $(BUILD) --outputs 11_eco.odb 11_eco.def 11_eco.v \
+		--inputs $(BUILD)/eco.stamp $(BUILD)/parasitics-eco.stamp flow/eco.tcl $(ROUTE_COMMON) \
+		--settings $(ECO_ROUND2) -- $(OPENROAD) flow/eco.tcl
+
+eco-gds: eco2
+	@$(STAGE) eco-gds --build $(BUILD) --outputs 11_eco.gds \
+		--inputs $(BUILD)/eco2.stamp flow/gds.py $(GDS_LEFS) $(GDS_LAYOUTS) \
+		-- klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/11_eco.def -rd top_name=$(DESIGN_TOP) \
+		-rd gds_file=$(BUILD)/11_eco.gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
 
 # hand-off views of the final database: abstract, timing models and parasitics at both corners, netlist and
 # the constraints of both modes, one openroad session a corner
 VIEWS ?= build/views
-VIEW_DATABASE ?= $(BUILD)/10_eco.odb
+VIEW_DATABASE ?= $(BUILD)/11_eco.odb
 views: eco-gds
 	VIEWS=$(VIEWS) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_slow.log 2>&1
 	VIEWS=$(VIEWS) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_fast.log 2>&1
-	cp $(BUILD)/10_eco.gds $(VIEWS)/$(DESIGN_TOP).gds
+	cp $(BUILD)/11_eco.gds $(VIEWS)/$(DESIGN_TOP).gds
 	ls -l $(VIEWS)
 
 # the whole sign-off: every stage to the layout stream, the sign-off command and the project's own checks,
 # all of them run past a failure, which then fails the target
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
 signoff: eco-gds
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	$(MAKE) -k own-checks DATABASE=$(BUILD)/10_eco.odb \
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks DATABASE=$(BUILD)/11_eco.odb \
 		SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		|| status=1; \
 	exit $$status
@@ -284,4 +303,4 @@ own-checks-fault: scan-shift-fault reset-x-fault solve-bound-fault accumulate-ch
 
 # picture of the signed-off layout for the repository's front page
 layout-image: eco-gds
-	klayout -zz -r flow/layout_image.py -rd gds=$(BUILD)/10_eco.gds -rd image=$(BUILD)/layout.png -rd width=1200
+	klayout -zz -r flow/layout_image.py -rd gds=$(BUILD)/11_eco.gds -rd image=$(BUILD)/layout.png -rd width=1200

@@ -2,7 +2,14 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/repair.tcl
 
-load_stage $build/9_final.odb
+# one round: make names the database it starts from and the one it writes, and the margins of the round
+foreach variable {ECO_INPUT ECO_OUTPUT ECO_DESIGN_MARGIN ECO_SETUP_MARGIN} {
+    if {![info exists ::env($variable)]} {
+        utl::error FLW 72 "$variable is not set"
+    }
+}
+set eco_output $::env(ECO_OUTPUT)
+load_stage $build/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
@@ -42,9 +49,10 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 # slew and capacitance left by routing first, then setup and hold
-repair_design
+# the margins allow for routes that come out longer than the incremental global route estimates them
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 timing_summary "after electrical repair"
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 join_lane_groups
 
@@ -113,6 +121,6 @@ global_connect
 check_supplies
 check_placement -verbose
 
-write_db $build/10_eco.odb
-write_def $build/10_eco.def
-write_verilog $build/10_eco.v
+write_db $build/$eco_output.odb
+write_def $build/$eco_output.def
+write_verilog $build/$eco_output.v
