@@ -16,3 +16,6 @@ drt-2,4f10e8d,detailed route,,,,0,0,,0 violations in 25 minutes at 8 threads; on
 place-6,0b4153e,placement,-0.164,-0.6,,0,,,pass sum registered in the product stage; worst u_weight_solver/operand_a
 cts-9,0b4153e,clock tree,0.008,0.0,0.067,,,,dclk insertion 2.255 ns; skew 0.668 ns over all sinks and 0.516 ns over the registers
 grt-3,0b4153e,global route,-0.688,-10.5,0.001,0,,,failing endpoints spread over the covariance estimator and the weight solver
+drt-3,0b4153e,detailed route,,,,0,0,,0 violations and 0 antenna violations; sign-off extraction of 9_final: setup -1.974 ns and recovery -1.931 ns from nets 2.5 times heavier than estimated
+eco-1,186bc0d,ECO round 1,-0.951,-9.67,0.078,0,0,1337659,sign-off figures of 10_eco: 33 setup endpoints; 51 slew and 71 capacitance pins over
+signoff-2,186bc0d,whole sign-off,-0.951,-9.67,0.078,0,0,1337659,SIGNOFF FAIL: 25 passed; slack failed; rtl clocks electrical record open; DRC LVS IR routing pass
