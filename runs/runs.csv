@@ -19,3 +19,5 @@ grt-3,0b4153e,global route,-0.688,-10.5,0.001,0,,,failing endpoints spread over 
 drt-3,0b4153e,detailed route,,,,0,0,,0 violations and 0 antenna violations; sign-off extraction of 9_final: setup -1.974 ns and recovery -1.931 ns from nets 2.5 times heavier than estimated
 eco-1,186bc0d,ECO round 1,-0.951,-9.67,0.078,0,0,1337659,sign-off figures of 10_eco: 33 setup endpoints; 51 slew and 71 capacitance pins over
 signoff-2,186bc0d,whole sign-off,-0.951,-9.67,0.078,0,0,1337659,SIGNOFF FAIL: 25 passed; slack failed; rtl clocks electrical record open; DRC LVS IR routing pass
+eco-2,ba10a7a,ECO round 2,-0.622,-2.71,0.079,0,0,1338880,20% slew and capacitance margins; 507 nets rerouted; 69 slew and 30 capacitance pins still over
+signoff-3,ba10a7a,whole sign-off,-0.622,-2.71,0.079,0,0,1338880,SIGNOFF FAIL: 25 passed; slack failed; rtl clocks electrical open; record row stale; own clock report fails on skew 0.840 ns
