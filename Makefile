@@ -229,10 +229,10 @@ accumulate-check:
 accumulate-check-fault:
 	@mkdir -p $(CHECKS)/accumulate_fault
 	$(PYTHON) tests/accumulate_fault.py $(BUILD)/1_synth.v $(CHECKS)/accumulate_fault/netlist.v \
-		'u_cov_estimator/bank_ar[7]'
+		'u_cov_estimator/g_bank[0].ar[7]'
 	! $(PYTHON) scripts/accumulate_check.py --netlist $(CHECKS)/accumulate_fault/netlist.v \
 		--build $(CHECKS)/accumulate_fault > $(CHECKS)/accumulate_fault.log 2>&1
-	grep -F 'u_cov_estimator/bank_ar[7]$$_DFF_P_: its output does not reach its input' $(CHECKS)/accumulate_fault.log
+	grep -F 'u_cov_estimator/g_bank[0].ar[7]$$_DFF_P_: its output does not reach its input' $(CHECKS)/accumulate_fault.log
 	! $(PYTHON) scripts/accumulate_check.py --netlist $(CHECKS)/missing.v --build $(CHECKS)/accumulate_fault \
 		> $(CHECKS)/accumulate_missing.log 2>&1
 	grep "ACCUMULATE FAIL: no netlist" $(CHECKS)/accumulate_missing.log

@@ -27,16 +27,24 @@ foreach module {weight_solver combiner} {
     }
 }
 
+# Register arrays become one flip-flop per element before synth's memory passes, which would otherwise widen
+# them (four 14-bit elements of partial_high into one 56-bit word) and so break the register pairing of
+# sign-off's rtl check (run record rtl-1).
+yosys proc
+memory_collect
+memory_map
+
 # everything else flat, with the instance paths of the RTL
 # multipliers as Booth arrays and carry chains as Kogge-Stone trees, for the dclk period
 synth -top $top -booth -run :fine
 flatten -separator /
 synth -top $top -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:
-opt -purge
 
-# registers named after their RTL signals
+# registers named after their RTL signals, before unused aliases go, so that a flip-flop keeps its own
+# register's name and not that of a top-level net it drives
 splitnets
 yosys rename -wire t:*DFF*
+opt -purge
 
 # flops: reset flops only, so that each has the scan twin of the scan stage
 set dont_use_args {}

@@ -31,7 +31,7 @@ parser = argparse.ArgumentParser(description="every covariance accumulator bit f
 parser.add_argument("--netlist", default="build/flow/1_synth.v")
 parser.add_argument("--build", default="build/checks/accumulate")
 parser.add_argument("--top", default="churr_demod")
-parser.add_argument("--prefix", default="u_cov_estimator/bank_")
+parser.add_argument("--prefix", default="u_cov_estimator/g_bank")
 arguments = parser.parse_args()
 
 netlist = Path(arguments.netlist)
@@ -99,15 +99,16 @@ for name, cell in cells.items():
                     driver[bit] = ("cell", name)
 
 # registers and their data input
-pattern = re.compile(re.escape(arguments.prefix) + r"(\w+)\[(\d+)\]")
+# one generate block per finger, an accumulator register bit each: PREFIX[finger].family[bit]
+pattern = re.compile(re.escape(arguments.prefix) + r"\[(\d+)\]\.(\w+)\[(\d+)\]")
 accumulators = {}
 for name, cell in cells.items():
     match = pattern.match(name)
     # the placer names tie cells after the register that they serve
-    if match and match.group(1) in WIDTHS and cell["type"] in sequential:
+    if match and match.group(2) in WIDTHS and cell["type"] in sequential:
         if "D" not in cell["connections"]:
             fail(f"register {name} has no D pin")
-        accumulators[name] = match.group(1)
+        accumulators[name] = match.group(2)
 
 counts = defaultdict(int)
 for family in accumulators.values():

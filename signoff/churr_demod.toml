@@ -39,8 +39,8 @@ workload = "test=workload"
 # every crossing of the four asynchronous clocks, and every reset pin
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_if.acknowledge", "u_ring_if.request", "u_rx_lane0.g_rd_sync[*].u_sync.d", "u_rx_lane1.g_rd_sync[*].u_sync.d", "u_sample_store.g_lane[*].g_wr_sync[*].u_sync.d"]
-reason = "Gray FIFO pointers of both lanes and the request and acknowledge of the configuration handshake, each through a two-flop sync_cell"
+from = ["u_ring_if.acknowledge", "u_ring_if.request", "u_rx_lane0.wr_ptr_gray", "u_rx_lane1.wr_ptr_gray", "u_sample_store.g_lane[*].rd_gray", "u_sample_store.g_lane[*].rd_ptr"]
+reason = "Gray FIFO pointers of both lanes (the read pointer's top bit is its Gray code's top bit, so synthesis keeps one register for both) and the request and acknowledge of the configuration handshake, each through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "reset"
@@ -73,7 +73,7 @@ reason = "each side of a lane FIFO and of the configuration crossing is also hel
 
 [[crossing]]
 scheme = "qualified"
-from = ["fifo_words0", "fifo_words1"]
+from = ["u_rx_lane0.entry_word", "u_rx_lane1.entry_word"]
 reason = "lane FIFO entries, read by the core only once the synchronized Gray write pointer shows them, and not written again until the synchronized read pointer has passed them"
 
 [[crossing]]
