@@ -58,7 +58,8 @@ Resets and the first cycle after them
 Every reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. A
 pin release that is sampled at rising edge 1 of the domain's clock lets the logic take its first input at
 rising edge 3. An access is "in the first cycle after the reset" when its input is sampled at edge 3. With
-``test_mode`` high the synchronizers are bypassed.
+``test_mode`` high the synchronizers are bypassed. A lane FIFO side that is held by the reset of the other
+domain takes that reset through a second synchronizer in its own clock, as Lanes gives.
 
 =================  ====================================================================================
 reset alone        effect
@@ -94,6 +95,10 @@ sample per antenna every 12 cycles, eight per chip.
 belongs to carrier 0. The tick and carrier counters run freely from there and are only moved by the next
 strobe. A strobe every 196,608 cycles (one slot of 2,048 chips) leaves them where they are.
 
+After a dclk reset the ticks run without waiting for a strobe. The cycle that begins at edge 2 after the
+release (see Resets) is the tick cycle of a carrier 0 tick, and the counters run freely from there until a
+strobe moves them.
+
 Within a slot the reference sample index *k* of a carrier counts that carrier's ticks from 0. A half-slot
 is 8,192 reference samples (1,024 chips). Reference chip *m* of a half-slot covers samples 8\ *m* to
 8\ *m* + 7. Each strobe starts a new reference half-slot, and the next one starts 8,192 samples later.
@@ -117,8 +122,10 @@ entry, and the sample is lost. The write side sees the read pointer two to three
 overfull lane loses a sample before the core sees a count of 8. The lane then writes at most two samples on
 the tick of the next carrier before the frame check finds the mismatch, flushes and realigns.
 
-In every tick cycle the core decides, for each lane, which sample of that antenna the tick writes. The
-lane is either searching or aligned. *count* is the number of visible entries and *head* the oldest one.
+In every tick cycle the core decides, for each lane, which sample of that antenna the tick writes. It
+does so from the first tick after a dclk reset, before any strobe. The lane is either searching or
+aligned. *count* is the number of visible entries and *head* the oldest one. The first row that matches
+applies.
 
 =========  ====================================  ================================================
 state      condition in the tick cycle           action
@@ -135,12 +142,56 @@ aligned    head frame bit differs from           write zero, count a frame error
 aligned    otherwise                             take head
 =========  ====================================  ================================================
 
-Flush discards every visible entry. A lane leaving reset is searching with an empty FIFO. The frame error
-counts saturate at 255, survive a lane reset, clear with a dclk reset, and a clear wins over an increment
-in the same cycle. A frame bit on a wrong sample can make a searching lane start on it; the next carrier 0
-check then finds the mismatch, so one such fault can count two frame errors. A zero sample is I = Q = 0. Once aligned, every later sample of the lane lands on
-its own carrier's tick, so an outage leaves a gap in one antenna's history and never a shift between the
-antennas.
+The decision is registered at the end of the tick cycle, and the taken sample or the zero is written in
+cycle 1 of the tick. A zero sample is I = Q = 0. A lane therefore writes zero in exactly those ticks in
+which it takes no entry: every tick of a search but the one that aligns it, and the tick in which an
+aligned lane finds no entry (an underrun), a count of 8 (an overflow) or a frame mismatch. A lane whose
+FIFO read side is in reset is searching with no entry. Flush discards every visible entry and keeps those
+that are written but not yet visible. A flushed lane searches from its next tick.
+
+A lane thus aligns at the first carrier 0 tick at which its frame sample is at the head and the sample
+after it is visible as well. That is the shortest delay that the rule allows, so a realignment restores the
+lane's earlier delay unless its phase to ``dclk`` has moved since. Once aligned, every later sample of the
+lane lands on its own carrier's tick, so an outage leaves a gap in one antenna's history and no shift
+between the antennas.
+
+A strobe keeps the carrier order when the tick 0 that it starts is a carrier 0 tick cycle of the running
+count or lies up to three cycles before one. Any other strobe changes the order, and each aligned lane then
+fails its next frame check: it writes zero, counts a frame error, flushes and realigns on the new order. The
+first strobe after a dclk reset changes the order unless it happens to fall on the ticks that started at
+the release. A lane that aligned before that strobe then counts one frame error, so software clears
+``FRAME_ERR`` after the first strobe.
+
+The frame error counts saturate at 255, survive a lane reset, clear with a dclk reset, and a clear wins
+over an increment in the same cycle. A frame bit on a wrong sample can make a searching lane start on it.
+The next carrier 0 check then finds the mismatch, so one such fault can count two frame errors.
+
+Both sides of a lane FIFO enter reset as soon as either the lane reset or the dclk reset is asserted. A
+lane leaving reset is searching with an empty FIFO. Each side leaves reset through its own reset
+synchronizer and, for the reset of the other domain, a second one in its own clock. Edge 1 below is the
+first edge of a clock that samples a released reset, as in Resets.
+
+======================  =========================================  =========================================
+step                    after ``rst_rx0_n`` or ``rst_rx1_n``       after ``rst_dclk_n``
+======================  =========================================  =========================================
+read side leaves reset  after the second ``dclk`` edge after       after ``dclk`` edge 2, 1 to 2 cycles after
+                        ``rxclk`` edge 2, 5 to 10 ``dclk`` cycles  the pin release; its first decision is in
+                        after the pin release                      the carrier 0 tick cycle that begins at
+                                                                   that edge
+write side leaves       after ``rxclk`` edge 2                     after ``rxclk`` edge 2, where ``rxclk``
+reset                                                              edge 1 is the first ``rxclk`` edge after
+                                                                   ``dclk`` edge 2
+first sample captured   I and frame bit at ``rxclk`` edge 3, Q at  as after a lane reset, from that ``rxclk``
+                        the falling edge after it                  edge 1
+first entry written     ``rxclk`` edge 4                           ``rxclk`` edge 4
+second entry written    ``rxclk`` edge 5                           ``rxclk`` edge 5
+======================  =========================================  =========================================
+
+The second entry is visible from the second ``dclk`` edge after ``rxclk`` edge 5, more than 17 ``dclk``
+cycles after ``rxclk`` edge 1. That is the earliest that a lane can take a sample, since it needs two
+visible entries, so the first sample is taken more than 17 ``dclk`` cycles after the release of a lane
+reset and more than 18 after the release of a dclk reset. It is taken at the carrier 0 tick that the rules
+above give, which depends on the lane's phase and on which of its first samples carries the frame bit.
 
 PN code
 -------
@@ -250,14 +301,20 @@ sends, for each carrier 0, 1, 2 that has an enabled finger in the half-slot, its
 ``out_carrier`` gives the carrier, and ``out_first`` is high on the burst's first chip only.
 
 The burst's first buffer read is in its start cycle, and its first chip is on ``out_valid`` seven cycles
-later. With ``out_ready`` high and the default four multipliers a chip leaves every second cycle. ``out_valid``, ``out_i``, ``out_q``,
-``out_carrier`` and ``out_first`` hold while ``out_valid`` is high and ``out_ready`` low. A burst that is
-requested while another runs starts after that one's last buffer read. At most two bursts wait, and a third
-request is dropped and sets ``STATUS.overrun``. A half-slot without a finished solve sends neither burst.
-The figure ``combine_cycles`` counts, for each
-burst, the cycles from its first buffer read to its last output transfer, inclusive, summed over the two
-bursts of a three-carrier half-slot. The figure ``solve_cycles`` is the number of edges from the write
-of the latest finger's last pilot sample to the last weight write.
+later. With ``out_ready`` high and the default four multipliers a chip leaves every second cycle. A burst
+that is requested while another runs starts after that one's last buffer read. At most two bursts wait,
+and a third request is dropped and sets ``STATUS.overrun``. A half-slot without a finished solve sends
+neither burst.
+
+``out_valid``, ``out_i``, ``out_q``, ``out_carrier`` and ``out_first`` hold while ``out_valid`` is high
+and ``out_ready`` low. While ``out_valid`` is low the other four ports carry no chip and have no defined
+value. They are neither held from the last transfer nor zero, ``out_first`` can be high, and the decoder
+must ignore all four. During a dclk reset all five ports are zero.
+
+The figure ``combine_cycles`` counts, for each burst, the cycles from its first buffer read to its last
+output transfer, inclusive, summed over the two bursts of a three-carrier half-slot. The figure
+``solve_cycles`` is the number of edges from the write of the latest finger's last pilot sample to the last
+weight write.
 
 Overrun
 -------

@@ -388,12 +388,17 @@ def simulate_lane(edges, ticks, lane_resets, dclk_resets, variant):
 
 def tick_grid(strobes, dclk_resets, end_cycle):
     """(cycle, carrier) of every tick cycle; strobes are the edges that sample the strobe high"""
-    starts = []
+    starts = set()
     for edge in sorted(strobes):
         if any(assert_time < edge * UNITS and edge < ceil(release / UNITS) + 2
                for assert_time, release in dclk_resets):
             continue
-        starts.append(edge + 1)
+        starts.add(edge + 1)
+
+    # after a dclk reset the ticks run without a strobe, carrier 0 in the cycle that begins at edge 2
+    for _, release in dclk_resets:
+        starts.add(ceil(release / UNITS) + 1)
+    starts = sorted(starts)
     stops = [int(assert_time // UNITS) for assert_time, _ in dclk_resets]
     ticks = []
     for index, start in enumerate(starts):

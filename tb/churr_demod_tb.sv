@@ -683,6 +683,9 @@ module churr_demod_tb;
       if (!rst_dclk_n && out_valid !== 1'b0 && dclk_edge > 0) begin
         fail("out_valid not low during the dclk reset");
       end
+      if (!rst_dclk_n && {out_first, out_carrier, out_i, out_q} !== 27'h0 && dclk_edge > 0) begin
+        fail("output ports not zero during the dclk reset");
+      end
 
       slot_strobe <= 1'b0;
       for (int entry = 0; entry < strobe_count; entry++) begin
