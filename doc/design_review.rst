@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements by engineers who had no part in it, working concrete cases
-through it. A second review of the plan added four cases (S1 to S4). Each finding below gives its failing
+through it. A second review of the plan added four cases (S1 to S4); S5 was found while the interface specification
+was settled against the RTL. Each finding below gives its failing
 case, its severity, the fix now in the specification, and the testbench run or flow run that covers it.
 Run names are the testbench's ``+test=`` names.
 
@@ -58,4 +59,8 @@ S3     Enable changes at the boundary take effect      serious     Each finger l
                                                                    both bursts.
 S4     After a long stall overwritten chips go out     serious     The rest of the cut carrier goes out as zeros, later   ``stall``
        as valid data.                                              carriers are dropped and the overrun bit is set.
+S5     After a dclk reset the ticks run before the     minor       The specification tells software to clear              not covered: no bench run aligns
+       first strobe; a strobe that moves carrier 0                 ``FRAME_ERR`` after the first strobe; the RTL is       lanes before the first strobe
+       makes each aligned lane count one frame error               frozen and realigns the lane as S1 asks                (open)
+       and realign.
 =====  ==============================================  ==========  =====================================================  ==================================
