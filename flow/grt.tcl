@@ -26,12 +26,12 @@ estimate_parasitics -global_routing
 timing_summary "global route"
 
 # repair on the routed wires, each change rerouted incrementally
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 5
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 10
 repair_timing -hold -hold_margin $hold_margin
 join_lane_groups
 global_route -start_incremental

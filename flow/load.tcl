@@ -34,9 +34,44 @@ proc read_constraints {} {
     unset_case_analysis [get_ports test_mode]
     # test mode is constant in each mode that sign-off times
     set_false_path -from [get_ports test_mode]
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    # clock nets are routed on Metal4 and Metal5
-    set_wire_rc -clock -layer $::clock_wire_layer
+    wire_model
+}
+
+# The flow's wire model, calibrated to sign-off's extraction. The kit flow's per-layer figures give Metal5
+# 0.086 fF/um, half of Metal4's 0.166, while the extraction rules that sign-off uses give Metal5 the
+# capacitance of Metal4 within 2% in every pattern (Metal5 over Metal4 and Metal4 over Metal3 at 0.21 um
+# spacing: 0.1181 and 0.1184 fF/um coupling, 0.0167 and 0.0169 fF/um to the layer below), so Metal5 takes
+# Metal4's figure. Sign-off extracts the slow corner with 1.12 times and the fast corner with 0.88 times
+# the rules' capacitance, and so does the flow at its corners. The clock nets are routed on Metal4 and
+# Metal5 and are timed with Metal4's wires.
+proc wire_model {} {
+    global corners clock_wire_layer
+    set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+    set text [read $file]
+    close $file
+    set layers {}
+    foreach {line layer res cap} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+        dict set layers $layer [list $res $cap]
+    }
+    set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} $text]
+    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text line signal_res signal_cap]
+        || [dict size $layers] != 5 || [llength $vias] != 18} {
+        utl::error FLW 17 "the kit flow's wire figures could not be read"
+    }
+    dict set layers Metal5 [list [lindex [dict get $layers Metal5] 0] [lindex [dict get $layers Metal4] 1]]
+    array set spread {slow 1.12 fast 0.88}
+    foreach corner $corners {
+        dict for {layer rc} $layers {
+            lassign $rc res cap
+            set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $spread($corner)}]
+        }
+        foreach {line via res} $vias {
+            set_layer_rc -corner $corner -via $via -resistance $res
+        }
+        set_wire_rc -corner $corner -signal -resistance $signal_res -capacitance [expr {$signal_cap * $spread($corner)}]
+        lassign [dict get $layers $clock_wire_layer] res cap
+        set_wire_rc -corner $corner -clock -resistance $res -capacitance [expr {$cap * $spread($corner)}]
+    }
 }
 
 proc load_stage {odb} {

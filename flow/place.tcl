@@ -223,7 +223,7 @@ foreach chain $chains {
 }
 
 # electrical repair, setup repair on the placed wires, then legal rows
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -max_passes 5
 detailed_placement

@@ -70,6 +70,12 @@ set sram_clock_stage 0.2
 set setup_margin 0.0
 set hold_margin 0.08
 
+# Slew and capacitance repair before routing keeps 10% in hand: the detailed router's wires run longer than
+# global routing's, and on the routed database of 0b4153e's second ECO round 69 slew and 30 capacitance pins
+# came out over that estimates had left under their limits.
+set repair_slew_margin 10
+set repair_cap_margin 10
+
 # Global routing keeps signals on Metal2 to Metal5 and clock nets on Metal4 and Metal5, whose wires have a
 # quarter of the resistance of Metal2's; the tree is built and timed with Metal4's wire model. On the
 # tree of the first routed run, Metal4's wires moved the latest dclk register from 2.692 to 2.116 ns.
@@ -90,5 +96,3 @@ set route_top Metal5
 # fill: plain fill cells, since decap cells break M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# ECO on the routed database: the last electrical, setup and hold misses, with sign-off's parasitics
-set eco_setup_margin 0.02
