@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/repair.tcl
+source flow/clocks.tcl
 
 load_stage $build/5_place.odb
 read_constraints
@@ -111,6 +112,177 @@ proc driver_of {net} {
 proc late_arrival {iterm} {
     return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
 }
+
+# Settings of the steps after the tree, kept here since no other stage reads them: clock nets whose loads see
+# more than the slew target at the slow corner are split into groups of at most the span (um), and dclk
+# subtrees with registers earlier than the window (ns) before the latest register are delayed by buffers of
+# about the stage's delay; sign-off holds clock pins to 150 ps at the typical corner, and dclk's skew is held
+# to 0.6 ns
+set clock_slew_target 0.2
+set clock_group_span 100
+set clock_group_buffer sg13g2_buf_8
+set clock_balance_window 0.35
+set clock_balance_buffer sg13g2_buf_16
+set clock_balance_rounds 8
+set clock_balance_stage 0.15
+
+# The tree builder leaves some clock nets spanning hundreds of micrometres, with registers hung directly on
+# branch nets (clknet_7_91 of the first calibrated tree: a buf_16 at x 2,488 um driving five leaf buffers and
+# a register 1,100 um of wire away, 0.77 ns of slew at the slow corner). Each such net's loads are split by
+# location into groups no wider than the span, each under a buffer of its own at its centre.
+proc span_groups {loads span} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || $dx + $dy <= $span} {
+        return [list $loads]
+    }
+    set keyed {}
+    foreach iterm $loads x $xs y $ys {
+        lappend keyed [list [expr {$dx >= $dy ? $x : $y}] $iterm]
+    }
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $span] [span_groups [lrange $sorted $half end] $span]]
+}
+proc clock_buffer {name master net loads x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+set span_dbu [expr {round($clock_group_span * [$block getDbUnitsPerMicron])}]
+set slew_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq ""} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set worst 0.0
+    foreach iterm $loads {
+        set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
+    }
+    if {$worst <= $clock_slew_target} {
+        continue
+    }
+    set groups [span_groups $loads $span_dbu]
+    foreach group $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        clock_buffer clkbuf_slew_$slew_count $clock_group_buffer $net $group \
+            [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+        incr slew_count
+    }
+    utl::report [format "%s: slew %.3f ns, %d loads in %d groups" [$net getName] $worst [llength $loads] [llength $groups]]
+}
+utl::report "$slew_count buffers on clock nets wider than their slew allows"
+estimate_parasitics -placement
+
+# Subtrees of dclk with registers earlier than the window before the tree's latest register are delayed, a
+# buffer at a time at their driver, wherever the subtree's own latest register stays within the target after
+# one more stage; a buffer goes on the highest such net, so that a branch takes one buffer for all its leaves.
+# The target is the first round's latest register, so that no delayed subtree pulls the others after it. The
+# buffer is as strong as the tree's own, since a weak one at the root of a branch delays and slows the whole
+# branch (with buf_4 and a moving target the latest register went from 2.286 to 2.993 ns in eight rounds).
+set dclk_flops [lmap entry [dict get [flops_by_clock $block] dclk] {lindex $entry 0}]
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set balance_count 0
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set latest_of {}
+    set earliest_of {}
+    set parent_of {}
+    set latest 0.0
+    foreach flop $dclk_flops {
+        set clock_pin [$flop findITerm CLK]
+        set arrival [late_arrival $clock_pin]
+        set latest [expr {max($latest, $arrival)}]
+        set net [$clock_pin getNet]
+        while {$net ne "NULL"} {
+            set name [$net getName]
+            set seen [dict exists $latest_of $name]
+            if {$seen && [dict get $latest_of $name] >= $arrival && [dict get $earliest_of $name] <= $arrival} {
+                break
+            }
+            if {!$seen} {
+                dict set latest_of $name $arrival
+                dict set earliest_of $name $arrival
+            } else {
+                dict set latest_of $name [expr {max([dict get $latest_of $name], $arrival)}]
+                dict set earliest_of $name [expr {min([dict get $earliest_of $name], $arrival)}]
+            }
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                break
+            }
+            set input [clock_input [$driver getInst]]
+            if {$input eq ""} {
+                break
+            }
+            dict set parent_of $name [[$input getNet] getName]
+            set net [$input getNet]
+        }
+    }
+    if {$round == 1} {
+        set target $latest
+    }
+    set bound [expr {$target - $clock_balance_window}]
+    set candidates {}
+    dict for {name arrival} $latest_of {
+        if {[dict get $earliest_of $name] < $bound && $arrival + $clock_balance_stage <= $target && [dict exists $parent_of $name]} {
+            dict set candidates $name 1
+        }
+    }
+    set added 0
+    foreach name [dict keys $candidates] {
+        set parent [dict get $parent_of $name]
+        if {[dict exists $candidates $parent]} {
+            continue
+        }
+        set net [$block findNet $name]
+        set driver [driver_of $net]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        lassign [[$driver getInst] getLocation] x y
+        clock_buffer clkbuf_balance_$balance_count $clock_balance_buffer $net $loads $x $y
+        incr balance_count
+        incr added
+    }
+    utl::report [format "balance round %d: latest register %.3f ns (target %.3f ns), %d subtrees with registers before %.3f ns delayed" $round $latest $target $added $bound]
+    if {!$added} {
+        break
+    }
+}
+global_connect
+join_lane_groups
+detailed_placement
+estimate_parasitics -placement
 
 # Each SRAM gets a branch of its own from a net above its capture registers that no clock gate drives and
 # that has room under the fanout limit, the latest one ahead of them by more than the lead. Buffers are then
@@ -256,7 +428,7 @@ report_clock_skew
 timing_summary "after the tree"
 
 # repair at both corners: setup first, then hold with a margin, never at the cost of setup
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 timing_summary "after repair"
