@@ -35,6 +35,12 @@ set scan_flop sg13g2_sdfrbpq_1
 # clock targets of the specification
 set dclk_period 8.477
 
+# ABC maps the logic against the part of the period that a register-to-register path has for its gates:
+# the period less clock-to-output (0.46 ns), setup (0.34 ns), the setup uncertainty (0.25 ns) and about
+# 0.75 ns for clock skew and wires. Until the ABC script carried the target, the mapping had none, and the
+# weight solver's multiplier paths came out at 8.3 ns of gates, 1.1 ns over at global route.
+set logic_budget [expr {$dclk_period - 1.8}]
+
 # routing: signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 left to the chip
 set signal_layers Metal1-Metal5
 set site CoreSite

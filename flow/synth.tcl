@@ -56,17 +56,18 @@ opt
 
 setundef -zero
 
-# logic mapped for delay at the dclk period, buffers removed again in the floorplan stage
+# logic mapped for delay against the logic budget, buffers removed again in the floorplan stage
 set abc_script $build/abc_delay.script
 set file [open $abc_script w]
-puts $file "strash\ndch\nmap -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"
+# yosys puts -D and the target for {D}; without it in the script the mapping had no delay target at all
+puts $file "strash\ndch\nmap {D} -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c {D}\ndnsize -c {D}"
 close $file
 set constr $build/abc.constr
 set file [open $constr w]
 puts $file "set_driving_cell sg13g2_buf_4\nset_load 0.03"
 close $file
 abc -script $abc_script -liberty [lindex $libs(slow) 0] {*}$dont_use_args -constr $constr \
-    -D [expr {round($dclk_period * 1000)}]
+    -D [expr {round($logic_budget * 1000)}]
 
 splitnets
 opt_clean -purge
