@@ -117,20 +117,30 @@ eco2: eco parasitics-eco
 		--inputs $(BUILD)/eco.stamp $(BUILD)/parasitics-eco.stamp flow/eco.tcl $(ROUTE_COMMON) \
 		--settings $(ECO_ROUND2) -- $(OPENROAD) flow/eco.tcl
 
-eco-gds: eco2
-	@$(STAGE) eco-gds --build $(BUILD) --outputs 11_eco.gds \
-		--inputs $(BUILD)/eco2.stamp flow/gds.py $(GDS_LEFS) $(GDS_LAYOUTS) \
-		-- klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/11_eco.def -rd top_name=$(DESIGN_TOP) \
-		-rd gds_file=$(BUILD)/11_eco.gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
+# The database signed off is the last ECO round's; FINAL=10_eco signs off the first round's instead, when the
+# second is not run.
+FINAL ?= 11_eco
+ifeq ($(FINAL),10_eco)
+FINAL_STAGE = eco
+else ifeq ($(FINAL),11_eco)
+FINAL_STAGE = eco2
+else
+$(error FINAL is 10_eco or 11_eco, not $(FINAL))
+endif
+eco-gds: $(FINAL_STAGE)
+	@$(STAGE) $(if $(filter 11_eco,$(FINAL)),eco-gds,eco-gds-$(FINAL)) --build $(BUILD) --outputs $(FINAL).gds \
+		--inputs $(BUILD)/$(FINAL_STAGE).stamp flow/gds.py $(GDS_LEFS) $(GDS_LAYOUTS) \
+		-- klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$(FINAL).def -rd top_name=$(DESIGN_TOP) \
+		-rd gds_file=$(BUILD)/$(FINAL).gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
 
 # hand-off views of the final database: abstract, timing models and parasitics at both corners, netlist and
 # the constraints of both modes, one openroad session a corner
 VIEWS ?= build/views
-VIEW_DATABASE ?= $(BUILD)/11_eco.odb
+VIEW_DATABASE ?= $(BUILD)/$(FINAL).odb
 views: eco-gds
 	VIEWS=$(VIEWS) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_slow.log 2>&1
 	VIEWS=$(VIEWS) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_fast.log 2>&1
-	cp $(BUILD)/11_eco.gds $(VIEWS)/$(DESIGN_TOP).gds
+	cp $(BUILD)/$(FINAL).gds $(VIEWS)/$(DESIGN_TOP).gds
 	ls -l $(VIEWS)
 
 # the whole sign-off: every stage to the layout stream, the sign-off command and the project's own checks,
@@ -140,8 +150,8 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_ARGS ?=
 signoff: eco-gds
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	$(MAKE) -k own-checks DATABASE=$(BUILD)/11_eco.odb \
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -D stage=$(FINAL) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks DATABASE=$(BUILD)/$(FINAL).odb \
 		SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		|| status=1; \
 	exit $$status
@@ -303,4 +313,4 @@ own-checks-fault: scan-shift-fault reset-x-fault solve-bound-fault accumulate-ch
 
 # picture of the signed-off layout for the repository's front page
 layout-image: eco-gds
-	klayout -zz -r flow/layout_image.py -rd gds=$(BUILD)/11_eco.gds -rd image=$(BUILD)/layout.png -rd width=1200
+	klayout -zz -r flow/layout_image.py -rd gds=$(BUILD)/$(FINAL).gds -rd image=$(BUILD)/layout.png -rd width=1200

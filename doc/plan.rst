@@ -257,18 +257,28 @@ registers; the branch moves up the tree until its pin leads the earliest capture
 buffer is added while the pin stays that far ahead. This is the tree constraint of the SRAM read budget
 below; the clock report prints each pin's lead.
 
+Two steps follow the tree builder. A clock net whose loads see more than 0.2 ns of slew at the slow corner
+is split into groups no wider than 100 um, each under a buffer of its own, since the builder hangs some
+registers on long branch nets. dclk subtrees that hold a register earlier than 0.35 ns before the latest
+register are then delayed by a buffer at their driver, on the highest such net, as long as the subtree's own
+latest register stays within the target; only subtrees that can move without delaying the latest register
+are moved, since delaying whole subtrees also delays launch registers of the weight solver's long paths.
+
 Implementation flow
 -------------------
 
 Synthesis, scan, floorplan, power grid, placement, clock tree, global route, detailed route and the final
 database are stages of the Makefile, each redone only when the content of its inputs changes, at a fixed
-count of 8 threads. The flow times the functional mode with ``scan_en`` and ``test_mode`` left free, so that
+count of 8 threads. ABC maps the logic against the period less 1.8 ns for clock-to-output, setup,
+uncertainty, skew and wires. The flow's wire model follows sign-off's extraction: Metal5 carries Metal4's
+capacitance per micrometre, as the extraction rules give it, and every layer is scaled by the corner's
+spread (1.12 slow, 0.88 fast); repair before routing keeps 10% of slew and capacitance in hand. The flow times the functional mode with ``scan_en`` and ``test_mode`` left free, so that
 shift paths get hold repair and the reset pins' paths through the synchronizers' test bypass are repaired
 against their bound of one ``dclk`` period, as the shift mode times them; paths from ``test_mode`` itself are
 not timed, since it is constant in both modes. Sign-off's own extraction of the routed database (at the
 slow and fast corners) is a stage too, and the ECO stage reads it: it repairs slew and capacitance, then
-setup and hold, reroutes every net on a changed cell and streams its own GDS. The ECO database is the one
-signed off.
+setup and hold, reroutes every net on a changed cell and streams its own GDS. The last ECO round's database
+is the one signed off (``FINAL=10_eco`` signs off the first round's when the second is not run).
 
 Budgets
 -------
