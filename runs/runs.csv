@@ -21,3 +21,15 @@ eco-1,186bc0d,ECO round 1,-0.951,-9.67,0.078,0,0,1337659,sign-off figures of 10_
 signoff-2,186bc0d,whole sign-off,-0.951,-9.67,0.078,0,0,1337659,SIGNOFF FAIL: 25 passed; slack failed; rtl clocks electrical record open; DRC LVS IR routing pass
 eco-2,ba10a7a,ECO round 2,-0.622,-2.71,0.079,0,0,1338880,20% slew and capacitance margins; 507 nets rerouted; 69 slew and 30 capacitance pins still over
 signoff-3,ba10a7a,whole sign-off,-0.622,-2.71,0.079,0,0,1338880,SIGNOFF FAIL: 25 passed; slack failed; rtl clocks electrical open; record row stale; own clock report fails on skew 0.840 ns
+place-7,a1c4285,placement,-0.157,-0.5,,0,,,RTL 0b4153e with the calibrated wire model and 10% repair margins; 79846 cells; build/flow3
+grt-4,a1c4285-,global route,-0.743,-31.8,0.075,0,,,calibrated estimate of place-7 with the tree as before and five setup repair passes; -2.238 ns before repair
+cts-11,65be105-,clock tree,,,,,,,dclk balance on whole early subtrees with buf_16; insertion 2.184 ns; skew 0.635 ns all and 0.469 ns registers
+grt-5,65be105-,global route,-1.120,-273.3,0.077,0,,,cts-11's tree; delayed launch registers of the weight solver's multiplier paths
+cts-12,65be105,clock tree,,,,,,,balance only where a subtree's latest register stays within the target; insertion 2.294 ns; skew 0.586 ns all and 0.439 ns registers
+grt-6,65be105,global route,-1.348,-28.4,0.080,0,,,cts-12's tree; worst u_weight_solver/operand_b[0][11] launched at 2.359 ns and captured at 1.876 ns
+place-8,3a5a808,placement,-0.231,-1.9,,0,,,ABC with its delay target; 85773 cells; build/flow4
+cts-13,3a5a808,clock tree,-0.850,-5.7,0.072,,,,insertion 2.180 ns; skew 0.514 ns all and 0.396 ns registers (project's clock report at placement parasitics)
+grt-7,3a5a808,global route,-1.482,-72.2,0.078,0,,,-3.254 ns before repair; worst path through 30 buf_1 rebuffer cells in series (u_weight_solver/total[2][13])
+drt-4,3a5a808,detailed route,-0.372,-1.10,-0.005,0,0,,sign-off's extraction of 9_final: 8 setup endpoints; hold -0.005 ns at two SRAM mask inputs; 3 slew and 7 capacitance pins over; 11 clock pins over 150 ps
+eco-3,05edce3,ECO round 1,-0.586,-3.00,0.073,0,0,1388366,sign-off figures of 10_eco: setup worse than 9_final on a path through a buf_1 repair buffer; hold met; 4 slew and 7 capacitance pins over
+signoff-4,05edce3,whole sign-off,-0.586,-3.00,0.073,0,0,1388366,SIGNOFF OPEN: 26 passed; slack clocks electrical open; rtl passes; own clock report skew 0.881 ns and lane 0 skew 0.586 ns fail
