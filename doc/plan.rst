@@ -2,9 +2,10 @@ churr_demod plan
 ================
 
 churr_demod is the two-antenna MMSE-combining demodulator of an EV-DO Rev B handset modem, built in IHP
-SG13G2 and signed off at 117.9648 MHz. It is one flat level, top module ``churr_demod``, with about 32,000
-placed cells and eight SRAM macros. What is seen at its ports and registers is specified in the interface
-specification; this plan gives the structure, the clocking, the floorplan and the budgets behind it.
+SG13G2 and signed off at 117.9648 MHz. It is one flat level, top module ``churr_demod``, with about 80,000
+synthesized cells (``COMBINER_CMULS`` = 4; the Size section gives why) and eight SRAM macros. What is seen
+at its ports and registers is specified in the interface specification; this plan gives the structure, the
+clocking, the floorplan and the budgets behind it.
 
 Clocks and modes
 ----------------
@@ -198,7 +199,7 @@ Size
 
 The first synthesis of the full RTL with ``COMBINER_CMULS`` = 4 gave 73,973 cells, of which about 9,600 are
 mapping buffers that the floorplan stage removes, and 8,815 flip-flops. With 8 the combiner alone grows from
-about 18,600 to 33,000 cells. Both settings are far above the planned 32,000 placed cells, because SG13G2 has
+about 18,600 to 33,000 cells. Both settings are far above the 32,000 placed cells that the plan first estimated, because SG13G2 has
 no full-adder cell and every adder bit of the sixteen 16x8 combiner multipliers, the four 18x18 solver
 multipliers and the eight 9x9 covariance products takes several simple gates. Two misses the throughput, so
 4 is both the smallest usable setting and the one nearest the planned size, and it is the one built. No

@@ -124,3 +124,9 @@ max = 4999
 [[goal]]
 figure = "bench_solve_cycles"
 max = 96
+
+# outline at RTL freeze: 53% utilization of the synthesized cells with room for the tree and repair, and the
+# eight macros, at 3:2 with the long side east-west (die 2,711.0 x 1,818.2 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4930000

@@ -29,9 +29,10 @@ of 0b4153e (the flow's database after one ECO round), and runs/pass-4.rst is its
 | mutants, control logic | 14 of 20 | 18 of 20 (2 survivors open) | signoff-4 |
 | netlist against the RTL (`rtl`) | every register paired and equal | 7 of 7 items | signoff-4 |
 | crossings | every crossing listed | 11 of 11 | signoff-4 |
-| placed cells | about 32,000 (estimate) | 91,197 | signoff-4 |
+| cells | about 80,000 synthesized with `COMBINER_CMULS` = 4 (estimate; the plan's Size section) | 80,316 synthesized, 91,197 placed and routed | signoff-4 |
 | utilization | 53% | 53.6% | signoff-4 |
 | die and core | 3:2, long side east-west | die 2,711.0 x 1,818.2 um, core 2,690.9 x 1,795.5 um | signoff-4 |
+| die area | at most 4,930,000 um2 (goal at RTL freeze) | 4,929,098 um2 | signoff-4 |
 | setup, `func`, slow / typical / fast | no violation | -0.586 (14 endpoints, TNS -3.00) / 2.458 / 3.340 ns | signoff-4 |
 | hold, `func`, slow / typical / fast | no violation | 0.232 / 0.153 / 0.096 ns | signoff-4 |
 | setup, `shift`, slow / typical / fast | no violation | 2.049 / 4.583 / 5.995 ns | signoff-4 |
@@ -49,7 +50,7 @@ of 0b4153e (the flow's database after one ECO round), and runs/pass-4.rst is its
 | DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-4 |
 | power on the workload, typical corner | (figure) | 62.2 mW | signoff-4 |
 
-The placed cell count is far above the planned 32,000. SG13G2 has no full-adder cell, so the sixteen combiner
+The cell count is far above the 32,000 placed cells first estimated. SG13G2 has no full-adder cell, so the sixteen combiner
 multipliers, the four solver multipliers and the covariance products take several gates per adder bit. The
 plan's Size section gives the breakdown and the choice of four combiner multipliers.
 
