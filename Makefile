@@ -94,7 +94,7 @@ parasitics: final
 # ECO rounds on the routed database for the last electrical, setup and hold misses, each on sign-off's own
 # extraction of the database it starts from; the second round's margins allow for rerouted nets that come out
 # longer than estimated. The last round's database and GDS are the ones signed off.
-.PHONY: parasitics parasitics-eco eco eco2 eco-gds views signoff layout-image
+.PHONY: parasitics parasitics-eco eco eco2 eco-gds signoff layout-image
 ECO_ROUND1 = ECO_INPUT=9_final ECO_OUTPUT=10_eco ECO_DESIGN_MARGIN=0 ECO_SETUP_MARGIN=0.02 \
 	ECO_SPEF_SLOW=$(BUILD)/$(PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(BUILD)/$(PARASITICS)/fast_1p32V_m40C.spef
 eco: final parasitics
@@ -133,15 +133,7 @@ eco-gds: $(FINAL_STAGE)
 		-- klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$(FINAL).def -rd top_name=$(DESIGN_TOP) \
 		-rd gds_file=$(BUILD)/$(FINAL).gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
 
-# hand-off views of the final database: abstract, timing models and parasitics at both corners, netlist and
-# the constraints of both modes, one openroad session a corner
-VIEWS ?= build/views
-VIEW_DATABASE ?= $(BUILD)/$(FINAL).odb
-views: eco-gds
-	VIEWS=$(VIEWS) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_slow.log 2>&1
-	VIEWS=$(VIEWS) VIEW_DATABASE=$(VIEW_DATABASE) VIEW_CORNER=fast $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_fast.log 2>&1
-	cp $(BUILD)/$(FINAL).gds $(VIEWS)/$(DESIGN_TOP).gds
-	ls -l $(VIEWS)
+include flow/views.mk flow/chip.mk
 
 # the whole sign-off: every stage to the layout stream, the sign-off command and the project's own checks,
 # all of them run past a failure, which then fails the target
