@@ -60,8 +60,8 @@ S3     Enable changes at the boundary take effect      serious     Each finger l
                                                                    both bursts.
 S4     After a long stall overwritten chips go out     serious     The rest of the cut carrier goes out as zeros, later   ``stall``
        as valid data.                                              carriers are dropped and the overrun bit is set.
-S5     After a dclk reset the ticks run before the     minor       The specification tells software to clear              not covered: no bench run aligns
-       first strobe; a strobe that moves carrier 0                 ``FRAME_ERR`` after the first strobe; the RTL is       lanes before the first strobe
-       makes each aligned lane count one frame error               frozen and realigns the lane as S1 asks                (open)
-       and realign.
+S5     After a dclk reset the ticks run before the     minor       The specification tells software to clear              ``reset_dclk`` (both lanes are
+       first strobe; a strobe that moves carrier 0                 ``FRAME_ERR`` after the first strobe; the RTL is       aligned at the first strobe after
+       makes each aligned lane count one frame error               frozen and realigns the lane as S1 asks                the start-up reset, and
+       and realign.                                                                                                       ``FRAME_ERR`` reads 0x0101)
 =====  ==============================================  ==========  =====================================================  ==================================

@@ -278,7 +278,12 @@ def simulate_lane(edges, ticks, lane_resets, dclk_resets, variant):
         for index in range(first, min(write_from, count)):
             write_ok[index] = False
 
-    read_resets = sorted(list(lane_resets) + list(dclk_resets))
+    # the read side takes a lane reset through the lane's own synchronizer, which lets go at rxclk edge 2
+    read_resets = list(dclk_resets)
+    for assert_time, release in lane_resets:
+        second = first_edge_after(edge_times, release, 2)
+        read_resets.append((assert_time, edge_times[second] if second < count else 10 ** 15))
+    read_resets.sort()
     assert_events = sorted([(time, "lane") for time, _ in lane_resets] +
                            [(time, "dclk") for time, _ in dclk_resets])
 

@@ -16,6 +16,8 @@ RCLK_NS = 40.0
 PHASE = 0x1A2B
 LOCK_CYCLE = 33264
 STARTUP_STROBE = 23
+# on the carrier grid of STARTUP_STROBE, late enough for both lanes to align before it
+LATE_STARTUP_STROBE = STARTUP_STROBE + 72
 LANE_BASE = (96, 173)
 LANE_LOCK_CARRIER = (0, 2)
 SLOTS = 86000
@@ -82,6 +84,7 @@ class Run:
         self.stalls = []
         self.ring_cursor = 0
         self.notes = []
+        self.lanes_first = None
 
     # stimulus helpers
 
@@ -119,21 +122,22 @@ class Run:
                 first = frame
         return first
 
-    def lane_release(self, lane, after_cycle, frame_at_third=True):
-        """release time between two lane edges such that edge 3 after it captures a carrier 0 sample"""
+    def lane_release(self, lane, after_cycle, frame_edge=3):
+        """release time between two lane edges such that the rising edge frame_edge after it carries the
+        frame bit; edge 3 is the first that the lane captures"""
         schedule = self.lanes[lane]
         slot = int((after_cycle * UNITS - schedule.base) // 256) + 1
         while True:
-            if schedule.frame(slot + 2) == (1 if frame_at_third else 0) and not schedule.suppressed(slot):
+            if schedule.frame(slot + frame_edge - 1) == 1 and not schedule.suppressed(slot):
                 return schedule.slot_time(slot) - 128, slot + 2
             slot += 1
 
-    def lane_reset(self, lane, assert_cycle, release_cycle):
+    def lane_reset(self, lane, assert_cycle, release_cycle, frame_edge=3):
         cycle = assert_cycle
         while (cycle - STARTUP_STROBE - 1) % 4 != 2:
             cycle += 1
         assert_time = cycle * UNITS + 32
-        release, capture = self.lane_release(lane, release_cycle)
+        release, capture = self.lane_release(lane, release_cycle, frame_edge)
         self.resets["rx%d" % lane].append((assert_time, release))
         return capture
 
@@ -159,17 +163,28 @@ class Run:
         self.stalls.append(Stall(burst, delay, length, outcome))
 
 
-def common_startup(run, settings):
+def common_startup(run, settings, lanes_first=False):
     run.resets["dclk"].append((0, 20 * UNITS + 19))
-    run.strobe(STARTUP_STROBE)
     run.resets["rclk"].append((0, rclk_units(4.5)))
     run.ring_cursor = 7
-    for lane, after in ((0, 60), (1, 90)):
+    if lanes_first:
+        # the lanes align on the ticks that start at the release, two cycles off the strobe's carrier 0, so
+        # the strobe costs each of them one frame error. The phase is written after the strobe, because the
+        # model cannot tell whether a strobe between the first write and its lock locks the code.
+        strobe = LATE_STARTUP_STROBE
+        lane_after = (4, 8)
+        run.lanes_first = strobe
+    else:
+        strobe = STARTUP_STROBE
+        lane_after = (60, 90)
+    run.strobe(strobe)
+    for lane, after in enumerate(lane_after):
         release, _ = run.lane_release(lane, after)
         run.resets["rx%d" % lane].append((0, release))
-    run.write(0x04, PHASE, edge=7)
+    run.write(0x04, PHASE, edge=max(7, rclk_edge_after(strobe + 1)))
     run.configure(settings)
     run.tick_strobe(LOCK_CYCLE)
+    return strobe
 
 
 def offsets_settings(offsets):
@@ -344,6 +359,8 @@ class Evaluation:
             for result in results:
                 if result.peak > 6 and not run.lanes[lane].fast:
                     raise ScheduleError("lane %d FIFO reaches %d entries" % (lane, result.peak))
+                if run.lanes_first is not None and run.lanes_first + 1 not in result.errors:
+                    raise ScheduleError("lane %d is not aligned at the first strobe" % lane)
             self.lane_results.append(results)
 
     def sample(self, antenna, cycle):

@@ -136,7 +136,11 @@ def config_change():
 
 def reset_dclk():
     run = Run("reset_dclk", 3)
-    common_startup(run, default_settings())
+    # both lanes are aligned when the first strobe moves carrier 0, so each counts one frame error
+    strobe = common_startup(run, default_settings(), lanes_first=True)
+    run.read(FRAME_ERR, strobe + 400)
+    run.read(STATUS)
+    run.write(FRAME_ERR, 0x0000)
     status_reads(run, half_slot_cycle(0, 200), half_slot_cycle(0, 300), 5000)
     # burst 0 is held by out_ready and burst 1 waits behind it when the reset comes
     run.stall(0, 0, 60000, "reset")
@@ -168,10 +172,11 @@ def reset_lanes():
     run.read(STATUS, half_slot_cycle(0, 500))
     run.write(LOAD, 0x40, half_slot_cycle(0, 700))
     run.read(STATUS, half_slot_cycle(0, 720))
-    # each lane alone in the data of half-slot 1
-    run.lane_reset(0, half_slot_cycle(1, 80), half_slot_cycle(1, 92))
+    # each lane alone in the data of half-slot 1, with its frame bit at rxclk edge 1 or 2 after the release,
+    # before the lane captures anything, so it aligns on the following frame sample
+    run.lane_reset(0, half_slot_cycle(1, 80), half_slot_cycle(1, 92), frame_edge=1)
     run.read(STATUS, half_slot_cycle(1, 85))
-    run.lane_reset(1, half_slot_cycle(1, 250), half_slot_cycle(1, 262))
+    run.lane_reset(1, half_slot_cycle(1, 250), half_slot_cycle(1, 262), frame_edge=2)
     run.read(STATUS, half_slot_cycle(1, 255))
     # staggered releases, lane 1 about 3.5 samples after lane 0
     run.lane_reset(0, half_slot_cycle(1, 700), half_slot_cycle(1, 712))
