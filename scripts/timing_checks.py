@@ -23,9 +23,20 @@ parser.add_argument("--skew-limit", type=float, default=0.6)
 parser.add_argument("--lane-skew-limit", type=float, default=0.5)
 parser.add_argument("--spread-limit", type=float, default=0.5)
 parser.add_argument("--hold-required", type=float, default=0.0)
+# the lane report as a hand-off view: written to a file that names the database it comes from, with a miss of
+# the limits listed but not failing
+parser.add_argument("--report-file", default="")
+parser.add_argument("--origin", default="")
+parser.add_argument("--allow-misses", action="store_true")
 arguments = parser.parse_args()
 tag = TAGS[arguments.report]
 failures = []
+shown = []
+
+
+def show(text):
+    print(text)
+    shown.append(text)
 
 
 def crash(kind, value, traceback):
@@ -102,14 +113,14 @@ if arguments.report == "utilization":
 def header(records, corner):
     database = records["database"][0][0] if records["database"] else "unknown"
     parasitics = records["parasitics"][0][0] if records["parasitics"] else "unknown"
-    print(f"{corner} corner: {database} database, parasitics from {parasitics}")
+    show(f"{corner} corner: {database} database, parasitics from {parasitics}")
     trees = {}
     for clock, present, fanout, net, cells in records["tree"]:
         trees[clock] = present == "yes"
         if present != "yes":
-            print(f"  {clock}: no clock tree yet, net {name(net)} drives {fanout} sinks")
+            show(f"  {clock}: no clock tree yet, net {name(net)} drives {fanout} sinks")
         else:
-            print(f"  {clock}: tree of {cells} cells, largest fanout {fanout}")
+            show(f"  {clock}: tree of {cells} cells, largest fanout {fanout}")
     if set(trees) != {"dclk", "rxclk0", "rxclk1", "rclk"}:
         fail(f"clock network records missing at the {corner} corner")
     return database, trees
@@ -175,6 +186,7 @@ if arguments.report == "clock":
 
 # per lane: clock skew, data spread across the nine bits, and window slack at both corners
 if arguments.report == "lane":
+    show(f"lanes of {arguments.origin or arguments.database}")
     table = []
     detail_lines = ["corner  pin            capture register                           data delay (ns)"]
     slack_lines = ["corner  pin            setup slack (ns)  hold slack (ns)"]
@@ -223,13 +235,16 @@ if arguments.report == "lane":
     details = Path(arguments.build) / "lane_report.txt"
     details.write_text("\n".join(detail_lines + [""] + slack_lines) + "\n")
     print(f"per pin figures in {details}")
-    print("")
-    print("corner  lane  clock skew (ns)  data spread (ns)  paths  setup slack (ns)           hold slack (ns)")
+    show("")
+    show("corner  lane  clock skew (ns)  data spread (ns)  paths  setup slack (ns)           hold slack (ns)")
     for corner, lane, skew_text, spread, paths, setup, hold in table:
-        print(f"{corner:6}  {lane:4}  {skew_text:15}  {spread:16.3f}  {paths:5}  {setup[1]:7.3f} {setup[0]:18}  "
-              f"{hold[2]:7.3f} {hold[0]}")
-    print(f"limits: skew {arguments.lane_skew_limit} ns, spread {arguments.spread_limit} ns across the nine bits "
-          f"and both capture edges, slack above zero")
+        show(f"{corner:6}  {lane:4}  {skew_text:15}  {spread:16.3f}  {paths:5}  {setup[1]:7.3f} {setup[0]:18}  "
+             f"{hold[2]:7.3f} {hold[0]}")
+    show(f"limits: skew {arguments.lane_skew_limit} ns, spread {arguments.spread_limit} ns across the nine bits "
+         f"and both capture edges, slack above zero")
+    if arguments.report_file:
+        shown += ["", "pin to capture register delay, and each pin's slack against the window"]
+        shown += [""] + detail_lines + [""] + slack_lines + [""]
 
 # hold slack of every SRAM input pin at both corners, on a routed database
 if arguments.report == "sram":
@@ -260,8 +275,18 @@ if arguments.report == "sram":
                                 f"{corner} corner, worst {worst[0]:.3f}")
         print(f"  {unchecked} tied pins without a hold check")
 
-if failures:
-    for failure in failures:
-        print(f"miss: {failure}")
-    fail(failures[0] + (f" (and {len(failures) - 1} more)" if len(failures) > 1 else ""))
-print(f"{tag} PASS: {arguments.database}")
+def verdict(text):
+    print(text)
+    if arguments.report_file:
+        Path(arguments.report_file).write_text("\n".join(shown + [text]) + "\n")
+
+
+for failure in failures:
+    show(f"miss: {failure}")
+if failures and arguments.allow_misses:
+    verdict(f"{tag} OPEN: {len(failures)} misses of the limits, the first {failures[0]}")
+elif failures:
+    verdict(f"{tag} FAIL: " + failures[0] + (f" (and {len(failures) - 1} more)" if len(failures) > 1 else ""))
+    sys.exit(1)
+else:
+    verdict(f"{tag} PASS: {arguments.database}")
