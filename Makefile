@@ -56,15 +56,19 @@ GDS_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/s
 GDS_LAYOUTS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 
-.PHONY: cts grt drt final gds
+.PHONY: cts balance grt drt final gds
 
 cts: place
 	@$(STAGE) cts --build $(BUILD) --outputs 6_cts.odb \
 		--inputs $(BUILD)/place.stamp flow/cts.tcl flow/clocks.tcl $(ROUTE_COMMON) -- $(OPENROAD) flow/cts.tcl
 
-grt: cts
+balance: cts
+	@$(STAGE) balance --build $(BUILD) --outputs 6_balance.odb \
+		--inputs $(BUILD)/cts.stamp flow/balance.tcl flow/clocks.tcl $(ROUTE_COMMON) -- $(OPENROAD) flow/balance.tcl
+
+grt: balance
 	@$(STAGE) grt --build $(BUILD) --outputs 7_grt.odb \
-		--inputs $(BUILD)/cts.stamp flow/grt.tcl $(ROUTE_COMMON) -- $(OPENROAD) flow/grt.tcl
+		--inputs $(BUILD)/balance.stamp flow/grt.tcl flow/clocks.tcl $(ROUTE_COMMON) -- $(OPENROAD) flow/grt.tcl
 
 drt: grt
 	@$(STAGE) drt --build $(BUILD) --outputs 8_drt.odb \
@@ -92,43 +96,20 @@ parasitics: final
 		--out $(BUILD)/parasitics_final -j $(THREADS)
 
 # ECO rounds on the routed database for the last electrical, setup and hold misses, each on sign-off's own
-# extraction of the database it starts from; the second round's margins allow for rerouted nets that come out
-# longer than estimated. The last round's database and GDS are the ones signed off.
-.PHONY: parasitics parasitics-eco eco eco2 eco-gds signoff layout-image
-ECO_ROUND1 = ECO_INPUT=9_final ECO_OUTPUT=10_eco ECO_DESIGN_MARGIN=0 ECO_SETUP_MARGIN=0.02 \
-	ECO_SPEF_SLOW=$(BUILD)/$(PARASITICS)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(BUILD)/$(PARASITICS)/fast_1p32V_m40C.spef
+# extraction of the database it starts from. A round is kept only when sign-off's extraction of its result
+# reads better, and the rounds stop at the first that doesn't; 10_eco is the last one kept.
+.PHONY: parasitics eco eco-gds signoff layout-image
 eco: final parasitics
-	@$(ECO_ROUND1) $(STAGE) eco --build $(BUILD) --outputs 10_eco.odb 10_eco.def 10_eco.v \
-		--inputs $(BUILD)/final.stamp $(BUILD)/parasitics.stamp flow/eco.tcl $(ROUTE_COMMON) \
-		--settings $(ECO_ROUND1) -- $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco --build $(BUILD) --outputs 10_eco.odb 10_eco.def 10_eco.v \
+		--inputs $(BUILD)/final.stamp $(BUILD)/parasitics.stamp flow/eco.tcl flow/eco_rounds.py flow/eco_measure.tcl \
+		$(ROUTE_COMMON) $(SIGNOFF_CONFIG) \
+		-- $(PYTHON) flow/eco_rounds.py --build $(BUILD) --config signoff/$(DESIGN_TOP).toml \
+		--input-parasitics $(BUILD)/$(PARASITICS) --threads $(THREADS)
 
-PARASITICS_ECO = parasitics_eco/parasitics
-parasitics-eco: eco
-	@$(STAGE) parasitics-eco --build $(BUILD) \
-		--outputs $(PARASITICS_ECO)/slow_1p08V_125C.spef $(PARASITICS_ECO)/fast_1p32V_m40C.spef \
-		--inputs $(BUILD)/eco.stamp $(SIGNOFF_CONFIG) \
-		-- signoff run signoff/$(DESIGN_TOP).toml --only parasitics -D build=$(BUILD) -D stage=10_eco \
-		--out $(BUILD)/parasitics_eco -j $(THREADS)
-
-ECO_ROUND2 = ECO_INPUT=10_eco ECO_OUTPUT=11_eco ECO_DESIGN_MARGIN=20 ECO_SETUP_MARGIN=0.1 \
-	ECO_SPEF_SLOW=$(BUILD)/$(PARASITICS_ECO)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(BUILD)/$(PARASITICS_ECO)/fast_1p32V_m40C.spef
-eco2: eco parasitics-eco
-	@$(ECO_ROUND2) $(STAGE) eco2 --build $(BUILD) --outputs 11_eco.odb 11_eco.def 11_eco.v \
-		--inputs $(BUILD)/eco.stamp $(BUILD)/parasitics-eco.stamp flow/eco.tcl $(ROUTE_COMMON) \
-		--settings $(ECO_ROUND2) -- $(OPENROAD) flow/eco.tcl
-
-# The database signed off is the last ECO round's; FINAL=10_eco signs off the first round's instead, when the
-# second is not run.
-FINAL ?= 11_eco
-ifeq ($(FINAL),10_eco)
+FINAL = 10_eco
 FINAL_STAGE = eco
-else ifeq ($(FINAL),11_eco)
-FINAL_STAGE = eco2
-else
-$(error FINAL is 10_eco or 11_eco, not $(FINAL))
-endif
 eco-gds: $(FINAL_STAGE)
-	@$(STAGE) $(if $(filter 11_eco,$(FINAL)),eco-gds,eco-gds-$(FINAL)) --build $(BUILD) --outputs $(FINAL).gds \
+	@$(STAGE) eco-gds --build $(BUILD) --outputs $(FINAL).gds \
 		--inputs $(BUILD)/$(FINAL_STAGE).stamp flow/gds.py $(GDS_LEFS) $(GDS_LAYOUTS) \
 		-- klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$(FINAL).def -rd top_name=$(DESIGN_TOP) \
 		-rd gds_file=$(BUILD)/$(FINAL).gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
@@ -136,14 +117,16 @@ eco-gds: $(FINAL_STAGE)
 include flow/views.mk flow/chip.mk
 
 # the whole sign-off: every stage to the layout stream, the sign-off command and the project's own checks,
-# all of them run past a failure, which then fails the target
+# all of them run past a failure, which then fails the target; the own checks read sign-off's export of the
+# database, whose names its extraction follows (on the flow's own database 52 clock gate pins went without
+# parasitics)
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_TOP)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 signoff: eco-gds
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -D stage=$(FINAL) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
-	$(MAKE) -k own-checks DATABASE=$(BUILD)/$(FINAL).odb \
+	$(MAKE) -k own-checks DATABASE=$(SIGNOFF_OUT)/layout/final.odb \
 		SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		|| status=1; \
 	exit $$status

@@ -264,22 +264,48 @@ registers on long branch nets. dclk subtrees that hold a register earlier than 0
 register are then delayed by a buffer at their driver, on the highest such net, as long as the subtree's own
 latest register stays within the target; only subtrees that can move without delaying the latest register
 are moved, since delaying whole subtrees also delays launch registers of the weight solver's long paths.
+Global routes move the arrivals (on signoff-4's database the registers spread over 0.79 ns routed against
+0.4 ns estimated at placement), so the same balancing and the SRAM leads are redone in a stage of their own
+on the first global routes, timed with the global-route wire model below.
+
+Each lane's capture registers are kept off the lane tree while it is built. The lane then gets a branch of its
+own on the tree, about two stages ahead of its other registers: an ``sg13g2_buf_8``, two ``sg13g2_buf_4``
+for the nine rising-edge registers and one ``sg13g2_inv_4`` for the eight falling-edge ones, so that both
+edges pass two matched stages. The inverter that synthesis puts on the lane clock is this inverter, sized
+up; it is not cloned per register.
 
 Implementation flow
 -------------------
 
-Synthesis, scan, floorplan, power grid, placement, clock tree, global route, detailed route and the final
-database are stages of the Makefile, each redone only when the content of its inputs changes, at a fixed
-count of 8 threads. ABC maps the logic against the period less 1.8 ns for clock-to-output, setup,
-uncertainty, skew and wires. The flow's wire model follows sign-off's extraction: Metal5 carries Metal4's
-capacitance per micrometre, as the extraction rules give it, and every layer is scaled by the corner's
-spread (1.12 slow, 0.88 fast); repair before routing keeps 10% of slew and capacitance in hand. The flow times the functional mode with ``scan_en`` and ``test_mode`` left free, so that
-shift paths get hold repair and the reset pins' paths through the synchronizers' test bypass are repaired
-against their bound of one ``dclk`` period, as the shift mode times them; paths from ``test_mode`` itself are
-not timed, since it is constant in both modes. Sign-off's own extraction of the routed database (at the
-slow and fast corners) is a stage too, and the ECO stage reads it: it repairs slew and capacitance, then
-setup and hold, reroutes every net on a changed cell and streams its own GDS. The last ECO round's database
-is the one signed off (``FINAL=10_eco`` signs off the first round's when the second is not run).
+Synthesis, scan, floorplan, power grid, placement, clock tree, clock balancing, global route, detailed route
+and the final database are stages of the Makefile, each redone only when the content of its inputs changes,
+at a fixed count of 8 threads. ABC maps the logic against the period less 1.8 ns for clock-to-output, setup,
+uncertainty, skew and wires.
+
+Each lane bit's input buffer and capture registers are placed in the row of its pin before global placement,
+and so is each SRAM read data register beside its pin, just outside the keep-out; the placer then places
+their logic around them. After global route's repair every SRAM input that logic drives gets an
+``sg13g2_buf_4`` beside its pin, so that the pins' own slew limit holds whatever repair does upstream.
+Repair never uses ``sg13g2_buf_1``, and chains of three or more rebuffer cells in series, which setup repair
+leaves on the worst paths, are removed after each setup repair, which then runs again without buffering.
+
+The flow's wire model follows sign-off's extraction: Metal5 carries Metal4's capacitance per micrometre, as
+the extraction rules give it, and every layer is scaled by the corner's spread (1.12 slow, 0.88 fast);
+repair before routing keeps 10% of slew and capacitance in hand. On global routes the capacitance is scaled
+further, by 0.65 on Metal2, 0.85 on Metal3 and 0.95 on Metal4, since global route's grid counts short nets
+about twice as long as they are routed and the kit's Metal2 and Metal3 figures sit about 20% above the
+extraction's; slew and capacitance repair there keeps 25% in hand, since these factors undercount long
+nets. The flow times the functional mode with ``scan_en`` and ``test_mode`` left free, so that shift paths
+get hold repair and the reset pins' paths through the synchronizers' test bypass are repaired against their
+bound of one ``dclk`` period, as the shift mode times them; paths from ``test_mode`` itself are not timed,
+since it is constant in both modes.
+
+Sign-off's own extraction of the routed database (at the slow and fast corners) is a stage too, and the ECO
+stage reads it. An ECO round repairs slew and capacitance, then setup and hold, and reroutes every net on a
+changed cell. Sign-off extracts the result, and the round is kept only when that extraction reads no figure
+worse and one better (setup WNS and TNS at the slow corner, hold at both corners, slew and capacitance pins);
+the rounds stop at the first that is not kept, after three at most. The last round kept is ``10_eco``, the
+database signed off.
 
 Budgets
 -------

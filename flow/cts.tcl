@@ -5,7 +5,7 @@ source flow/clocks.tcl
 
 load_stage $build/5_place.odb
 read_constraints
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $repair_dont_use]
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 
@@ -24,6 +24,59 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The lane capture registers come off their clocks as well. Once the tree is built, each lane gets a branch
+# of its own: a buffer on the lane tree, the rising-edge registers under buffers and the falling-edge ones
+# under one sized inverter, so that both edges pass two matched stages. Cloned inverters, one a register,
+# left lane 0 with 0.586 ns of skew and 431 ps of clock slew.
+proc lane_captures {block lane} {
+    set port_net [[$block findBTerm rxclk$lane] getNet]
+    set rising {}
+    set inverter ""
+    foreach bterm [$block getBTerms] {
+        if {![string match "rx${lane}_data*" [$bterm getName]] && [$bterm getName] ne "rx${lane}_frame"} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach pin [load_pins $net] {
+                set load [$pin getInst]
+                if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+                    lappend nets [[$load findITerm X] getNet]
+                    continue
+                }
+                if {![[$load getMaster] isSequential]} {
+                    continue
+                }
+                set clock_pin [$load findITerm CLK]
+                if {[$clock_pin getNet] eq $port_net} {
+                    lappend rising $clock_pin
+                    continue
+                }
+                set driver [[driver_of [$clock_pin getNet]] getInst]
+                if {![string match sg13g2_inv_* [[$driver getMaster] getName]] || [[$driver findITerm A] getNet] ne $port_net} {
+                    utl::error FLW 63 "capture register [$load getName] of lane $lane is clocked neither by rxclk$lane nor by its inverse"
+                }
+                set inverter $driver
+            }
+        }
+    }
+    if {[llength $rising] != 9 || $inverter eq ""} {
+        utl::error FLW 64 "lane $lane: [llength $rising] rising capture registers and inverter '$inverter', expected 9 and one"
+    }
+    return [list $port_net $rising $inverter]
+}
+set lanes {}
+foreach lane {0 1} {
+    lassign [lane_captures $block $lane] port_net rising inverter
+    foreach iterm $rising {
+        $iterm disconnect
+    }
+    [$inverter findITerm A] disconnect
+    dict set lanes $lane [list $port_net $rising $inverter]
+}
+
 # tree for every clock, without dummy loads, which would count against the fanout limit
 repair_clock_inverters
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
@@ -34,27 +87,6 @@ report_cts
 
 # The tree builder hangs up to 32 cluster buffers on the root of a small tree (the lanes, the gated
 # branches), over the fanout limit; such loads are split by location into groups under buffers of their own.
-proc bisect {loads limit} {
-    if {[llength $loads] <= $limit} {
-        return [list $loads]
-    }
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set keyed {}
-    foreach iterm $loads x $xs y $ys {
-        lappend keyed [list [expr {$wide ? $x : $y}] $iterm]
-    }
-    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
-}
-set split_master [[ord::get_db] findMaster $cts_root_buffer]
 set split_count 0
 set split 1
 while {$split} {
@@ -63,30 +95,13 @@ while {$split} {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        set loads [load_pins $net]
         if {[llength $loads] <= $cts_cluster_size} {
             continue
         }
-        foreach group [bisect $loads $cts_cluster_size] {
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach iterm $group {
-                lassign [$iterm getAvgXY] found x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split_count]
-            set output [odb::dbNet_create $block clknet_split_$split_count]
-            $output setSigType CLOCK
+        foreach group [split_loads $loads $cts_cluster_size 1e15] {
+            clock_buffer clkbuf_split_$split_count $cts_root_buffer $net $group {*}[centroid $group]
             incr split_count
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $output
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $output
-            $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
-            $buffer setPlacementStatus PLACED
         }
         utl::report "[$net getName]: [llength $loads] loads split under buffers"
         set split 1
@@ -101,78 +116,64 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-proc driver_of {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
+# lane capture branches, hung on the lane tree where it is about two stages ahead of the lane's other registers
+foreach lane [dict keys $lanes] {
+    lassign [dict get $lanes $lane] port_net rising inverter
+    set arrivals {}
+    set options {}
+    set nets [list $port_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set loads [load_pins $net]
+        set driver [driver_of $net]
+        if {[llength $loads] < $cts_cluster_size} {
+            lappend options [list $net [expr {$driver eq "" ? 0.0 : [late_arrival $driver]}]]
+        }
+        foreach pin $loads {
+            set master [[$pin getInst] getMaster]
+            if {[$master isSequential]} {
+                lappend arrivals [late_arrival $pin]
+            } elseif {[string match sg13g2_buf_* [$master getName]]} {
+                lappend nets [[[$pin getInst] findITerm X] getNet]
+            }
         }
     }
-    return ""
+    set arrivals [lsort -real $arrivals]
+    set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $lane_branch_lead}]
+    set options [lsort -real -index 1 [lmap option $options {list [lindex $option 0] [expr {abs([lindex $option 1] - $target)}]}]]
+    set parent [lindex $options 0 0]
+    set falling [load_pins [[$inverter findITerm Y] getNet]]
+    set root [clock_buffer clkbuf_lane$lane $lane_branch_root $parent {} {*}[centroid [concat $rising $falling]]]
+    set root_net [[$root findITerm X] getNet]
+    set index 0
+    foreach group [split_loads $rising [expr {([llength $rising] + 1) / 2}] 1e15] {
+        clock_buffer clkbuf_lane${lane}_rise_$index $lane_branch_leaf $root_net $group {*}[centroid $group]
+        incr index
+    }
+    $inverter swapMaster [[ord::get_db] findMaster $lane_branch_inverter]
+    [$inverter findITerm A] connect $root_net
+    $inverter setLocation {*}[centroid $falling]
+    $inverter setPlacementStatus PLACED
+    utl::report [format "lane %d: capture branch on %s, the lane's other registers from %.3f to %.3f ns" \
+        $lane [$parent getName] [lindex $arrivals 0] [lindex $arrivals end]]
 }
-proc late_arrival {iterm} {
-    return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
-}
-
-# Settings of the steps after the tree, kept here since no other stage reads them: clock nets whose loads see
-# more than the slew target at the slow corner are split into groups of at most the span (um), and dclk
-# subtrees with registers earlier than the window (ns) before the latest register are delayed by buffers of
-# about the stage's delay; sign-off holds clock pins to 150 ps at the typical corner, and dclk's skew is held
-# to 0.6 ns
-set clock_slew_target 0.2
-set clock_group_span 100
-set clock_group_buffer sg13g2_buf_8
-set clock_balance_window 0.35
-set clock_balance_buffer sg13g2_buf_16
-set clock_balance_rounds 8
-set clock_balance_stage 0.15
+global_connect
+join_lane_groups
+detailed_placement
+estimate_parasitics -placement
 
 # The tree builder leaves some clock nets spanning hundreds of micrometres, with registers hung directly on
 # branch nets (clknet_7_91 of the first calibrated tree: a buf_16 at x 2,488 um driving five leaf buffers and
 # a register 1,100 um of wire away, 0.77 ns of slew at the slow corner). Each such net's loads are split by
 # location into groups no wider than the span, each under a buffer of its own at its centre.
-proc span_groups {loads span} {
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] == 1 || $dx + $dy <= $span} {
-        return [list $loads]
-    }
-    set keyed {}
-    foreach iterm $loads x $xs y $ys {
-        lappend keyed [list [expr {$dx >= $dy ? $x : $y}] $iterm]
-    }
-    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $span] [span_groups [lrange $sorted $half end] $span]]
-}
-proc clock_buffer {name master net loads x y} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_clk]
-    $output setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $buffer
-}
 set span_dbu [expr {round($clock_group_span * [$block getDbUnitsPerMicron])}]
 set slew_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [driver_of $net] eq ""} {
         continue
     }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set loads [load_pins $net]
     set worst 0.0
     foreach iterm $loads {
         set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
@@ -180,17 +181,9 @@ foreach net [$block getNets] {
     if {$worst <= $clock_slew_target} {
         continue
     }
-    set groups [span_groups $loads $span_dbu]
+    set groups [split_loads $loads 1000000 $span_dbu]
     foreach group $groups {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        clock_buffer clkbuf_slew_$slew_count $clock_group_buffer $net $group \
-            [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+        clock_buffer clkbuf_slew_$slew_count $clock_group_buffer $net $group {*}[centroid $group]
         incr slew_count
     }
     utl::report [format "%s: slew %.3f ns, %d loads in %d groups" [$net getName] $worst [llength $loads] [llength $groups]]
@@ -198,87 +191,10 @@ foreach net [$block getNets] {
 utl::report "$slew_count buffers on clock nets wider than their slew allows"
 estimate_parasitics -placement
 
-# Subtrees of dclk with registers earlier than the window before the tree's latest register are delayed, a
-# buffer at a time at their driver, wherever the subtree's own latest register stays within the target after
-# one more stage; a buffer goes on the highest such net, so that a branch takes one buffer for all its leaves.
-# The target is the first round's latest register, so that no delayed subtree pulls the others after it. The
-# buffer is as strong as the tree's own, since a weak one at the root of a branch delays and slows the whole
-# branch (with buf_4 and a moving target the latest register went from 2.286 to 2.993 ns in eight rounds).
+# dclk subtrees whose registers come early are delayed towards the latest register
 set dclk_flops [lmap entry [dict get [flops_by_clock $block] dclk] {lindex $entry 0}]
-proc clock_input {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            return $iterm
-        }
-    }
-    return ""
-}
-set balance_count 0
-for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set latest_of {}
-    set earliest_of {}
-    set parent_of {}
-    set latest 0.0
-    foreach flop $dclk_flops {
-        set clock_pin [$flop findITerm CLK]
-        set arrival [late_arrival $clock_pin]
-        set latest [expr {max($latest, $arrival)}]
-        set net [$clock_pin getNet]
-        while {$net ne "NULL"} {
-            set name [$net getName]
-            set seen [dict exists $latest_of $name]
-            if {$seen && [dict get $latest_of $name] >= $arrival && [dict get $earliest_of $name] <= $arrival} {
-                break
-            }
-            if {!$seen} {
-                dict set latest_of $name $arrival
-                dict set earliest_of $name $arrival
-            } else {
-                dict set latest_of $name [expr {max([dict get $latest_of $name], $arrival)}]
-                dict set earliest_of $name [expr {min([dict get $earliest_of $name], $arrival)}]
-            }
-            set driver [driver_of $net]
-            if {$driver eq ""} {
-                break
-            }
-            set input [clock_input [$driver getInst]]
-            if {$input eq ""} {
-                break
-            }
-            dict set parent_of $name [[$input getNet] getName]
-            set net [$input getNet]
-        }
-    }
-    if {$round == 1} {
-        set target $latest
-    }
-    set bound [expr {$target - $clock_balance_window}]
-    set candidates {}
-    dict for {name arrival} $latest_of {
-        if {[dict get $earliest_of $name] < $bound && $arrival + $clock_balance_stage <= $target && [dict exists $parent_of $name]} {
-            dict set candidates $name 1
-        }
-    }
-    set added 0
-    foreach name [dict keys $candidates] {
-        set parent [dict get $parent_of $name]
-        if {[dict exists $candidates $parent]} {
-            continue
-        }
-        set net [$block findNet $name]
-        set driver [driver_of $net]
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-        lassign [[$driver getInst] getLocation] x y
-        clock_buffer clkbuf_balance_$balance_count $clock_balance_buffer $net $loads $x $y
-        incr balance_count
-        incr added
-    }
-    utl::report [format "balance round %d: latest register %.3f ns (target %.3f ns), %d subtrees with registers before %.3f ns delayed" $round $latest $target $added $bound]
-    if {!$added} {
-        break
-    }
-}
+balance_subtrees $dclk_flops $clock_balance_window $clock_balance_rounds $clock_balance_stage $clock_balance_buffer \
+    clkbuf_balance {estimate_parasitics -placement}
 global_connect
 join_lane_groups
 detailed_placement
@@ -287,34 +203,9 @@ estimate_parasitics -placement
 # Each SRAM gets a branch of its own from a net above its capture registers that no clock gate drives and
 # that has room under the fanout limit, the latest one ahead of them by more than the lead. Buffers are then
 # added to the branch, one at a time, while the SRAM clock stays that lead ahead of the earliest register.
-proc load_count {net} {
-    return [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]
-}
 set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
-set branches {}
 dict for {macro pins} $sram_clocks {
-    set captures {}
-    foreach iterm [$macro getITerms] {
-        if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        # through the buffers that repair put on the read data
-        set nets [list [$iterm getNet]]
-        while {[llength $nets]} {
-            set net [lindex $nets 0]
-            set nets [lrange $nets 1 end]
-            foreach pin [$net getITerms] {
-                set load [$pin getInst]
-                if {[$pin isOutputSignal]} {
-                    continue
-                } elseif {[[$load getMaster] isSequential]} {
-                    lappend captures $load
-                } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
-                    lappend nets [[$load findITerm X] getNet]
-                }
-            }
-        }
-    }
+    set captures [read_captures $macro]
     if {![llength $captures]} {
         utl::error FLW 60 "no read data capture registers of [$macro getName]"
     }
@@ -347,7 +238,7 @@ dict for {macro pins} $sram_clocks {
     # nets with room under the fanout limit, the latest first
     set options {}
     dict for {net arrival} $candidates {
-        if {$arrival <= $earliest - $sram_clock_lead - $sram_clock_stage && [load_count $net] < $cts_cluster_size} {
+        if {$arrival <= $earliest - $sram_clock_lead - $sram_clock_stage && [llength [load_pins $net]] < $cts_cluster_size} {
             lappend options [list $net $arrival]
         }
     }
@@ -380,7 +271,6 @@ dict for {macro pins} $sram_clocks {
         [$buffer findITerm A] connect $chosen
         estimate_parasitics -placement
     }
-    dict set branches $macro [list $buffer $earliest]
     utl::report [format "%s: branch from %s at %.3f ns, capture registers from %.3f ns" [$macro getName] [$chosen getName] $best $earliest]
 }
 
@@ -388,29 +278,8 @@ dict for {macro pins} $sram_clocks {
 for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set added 0
-    dict for {macro branch} $branches {
-        lassign $branch last earliest
-        set pins [dict get $sram_clocks $macro]
-        set arrival [late_arrival [lindex $pins 0]]
-        set stage [expr {[late_arrival [$last findITerm X]] - [late_arrival [$last findITerm A]]}]
-        if {$arrival + $stage > $earliest - $sram_clock_lead} {
-            continue
-        }
-        set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_[$macro getId]_$round]
-        set output [odb::dbNet_create $block [$buffer getName]_clk]
-        $output setSigType CLOCK
-        set input [[$last findITerm X] getNet]
-        foreach iterm $pins {
-            $iterm disconnect
-            $iterm connect $output
-        }
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm X] connect $output
-        lassign [$last getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        dict set branches $macro [list $buffer $earliest]
-        incr added
+    foreach macro [dict keys $sram_clocks] {
+        incr added [lead_macro_clock $macro $sram_clock_lead $sram_clock_buffer clkbuf_sram_[$macro getId]_$round]
     }
     if {!$added} {
         break
@@ -430,6 +299,8 @@ timing_summary "after the tree"
 # repair at both corners: setup first, then hold with a margin, never at the cost of setup
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 timing_summary "after repair"
 

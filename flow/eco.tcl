@@ -12,7 +12,7 @@ set eco_output $::env(ECO_OUTPUT)
 load_stage $build/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 read_constraints
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $repair_dont_use]
 set block [ord::get_db_block]
 file mkdir $build/reports
 
@@ -53,6 +53,8 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 timing_summary "after electrical repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 join_lane_groups
 

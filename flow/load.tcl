@@ -44,7 +44,8 @@ proc read_constraints {} {
 # Metal4's figure. Sign-off extracts the slow corner with 1.12 times and the fast corner with 0.88 times
 # the rules' capacitance, and so does the flow at its corners. The clock nets are routed on Metal4 and
 # Metal5 and are timed with Metal4's wires.
-proc wire_model {} {
+# scale: optional capacitance factors by layer, for timing repair on global routes
+proc wire_model {{scale {}}} {
     global corners clock_wire_layer
     set file [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
     set text [read $file]
@@ -63,7 +64,8 @@ proc wire_model {} {
     foreach corner $corners {
         dict for {layer rc} $layers {
             lassign $rc res cap
-            set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $spread($corner)}]
+            set factor [expr {[dict exists $scale $layer] ? [dict get $scale $layer] : 1.0}]
+            set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $spread($corner) * $factor}]
         }
         foreach {line via res} $vias {
             set_layer_rc -corner $corner -via $via -resistance $res

@@ -4,7 +4,7 @@ source flow/clocks.tcl
 
 load_stage $build/4_pdn.odb
 read_constraints
-set_dont_use $dont_use
+set_dont_use [concat $dont_use $repair_dont_use]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -34,6 +34,75 @@ foreach row [$block getRows] {
 set density [expr {min(0.8, max(0.6, $cell_area / $row_area + 0.15))}]
 utl::report [format "cells fill %.1f%% of the rows, placement density %.2f" [expr {100 * $cell_area / $row_area}] $density]
 
+# Each lane bit's input buffer and capture registers go in the row of its pin at the core's west edge, so
+# that the nine bits' data paths match; on signoff-4's database, where the placer put them, one bit of lane 0
+# took 0.71 ns from its pin against 0.26 for the others. These cells and the SRAM read data registers below
+# are placed ahead of the placer, which then places their logic around them.
+set placed_by_script {}
+proc place_in_row {insts x y} {
+    foreach inst $insts {
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend ::placed_by_script $inst
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+}
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^rx[01]_(data\[[0-9]+\]|frame)$} [$bterm getName]]} {
+        continue
+    }
+    set cells {}
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[$pin isOutputSignal] || [lsearch -exact $cells $inst] >= 0} {
+                continue
+            }
+            set master [$inst getMaster]
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                lappend cells $inst
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[$master isSequential]} {
+                lappend cells $inst
+            }
+        }
+    }
+    set box [$bterm getBBox]
+    set row [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_height}]
+    place_in_row $cells [$core xMin] [expr {[$core yMin] + $row * $row_height}]
+}
+
+# Each SRAM read data register goes beside its pin, just outside the keep-out. Read data nets that ran to
+# registers placed by their logic loaded the pins with up to 70.75 fF against the macros' 64.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set below [expr {[$inst getOrient] eq "R0"}]
+    set edge [expr {$below ? [$box yMin] - round($halo_pin_edge * $dbu) - $row_height : [$box yMax] + round($halo_pin_edge * $dbu)}]
+    set index 0
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lmap pin [[$iterm getNet] getITerms] {expr {[$pin isOutputSignal] ? [continue] : [$pin getInst]}}]
+        if {[llength $loads] != 1 || ![[[lindex $loads 0] getMaster] isSequential]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x
+        set offset [expr {($index % 3) * $row_height}]
+        place_in_row $loads [expr {$x - [[[lindex $loads 0] getMaster] getWidth] / 2}] \
+            [expr {$below ? $edge - $offset : $edge + $offset}]
+        incr index
+    }
+}
+
 # The placer counts the macro keep-outs as fixed cells inside each lane fence and then diverges, so the
 # fences become plain blockages for global placement, which keep the other cells out of them. The lane
 # cells are then moved inside and the fences set up again for the legalizer.
@@ -51,6 +120,9 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 global_placement -timing_driven -density $density
+foreach inst $placed_by_script {
+    $inst setPlacementStatus PLACED
+}
 foreach {name corners members blockage} $fences {
     odb::dbBlockage_destroy $blockage
     lassign $corners llx lly urx ury

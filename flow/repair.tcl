@@ -60,3 +60,40 @@ proc timing_summary {stage} {
     utl::report [format "%s: setup WNS %.3f ns, TNS %.1f ns; hold WNS %.3f ns, TNS %.1f ns" \
         $stage $setup_wns $setup_tns $hold_wns $hold_tns]
 }
+
+# Setup repair can string dozens of rebuffer cells in series, each driving the next, and then leave them on
+# the worst path (43 buf_2 cells, 5.4 ns, in the weight solver after the tree of flow6). Every chain of three
+# or more is removed.
+proc remove_rebuffer_chains {} {
+    set block [ord::get_db_block]
+    set next {}
+    foreach inst [$block getInsts] {
+        if {![string match *rebuffer* [$inst getName]]} {
+            continue
+        }
+        set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] == 1 && [string match *rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+            dict set next [$inst getName] [[[lindex $loads 0] getInst] getName]
+        }
+    }
+    set heads [dict keys $next]
+    foreach name [dict values $next] {
+        set heads [lsearch -all -inline -not -exact $heads $name]
+    }
+    set names {}
+    set longest 0
+    foreach head $heads {
+        set chain [list $head]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        set longest [expr {max($longest, [llength $chain])}]
+        if {[llength $chain] >= 3} {
+            lappend names {*}$chain
+        }
+    }
+    utl::report "rebuffer chains: longest [expr {$longest}], [llength $names] cells in chains of three or more removed"
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+}

@@ -67,10 +67,38 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 400
 
+# Steps after the tree: clock nets whose loads see more than the slew target at the slow corner are split
+# into groups no wider than the span (um), and dclk subtrees with registers earlier than the window (ns) before
+# the latest register are delayed by buffers of about the stage's delay, after the tree and again on the
+# global routes. Sign-off holds clock pins to 150 ps at the typical corner and dclk's skew to 0.6 ns.
+set clock_slew_target 0.2
+set clock_group_span 100
+set clock_group_buffer sg13g2_buf_8
+set clock_balance_window 0.35
+set clock_balance_buffer sg13g2_buf_16
+set clock_balance_rounds 8
+set clock_balance_stage 0.15
+
+# lane capture branch: a buffer on the lane tree about two stages ahead of the lane's other registers, then
+# buffers for the rising-edge registers and one inverter for the falling-edge ones
+set lane_branch_root sg13g2_buf_8
+set lane_branch_leaf sg13g2_buf_4
+set lane_branch_inverter sg13g2_inv_4
+set lane_branch_lead 0.2
+
 # SRAM clock pins on branches of their own, this far ahead of their read data capture registers
 set sram_clock_lead 0.1
 set sram_clock_buffer sg13g2_buf_4
 set sram_clock_stage 0.2
+
+# Repair never picks the weakest buffer. On the routed database of signoff-4 the worst path began at a buf_1
+# that repair had hung on 302 fF, a chain of 30 buf_1 rebuffer cells set the path before the ECO, and
+# buf_1 cells drove 283 SRAM mask inputs.
+set repair_dont_use {sg13g2_buf_1}
+
+# SRAM inputs: each driven from a buffer beside its pin, whose short wire to the pin repair leaves alone, so
+# that the pins' own slew limit (0.595 ns at the slow corner) holds whatever repair does upstream
+set sram_input_buffer sg13g2_buf_4
 
 # repair after the tree, at both corners; SRAM inputs need up to 1.05 ns of hold at the slow corner
 set setup_margin 0.0
@@ -88,6 +116,15 @@ set repair_cap_margin 10
 set signal_route_layers Metal2-Metal5
 set clock_route_layers Metal4-Metal5
 set clock_wire_layer Metal4
+
+# Timing on global routes takes less capacitance than the kit's figures. Global route's grid counts short
+# nets about twice as long as they are routed, and the kit's Metal2 and Metal3 figures sit about 20% above
+# the extraction's; with these factors the 39 worst paths of flow4's global-routed database came within
+# 0.16 ns (mean) of the extraction of its routed database, against 0.79 ns. The factors undercount a third of
+# the nets of 100 um and more by over 10%, and some SRAM-driven ones by over 20%, so slew and capacitance
+# repair on global routes keeps 25% in hand.
+set grt_timing_scale {Metal2 0.65 Metal3 0.85 Metal4 0.95 Metal5 1.0}
+set grt_design_margin 25
 
 # global route: Metal2 and Metal3 carry the pin access and the SRAM buses, so the router sees less of them
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -2,11 +2,11 @@ include = "signoff/churr_demod.limits.toml"
 design = "design.json"
 patience = 8
 
-# the database signed off: the last ECO round's, or with -D stage=9_final or 10_eco an earlier one; make passes the
+# the database signed off: the last ECO round kept, or with -D stage=9_final the routed one; make passes the
 # flow's build folder as -D build=...
 [vars]
 build = "build/flow"
-stage = "11_eco"
+stage = "10_eco"
 
 [files]
 synth = "$build/1_synth.v"
