@@ -384,7 +384,10 @@ module weight_solver (
     .gated_clk   (high_clk)
   );
 
-  assign round_bit = 52'd1 << (tag_msb[15] + 6'd7);
+  // decoded a cycle ahead from the stage before, since tag_msb moves every cycle
+  always_ff @(posedge clk) begin
+    round_bit <= 52'd1 << (tag_msb[14] + 6'd7);
+  end
 
   for (genvar c = 0; c < 4; c++) begin : g_weight
     always_ff @(posedge high_clk) begin
