@@ -12,7 +12,9 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 remove_buffers
 
-# outline: the synthesized cells with room for the tree, hold and repair buffers, and the macros, at 53%
+# Outline: frozen at RTL freeze, where the synthesized cells with 15% of room for the tree, hold and repair
+# buffers and the macros filled 53% of it. It no longer follows the synthesized area, which one register
+# more in the weight solver had grown by 4.32 um in width, past the die area allowed.
 set growth 0.15
 set cell_area 0.0
 set macro_area 0.0
@@ -25,12 +27,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area * (1 + $growth) + $macro_area) / $target_utilization}]
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect_ratio / $row_height)}]
-utl::report [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+lassign $core_size core_width core_height
+utl::report [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, utilization with room for repair %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area * (1 + $growth) + $macro_area) / $core_width / $core_height}]]
 
 # a margin of whole sites and rows between the pins on the die edge and the core
 set margin_x [expr {21 * $site_width}]

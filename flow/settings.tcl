@@ -45,7 +45,9 @@ set logic_budget [expr {$dclk_period - 1.8}]
 set signal_layers Metal1-Metal5
 set site CoreSite
 
-# outline: cells and macros fill 53% of the core, 3:2 with the long side east-west
+# outline frozen at RTL freeze: core in um, with 21 sites and 3 rows to the die edge, die 2,711.04 x
+# 1,818.18 um; the floorplan check holds it to the plan's 53% utilization and 3:2, long side east-west
+set core_size {2690.88 1795.5}
 set target_utilization 0.53
 set aspect_ratio 1.5
 
