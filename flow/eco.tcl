@@ -112,10 +112,14 @@ utl::report "[dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 set_routing_layers -signal $route_bottom-$route_top -clock $clock_route_layers
 detailed_route -output_drc $build/reports/eco_violations.rpt -verbose 1
-if {[check_antennas -report_file $build/reports/eco_antennas.rpt]} {
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+# A diode and a second route can leave a net over the ratio (two SRAM input nets of flow8's routed
+# database), so up to three rounds.
+for {set round 1} {$round <= 3 && [check_antennas -report_file $build/reports/eco_antennas.rpt]} {incr round} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
     detailed_route -output_drc $build/reports/eco_violations.rpt -verbose 1
-    check_antennas -report_file $build/reports/eco_antennas.rpt
+}
+if {[check_antennas -report_file $build/reports/eco_antennas.rpt]} {
+    utl::warn FLW 73 "antenna violations left after three rounds, see $build/reports/eco_antennas.rpt"
 }
 
 filler_placement $fill_cells

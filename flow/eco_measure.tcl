@@ -2,9 +2,14 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/repair.tcl
 
+# each mode as sign-off times it, with scan_en and test_mode held
 load_stage $build/$::env(MEASURE_STAGE).odb
 set ::clock_tree_built 1
+set mode $::env(MEASURE_MODE)
+set sdc constraints/churr_demod_$mode.sdc
 read_constraints
+set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
 read_spef -corner slow $::env(MEASURE_SPEF_SLOW)
 read_spef -corner fast $::env(MEASURE_SPEF_FAST)
 

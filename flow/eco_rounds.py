@@ -32,9 +32,10 @@ def extract(arguments, stage):
     return spefs
 
 
-def measure(arguments, stage, spefs):
-    log = os.path.join(arguments.build, "logs", f"measure_{stage}.log")
-    env = dict(os.environ, MEASURE_STAGE=stage, MEASURE_SPEF_SLOW=spefs["slow"], MEASURE_SPEF_FAST=spefs["fast"])
+def measure_mode(arguments, stage, spefs, mode):
+    log = os.path.join(arguments.build, "logs", f"measure_{stage}_{mode}.log")
+    env = dict(os.environ, MEASURE_STAGE=stage, MEASURE_MODE=mode, MEASURE_SPEF_SLOW=spefs["slow"],
+               MEASURE_SPEF_FAST=spefs["fast"])
     run(["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), "flow/eco_measure.tcl"], log, env)
     with open(log) as file:
         found = re.findall(r"^measure: setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+) slew (\d+) cap (\d+)$",
@@ -44,6 +45,16 @@ def measure(arguments, stage, spefs):
     setup_wns, setup_tns, hold_wns, hold_tns, slew, cap = found[0]
     return {"setup_wns": float(setup_wns), "setup_tns": float(setup_tns), "hold_wns": float(hold_wns),
             "hold_tns": float(hold_tns), "electrical": int(slew) + int(cap)}
+
+
+def measure(arguments, stage, spefs):
+    # both modes as sign-off times them: the worst slack and the sum of negative slack over the two
+    modes = [measure_mode(arguments, stage, spefs, mode) for mode in ("func", "shift")]
+    return {"setup_wns": min(mode["setup_wns"] for mode in modes),
+            "setup_tns": sum(mode["setup_tns"] for mode in modes),
+            "hold_wns": min(mode["hold_wns"] for mode in modes),
+            "hold_tns": sum(mode["hold_tns"] for mode in modes),
+            "electrical": max(mode["electrical"] for mode in modes)}
 
 
 def better(new, old):
@@ -91,7 +102,8 @@ def main():
     for stage, values, verdict in table:
         lines.append(f"{stage:9}  {values['setup_wns']:14.3f}  {values['setup_tns']:14.3f}  {values['hold_wns']:13.3f}  "
                      f"{values['hold_tns']:13.3f}  {values['electrical']:13d}  {verdict}")
-    lines.append(f"{arguments.output} is {kept}, on sign-off's extraction at the slow corner for setup and both for hold")
+    lines.append(f"{arguments.output} is {kept}; sign-off's extraction, func and shift with scan_en and test_mode held, "
+                 "setup at the slow corner and hold at both")
     os.makedirs(os.path.join(arguments.build, "reports"), exist_ok=True)
     with open(os.path.join(arguments.build, "reports", "eco_rounds.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
