@@ -12,7 +12,12 @@ Views
 
 ``make views`` writes the views of the signed-off database into one folder. The views that run chip-1 read
 were built by the views flow from the first ECO round's database of signoff-4 (``10_eco``), with sign-off's
-own extraction of it; the lane report was not built for that run.
+own extraction of it; the lane report was not built for that run. Run views-2 built every view, the lane
+report included, from signoff-5's database; run chip-2 then stopped on its outline, 2,715.36 um wide against
+the frozen slot of 2,711.04 um, so the chip-level figures below still come from chip-1 and the block figures
+from signoff-4 where no later run is named. Port timing across the block's edge should be signed off flat,
+with the netlist and SPEF: the models read hold up to 0.23 ns and the reset pins up to 1.5 ns better than
+flat timing (runs/views-1.rst).
 
 ======================================  ========================================================================
 view                                    contents

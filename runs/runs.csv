@@ -33,3 +33,11 @@ grt-7,3a5a808,global route,-1.482,-72.2,0.078,0,,,-3.254 ns before repair; worst
 drt-4,3a5a808,detailed route,-0.372,-1.10,-0.005,0,0,,sign-off's extraction of 9_final: 8 setup endpoints; hold -0.005 ns at two SRAM mask inputs; 3 slew and 7 capacitance pins over; 11 clock pins over 150 ps
 eco-3,05edce3,ECO round 1,-0.586,-3.00,0.073,0,0,1388366,sign-off figures of 10_eco: setup worse than 9_final on a path through a buf_1 repair buffer; hold met; 4 slew and 7 capacitance pins over
 signoff-4,05edce3,whole sign-off,-0.586,-3.00,0.073,0,0,1388366,SIGNOFF OPEN: 26 passed; slack clocks electrical open; rtl passes; own clock report skew 0.881 ns and lane 0 skew 0.586 ns fail
+place-9,27bf5a4,placement,-0.958,-9.9,,0,,,flow6: lane and SRAM read data registers placed by script ahead of global placement
+cts-14,27bf5a4,clock tree,-0.643,-9.8,0.059,,,,flow7: rebuffer chains (longest 49) removed after setup repair; flow6 without it -1.972 ns through 43 chained buf_2
+grt-8,27bf5a4,global route,-0.898,-14.4,0.063,0,,,flow7 with the global-route capacitance factors; all 20 worst endpoints u_weight_solver/total
+grt-9,a2ecbae,global route,-0.023,-0.0,0.073,0,,,flow8 (rounding register in the weight solver), synthesis to global route at 4 threads
+drt-5,a2ecbae,detailed route,-0.144,-0.22,0.004,0,0,,flow8 9_final read by OpenROAD with sign-off's extraction (func, scan held); 1 capacitance pin
+eco-4,a2ecbae,ECO round 1,-0.414,-5.37,0.078,0,0,,flow8: dropped on a scan_en path that sign-off does not time; 10_eco is 9_final
+signoff-5,a2ecbae,whole sign-off,0.014,0,0.056,0,0,1395892,SIGNOFF FAIL: 24 passed; antenna 2 nets; die area 4937010 um2 over 4930000; stale setup row; clock slew 37 pins and 1 capacitance pin open; own clock skew 0.652 ns
+eco-5,13509fe,ECO rounds,-0.060,-0.12,0.069,0,0,,flow9 (ECO on flow8's 9_final judged in sign-off's modes): round 1 kept; round 2 met setup (+0.032) but hold -0.010 and was dropped; OpenROAD reading of sign-off's extraction; not signed off

@@ -6,49 +6,52 @@ finger's spatial covariance over the pilot burst, solves the MMSE weights and se
 to the Walsh despreader. It is built in IHP SG13G2 at 117.9648 MHz with the project's own Yosys and OpenROAD
 Tcl flow.
 
-**It is not signed off.** The flow reaches a routed, DRC- and LVS-clean GDS after one ECO round. The last
-whole sign-off run (signoff-4) ends SIGNOFF OPEN: setup at the slow corner in the functional mode misses by
-0.586 ns on 14 endpoints, and 4 slew and 7 capacitance pins at SRAM pins and clock-pin slew on the lanes'
-falling-edge registers are open; the project's own dclk skew and lane 0 figures miss their targets. Every
+**It is not signed off.** The last whole sign-off run, signoff-5 on commit a2ecbae, ends SIGNOFF FAIL
+with 24 checks passed. Setup and hold are met in both modes at every corner (func setup 0.014 ns at the slow
+corner), and DRC, LVS, IR drop and the lane report pass. Failed or open: two antenna nets, the die area
+(4,937,010 um2 against 4,930,000, since the floorplan still followed the synthesized area), one capacitance
+pin, clock-pin slew on 37 dclk pins at the typical corner and the dclk skew of 0.652 ns. The fixes for the
+antenna nets and the die area are committed (13509fe, f156c5c) but have not been through a whole run. Every
 open item is listed in `signoff/pending`.
 
 ![routed layout, Metal2 to Metal5](runs/layout.png)
 
 ## Targets and results
 
-The RTL is frozen at commit 0b4153e. signoff-4 is `make signoff FINAL=10_eco` at commit 05edce3's flow on the RTL
-of 0b4153e (the flow's database after one ECO round), and runs/pass-4.rst is its record.
+The RTL was frozen at commit 0b4153e and changed once after, in a2ecbae, from a global-route report
+(runs/rtl-2.rst). signoff-5 is `make signoff BUILD=build/flow8` on a2ecbae, with the flow of 27bf5a4, and
+runs/pass-5.rst is its record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, twelve runs | all pass | all pass | signoff-4 |
-| `combine_cycles` | at most 4,999 | 4,812 | signoff-4 |
-| `solve_cycles` | at most 96 | 30 (workload), 83 (one offset) | signoff-4 |
-| line and branch coverage | 90% | 99.8% and 98.4% | signoff-4 |
-| mutants, all modules | 26 of 30 | 26 of 30 (4 survivors open) | signoff-4 |
-| mutants, control logic | 14 of 20 | 18 of 20 (2 survivors open) | signoff-4 |
-| netlist against the RTL (`rtl`) | every register paired and equal | 7 of 7 items | signoff-4 |
-| crossings | every crossing listed | 11 of 11 | signoff-4 |
-| cells | about 80,000 synthesized with `COMBINER_CMULS` = 4 (estimate; the plan's Size section) | 80,316 synthesized, 91,197 placed and routed | signoff-4 |
-| utilization | 53% | 53.6% | signoff-4 |
-| die and core | 3:2, long side east-west | die 2,711.0 x 1,818.2 um, core 2,690.9 x 1,795.5 um | signoff-4 |
-| die area | at most 4,930,000 um2 (goal at RTL freeze) | 4,929,098 um2 | signoff-4 |
-| setup, `func`, slow / typical / fast | no violation | -0.586 (14 endpoints, TNS -3.00) / 2.458 / 3.340 ns | signoff-4 |
-| hold, `func`, slow / typical / fast | no violation | 0.232 / 0.153 / 0.096 ns | signoff-4 |
-| setup, `shift`, slow / typical / fast | no violation | 2.049 / 4.583 / 5.995 ns | signoff-4 |
-| hold, `shift`, slow / typical / fast | no violation | 0.232 / 0.146 / 0.073 ns | signoff-4 |
-| slew and capacitance | within Liberty's limits | 4 slew and 7 capacitance pins over at the slow corner, all at SRAM pins (open) | signoff-4 |
-| clock-pin slew at typical | at most 150 ps | 431.1 ps, 11 of 9,089 pins over (open) | signoff-4 |
-| dclk insertion delay | at most 2.7 ns to every sink | 2.437 ns | own clock report, signoff-4 |
-| dclk skew | at most 0.6 ns | 0.881 ns (0.792 at the registers alone) (open) | own clock report, signoff-4 |
-| SRAM clock ahead of its capture registers | every SRAM | 8 of 8 ahead, the least by 0.009 ns (u_sym_c2a0) | own clock report, signoff-4 |
-| lane skew, spread, window slack | 0.5 ns, 0.5 ns, positive | lane 0 skew 0.586 and spread 0.518 ns (open), lane 1 0.086 and 0.097 ns; setup slack at least 3.535 ns, hold at least 4.212 ns | own lane report, signoff-4 |
-| routed hold at the SRAM inputs | positive | worst 0.083 ns (u_sym_c1a0 A_DIN[12], fast corner) | own SRAM hold report, signoff-4 |
-| scan shift through every chain | all chains | 10 of 10 | own scan shift run, signoff-4 |
-| no control output unknown after reset | none | none | own four-state run, signoff-4 |
-| static IR drop | 3% | 0.050% on VDD, 0.075% on VSS (grid fed over all its top straps) | signoff-4 |
-| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-4 |
-| power on the workload, typical corner | (figure) | 62.2 mW | signoff-4 |
+| bench, twelve runs | all pass | all pass | signoff-5 |
+| `combine_cycles` | at most 4,999 | 4,812 | signoff-5 |
+| `solve_cycles` | at most 96 | 30 (workload), 83 (one offset) | signoff-5 |
+| line and branch coverage | 90% | 99.8% and 98.4% | signoff-5 |
+| mutants, all modules | 26 of 30 | 27 of 30 (3 survivors listed) | signoff-5 |
+| mutants, control logic | 14 of 20 | 18 of 20 (2 survivors listed) | signoff-5 |
+| netlist against the RTL (`rtl`) | every register paired and equal | 7 of 7 items | signoff-5 |
+| crossings | every crossing listed | 11 of 11 | signoff-5 |
+| cells | about 80,000 synthesized with `COMBINER_CMULS` = 4 (estimate; the plan's Size section) | 81,672 synthesized | signoff-5 |
+| utilization | 53% | 53.7% | signoff-5 |
+| die and core | 3:2, long side east-west | die 2,715.36 x 1,818.18 um, core 2,695.2 x 1,795.5 um | signoff-5 |
+| die area | at most 4,930,000 um2 (goal at RTL freeze) | 4,937,010 um2 (open; outline now frozen at 2,711.04 x 1,818.18 um, not yet run) | signoff-5 |
+| setup, `func`, slow / typical / fast | no violation | 0.014 / 2.161 / 3.184 ns | signoff-5 |
+| hold, `func`, slow / typical / fast | no violation | 0.233 / 0.153 / 0.056 ns | signoff-5 |
+| setup, `shift`, slow / typical / fast | no violation | 2.885 / 5.214 / 6.491 ns | signoff-5 |
+| hold, `shift`, slow / typical / fast | no violation | 0.233 / 0.142 / 0.056 ns | signoff-5 |
+| slew and capacitance | within Liberty's limits | 1 capacitance pin over, u_sym_c2a1/rdata[22] Q 319.2 fF against 300 (open) | signoff-5 |
+| clock-pin slew at typical | at most 150 ps | 228.06 ps, 37 of 9,141 pins over (open) | signoff-5 |
+| dclk insertion delay | at most 2.7 ns to every sink | 2.341 ns | own clock report, signoff-5 |
+| dclk skew | at most 0.6 ns | 0.652 ns (0.631 at the registers alone) (open) | own clock report, signoff-5 |
+| SRAM clock ahead of its capture registers | every SRAM | 8 of 8 ahead, by 0.107 to 0.284 ns | own clock report, signoff-5 |
+| lane skew, spread, window slack | 0.5 ns, 0.5 ns, positive | lane 0 0.139 and 0.024 ns, lane 1 0.141 and 0.021 ns; setup slack at least 4.182 ns, hold at least 4.760 ns | own lane report, signoff-5 |
+| routed hold at the SRAM inputs | positive | met at every pin | own SRAM hold report, signoff-5 |
+| scan shift through every chain | all chains | 10 of 10 | own scan shift run, signoff-5 |
+| no control output unknown after reset | none | none | own four-state run, signoff-5 |
+| static IR drop | 3% | 0.078% on VDD, 0.080% on VSS (grid fed over all its top straps) | signoff-5 |
+| DRC and LVS | clean | 0 DRC violations, LVS clean; 2 antenna nets over (open) | signoff-5 |
+| power on the workload, typical corner | (figure) | 63.4 mW | signoff-5 |
 
 The cell count is far above the 32,000 placed cells first estimated. SG13G2 has no full-adder cell, so the sixteen combiner
 multipliers, the four solver multipliers and the covariance products take several gates per adder bit. The
@@ -80,14 +83,20 @@ The project needs these installed tools and builds from its own checkout with th
 ## Use
 
 `make signoff` rebuilds everything from the checkout: synthesis, scan insertion, floorplan, power grid,
-placement, clock tree, global and detailed routing, fill, two ECO rounds on sign-off's own extraction and the
-GDS, then runs `signoff run signoff/churr_demod.toml` (both modes, three corners) and the project's own
-checks (scan shift, four-state reset, solve bound, one-cycle accumulate, utilization, dclk insertion and skew
-with the SRAM clock order, the lane report and routed SRAM hold). `make signoff FINAL=10_eco` stops after the
-first ECO round and signs off its database, as signoff-4 did. Each stage is redone only when the content of
-its inputs changes; the flow runs at 8 threads, and a stage's digest includes that count. A whole run takes
-about three hours, the DRC deck alone about 45 minutes. `make own-checks-fault` runs each own check on a bad
-input, where it must fail.
+placement, clock tree, clock balancing on global routes, global and detailed routing, fill, ECO rounds on
+sign-off's own extraction (each kept only when sign-off's extraction of its result reads better) and the GDS,
+then runs `signoff run signoff/churr_demod.toml` (both modes, three corners) and the project's own checks
+(scan shift, four-state reset, solve bound, one-cycle accumulate, utilization, dclk insertion and skew with
+the SRAM clock order, the lane report and routed SRAM hold) on sign-off's export of the database. Each stage
+is redone only when the content of its inputs changes; the flow runs at 8 threads, and a stage's digest
+includes that count. A whole run takes about three hours, the DRC deck alone about 45 minutes.
+`make own-checks-fault` runs each own check on a bad input, where it must fail.
+
+`make views` builds the hand-off views from the signed-off database into `build/views` (GDS, LEF abstract,
+func timing models at the slow and fast corners, netlist, SPEF, standalone SDC of both modes and the lane
+report) and compares the models with flat timing. `make chip` takes the abstract and the models into a chip
+floorplan and times the chip-level paths; `make chip-fault` shows it failing on a moved pin and on a
+constraint naming a missing port. The integration notes (doc/integration.rst) describe both.
 
 `.ci/run` is the test command: it checks the locked limits, runs the bench and the mutants through
 `signoff`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and
@@ -98,10 +107,10 @@ compares them with the committed ones.
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure and reason. The largest: setup in the combiner
-and the weight solver, on paths through weak repair buffers and a chain of 30 rebuffer cells that global
-route's setup repair left behind; the dclk skew on routed wires, which the tree stage estimates at 0.514 ns
-and routing makes 0.881 ns; the lanes' falling-edge clock inverters, behind the clock-pin slew and lane 0's
-skew and spread; slew and capacitance at a few SRAM pins; and six surviving mutants without a better test.
-The flow's wire model now follows sign-off's extraction (runs/wire-model-1.rst): where the old model had
-read 1.3 ns too optimistic, the new one reads about 1.1 ns too pessimistic at global route.
+Every open item stands in `signoff/pending` with its figure and reason. Two have committed fixes that no whole
+run has yet been through: the ECO now judges its rounds in sign-off's modes and repairs antennas in up to
+three rounds (on a copy of signoff-5's database the first round was kept, at -0.060 ns setup by OpenROAD's
+reading, and the second was dropped for a hold miss of 0.010 ns), and the floorplan now keeps the frozen
+outline. The dclk skew and the clock-pin slew both come from long routed branch nets that the tree stage
+splits only on placement's estimate. Five mutants survive, each with the argument why no port shows it.
+
