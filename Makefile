@@ -247,7 +247,8 @@ utilization-fault:
 clock-report:
 	$(TIMING_CHECK) clock --build $(CHECKS)/timing
 
-# limits below any tree's figures must fail, and so must a missing database
+# limits below any tree's figures must fail, and so must a missing database and an extraction with a name
+# the database lacks
 clock-report-fault:
 	@mkdir -p $(CHECKS)
 	! $(TIMING_CHECK) clock --build $(CHECKS)/timing_fault --insertion-limit 0.1 --skew-limit 0.01 \
@@ -255,6 +256,12 @@ clock-report-fault:
 	grep -E "CLOCK REPORT FAIL: (no clock tree yet|insertion delay [0-9.]+ ns over 0.1)" $(CHECKS)/clock_report_fault.log
 	! $(PYTHON) scripts/timing_checks.py clock --database $(CHECKS)/missing.odb > $(CHECKS)/clock_report_missing.log 2>&1
 	grep "CLOCK REPORT FAIL: no database" $(CHECKS)/clock_report_missing.log
+	test -n "$(SPEF_SLOW)"
+	sed '0,/^\*1 /s//*1 no_such_net_/' $(SPEF_SLOW) > $(CHECKS)/unmatched.spef
+	! $(PYTHON) scripts/timing_checks.py clock --database $(DATABASE) --threads $(THREADS) --spef-slow $(CHECKS)/unmatched.spef \
+		--build $(CHECKS)/timing_unmatched > $(CHECKS)/clock_report_unmatched.log 2>&1
+	grep "names of the extraction not found" $(CHECKS)/timing_unmatched/clock.slow.log
+	rm -f $(CHECKS)/unmatched.spef
 
 # per lane at both corners: clock skew, data spread across the nine bits and slack against the window
 lane-report:

@@ -100,7 +100,19 @@ foreach clock {dclk rxclk0 rxclk1 rclk} {
 
 # parasitics: extracted on a routed database, estimated on a placed one
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    read_spef $::env(CHECK_SPEF)
+    # the extraction's names are flat and keep the netlist's slashes, which its header's divider leaves
+    # literal; a name it gives that the database lacks would leave a net timed without wires
+    set spef $::env(CHECK_SPEF)
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    utl::teeStringBegin
+    read_spef $spef
+    set messages [utl::teeStringEnd]
+    sta::set_path_divider /
+    set unmatched [regexp -all -inline -line {^\[WARNING STA-16\d\d\].*} $messages]
+    if {[llength $unmatched]} {
+        puts "[llength $unmatched] names of the extraction not found in $database, the first: [lindex $unmatched 0]"
+        exit 1
+    }
     record parasitics spef
 } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
