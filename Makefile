@@ -102,6 +102,7 @@ parasitics: final
 eco: final parasitics
 	@$(STAGE) eco --build $(BUILD) --outputs 10_eco.odb 10_eco.def 10_eco.v \
 		--inputs $(BUILD)/final.stamp $(BUILD)/parasitics.stamp flow/eco.tcl flow/eco_rounds.py flow/eco_measure.tcl \
+		flow/eco_clock.tcl flow/extraction.tcl flow/clocks.tcl \
 		$(ROUTE_COMMON) $(SIGNOFF_CONFIG) \
 		-- $(PYTHON) flow/eco_rounds.py --build $(BUILD) --config signoff/$(DESIGN_TOP).toml \
 		--input-parasitics $(BUILD)/$(PARASITICS) --threads $(THREADS)

@@ -1,9 +1,12 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/repair.tcl
+source flow/clocks.tcl
+source flow/extraction.tcl
+source flow/eco_clock.tcl
 
 # one round: make names the database it starts from and the one it writes, and the margins of the round
-foreach variable {ECO_INPUT ECO_OUTPUT ECO_DESIGN_MARGIN ECO_SETUP_MARGIN} {
+foreach variable {ECO_INPUT ECO_OUTPUT ECO_DESIGN_MARGIN ECO_SETUP_MARGIN ECO_CLOCK} {
     if {![info exists ::env($variable)]} {
         utl::error FLW 72 "$variable is not set"
     }
@@ -21,8 +24,7 @@ foreach {corner variable} {slow ECO_SPEF_SLOW fast ECO_SPEF_FAST} {
     if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
         utl::error FLW 70 "no parasitics for the $corner corner in $variable"
     }
-    read_spef -corner $corner $::env($variable)
-    utl::report "parasitics of the $corner corner from $::env($variable)"
+    read_extraction $corner $::env($variable)
 }
 timing_summary "routed"
 
@@ -48,6 +50,14 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+# the first round's clock edits, ahead of the repair, which then times the data against them
+lassign [clock_figures] skew slow
+utl::report [format "routed: dclk skew %.3f ns over every sink, %d clock pins over %.2f ns of slew" $skew $slow $eco_clock_slew]
+if {$::env(ECO_CLOCK)} {
+    set added [split_slow_clock_nets clkbuf_eco_slew_$eco_output]
+    incr added [delay_early_macro_clocks clkbuf_eco_sram_$eco_output]
+    utl::report "$added clock buffers added"
+}
 # slew and capacitance left by routing first, then setup and hold
 # the margins allow for routes that come out longer than the incremental global route estimates them
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)

@@ -7,8 +7,11 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "slow_1p08V_125C.spef", "fast": "fast_1p32V_m40C.spef"}
-# the first round repairs with no margin, later ones allow for rerouted nets that come out longer
-MARGINS = [("0", "0.02"), ("20", "0.1"), ("20", "0.1")]
+# the first round edits the clock and repairs with no margin, later ones allow for rerouted nets that come
+# out longer
+ROUNDS = [("0", "0.02", "1"), ("20", "0.1", "0"), ("20", "0.1", "0")]
+# dclk skew over every sink, the plan's limit
+SKEW_LIMIT = 0.6
 
 
 def run(command, log, env=None):
@@ -38,13 +41,15 @@ def measure_mode(arguments, stage, spefs, mode):
                MEASURE_SPEF_FAST=spefs["fast"])
     run(["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), "flow/eco_measure.tcl"], log, env)
     with open(log) as file:
-        found = re.findall(r"^measure: setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+) slew (\d+) cap (\d+)$",
+        found = re.findall(r"^measure: setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+) slew (\d+) cap (\d+) "
+                           r"skew (\S+) clock_slew (\d+)$",
                            file.read(), re.MULTILINE)
     if len(found) != 1:
         sys.exit(f"no measure line in {log}")
-    setup_wns, setup_tns, hold_wns, hold_tns, slew, cap = found[0]
+    setup_wns, setup_tns, hold_wns, hold_tns, slew, cap, skew, clock_slew = found[0]
     return {"setup_wns": float(setup_wns), "setup_tns": float(setup_tns), "hold_wns": float(hold_wns),
-            "hold_tns": float(hold_tns), "electrical": int(slew) + int(cap)}
+            "hold_tns": float(hold_tns), "electrical": int(slew) + int(cap), "skew": float(skew),
+            "clock_slew": int(clock_slew)}
 
 
 def measure(arguments, stage, spefs):
@@ -54,17 +59,21 @@ def measure(arguments, stage, spefs):
             "setup_tns": sum(mode["setup_tns"] for mode in modes),
             "hold_wns": min(mode["hold_wns"] for mode in modes),
             "hold_tns": sum(mode["hold_tns"] for mode in modes),
-            "electrical": max(mode["electrical"] for mode in modes)}
+            "electrical": max(mode["electrical"] for mode in modes),
+            "skew": modes[0]["skew"], "clock_slew": modes[0]["clock_slew"]}
 
 
 def better(new, old):
-    # no figure may get worse, and one must improve
+    # no figure may get worse, and one must improve; skew may grow only within the limit
     if min(new["hold_wns"], 0.0) < min(old["hold_wns"], 0.0) or new["electrical"] > old["electrical"]:
+        return False
+    if new["clock_slew"] > old["clock_slew"] or new["skew"] > max(old["skew"], SKEW_LIMIT) + 0.005:
         return False
     if min(new["setup_wns"], 0.0) < min(old["setup_wns"], 0.0) - 0.005 or new["setup_tns"] < old["setup_tns"] - 0.001:
         return False
     return new["setup_tns"] > old["setup_tns"] + 0.001 or new["electrical"] < old["electrical"] or \
-        new["hold_tns"] > old["hold_tns"] + 0.001
+        new["hold_tns"] > old["hold_tns"] + 0.001 or new["clock_slew"] < old["clock_slew"] or \
+        (old["skew"] > SKEW_LIMIT and new["skew"] < old["skew"] - 0.005)
 
 
 def main():
@@ -81,10 +90,10 @@ def main():
     spefs = {corner: os.path.join(arguments.input_parasitics, name) for corner, name in CORNERS.items()}
     figures = measure(arguments, kept, spefs)
     table = [(kept, figures, "input")]
-    for number, (design_margin, setup_margin) in enumerate(MARGINS, start=1):
+    for number, (design_margin, setup_margin, clock) in enumerate(ROUNDS, start=1):
         stage = f"eco_{number}"
         env = dict(os.environ, ECO_INPUT=kept, ECO_OUTPUT=stage, ECO_DESIGN_MARGIN=design_margin,
-                   ECO_SETUP_MARGIN=setup_margin, ECO_SPEF_SLOW=spefs["slow"], ECO_SPEF_FAST=spefs["fast"])
+                   ECO_SETUP_MARGIN=setup_margin, ECO_CLOCK=clock, ECO_SPEF_SLOW=spefs["slow"], ECO_SPEF_FAST=spefs["fast"])
         run(["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), "flow/eco.tcl"],
             os.path.join(arguments.build, "logs", f"{stage}.log"), env)
         stage_spefs = extract(arguments, stage)
@@ -92,16 +101,21 @@ def main():
         keep = better(stage_figures, figures)
         table.append((stage, stage_figures, "kept" if keep else "dropped"))
         if not keep:
+            # a dropped round of clock edits leaves the plain repair rounds to try
+            if clock == "1":
+                continue
             break
         kept, spefs, figures = stage, stage_spefs, stage_figures
 
     for suffix in ("odb", "def", "v"):
         shutil.copyfile(os.path.join(arguments.build, f"{kept}.{suffix}"),
                         os.path.join(arguments.build, f"{arguments.output}.{suffix}"))
-    lines = ["database   setup WNS (ns)  setup TNS (ns)  hold WNS (ns)  hold TNS (ns)  slew+cap pins  round"]
+    lines = ["database   setup WNS (ns)  setup TNS (ns)  hold WNS (ns)  hold TNS (ns)  slew+cap pins  dclk skew (ns)  "
+             "slow clock pins  round"]
     for stage, values, verdict in table:
         lines.append(f"{stage:9}  {values['setup_wns']:14.3f}  {values['setup_tns']:14.3f}  {values['hold_wns']:13.3f}  "
-                     f"{values['hold_tns']:13.3f}  {values['electrical']:13d}  {verdict}")
+                     f"{values['hold_tns']:13.3f}  {values['electrical']:13d}  {values['skew']:14.3f}  "
+                     f"{values['clock_slew']:15d}  {verdict}")
     lines.append(f"{arguments.output} is {kept}; sign-off's extraction, func and shift with scan_en and test_mode held, "
                  "setup at the slow corner and hold at both")
     os.makedirs(os.path.join(arguments.build, "reports"), exist_ok=True)
