@@ -30,7 +30,12 @@ ir, power              0.078% on VDD and 0.080% on VSS, 63.38 mW on the workload
 rtl, equiv, gatesim    pass; mutants pass at their rates (27 of 30 and 18 of 20)
 =====================  ====================================================================================
 
-Own checks, on sign-off's export of the database with its extraction:
+Own checks, on sign-off's export of the database with its extraction. These checks read the extraction with
+its slashes taken as dividers, so over 2,000 of its names matched nothing and those nets were timed without
+wires (record checks-1). Read again with the fixed checks on the same export: dclk skew 0.651 ns over all
+sinks and 0.492 ns at the registers alone, insertion 2.351 ns, SRAM leads 0.110 to 0.274 ns; lane skew 0.141
+and 0.143 ns, spread 0.021 and 0.039 ns at the slow corner; SRAM hold passes. The table keeps the figures as
+the run printed them:
 
 =====================  ====================================================================================
 check                  result
@@ -47,7 +52,7 @@ accumulate             PASS: 1,944 bits
 utilization            PASS: 53.7%
 =====================  ====================================================================================
 
-Before and after, on the figures of the closure issue's classes:
+Before and after, on the figures of the closure classes:
 
 ==========================  =============================  =============================
 class                       signoff-4                      signoff-5
