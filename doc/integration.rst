@@ -3,21 +3,18 @@ churr_demod integration notes
 
 churr_demod is delivered as a hard block for the modem top. These notes give what the top owner needs to place
 it in the chip floorplan, feed its supplies, clock it and time the paths at its boundary. Every figure names
-the run that measured it. The block is not signed off (the README and the list of open items give the
-misses), and the figures will be renewed from the final run. Figures that rest on the LEF abstract or the
+the run that measured it. The block is signed off in run signoff-6 (release 1.0; the README gives what stays
+open). Figures that rest on the LEF abstract or the
 timing models, rather than on the block's own layout, are marked as estimates.
 
 Views
 -----
 
-``make views`` writes the views of the signed-off database into one folder. The views that run chip-1 read
-were built by the views flow from the first ECO round's database of signoff-4 (``10_eco``), with sign-off's
-own extraction of it; the lane report was not built for that run. Run views-2 built every view, the lane
-report included, from signoff-5's database; run chip-2 then stopped on its outline, 2,715.36 um wide against
-the frozen slot of 2,711.04 um, so the chip-level figures below still come from chip-1 and the block figures
-from signoff-4 where no later run is named. Port timing across the block's edge should be signed off flat,
-with the netlist and SPEF: the models read hold up to 0.23 ns and the reset pins up to 1.5 ns better than
-flat timing (runs/views-1.rst).
+``make views`` writes the views of the signed-off database into one folder. The views of release 1.0 are
+those of run views-3, built from signoff-6's database (``build/flow11/10_eco``) with sign-off's own
+extraction of it, and run chip-3 took them into the chip floorplan (runs/views-3.rst). Port timing across
+the block's edge should be signed off flat, with the netlist and SPEF: the models read hold up to 0.262 ns and
+the reset pins up to 1.444 ns better than flat timing (views-3).
 
 ======================================  ========================================================================
 view                                    contents
@@ -40,7 +37,7 @@ view                                    contents
 ======================================  ========================================================================
 
 ``make chip`` takes these views into a chip floorplan as the top owner does, and fails on an overlap, an
-unreached pin or supply, or a failing budget (run chip-1 below). ``make chip-fault`` shows it failing on an
+unreached pin or supply, or a failing budget (run chip-3 below). ``make chip-fault`` shows it failing on an
 abstract with a pin moved inside the outline and on constraints that name a port the block does not have.
 
 Floorplan
@@ -60,7 +57,7 @@ south   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 The block is placed unrotated (R0). The abstract obstructs Metal1 to TopMetal1 over its whole outline, so the
 chip routes over it on TopMetal2 only. In run chip-1 every port reached a stand-in pin 120 um (west and east)
-or 126 um (north and south) away on Metal2 and Metal3, with 11,746 um of wire and no routing violation.
+or 126 um (north and south) away on Metal2 and Metal3, with 11,746 um of wire and no routing violation; in chip-3 the 96 nets routed again with no violation.
 
 The abstract carries no antenna values. The chip should therefore put an antenna diode (``sg13g2_antennanp``)
 beside each block input and beside each gate that a block output drives, because long chip wires into the
@@ -79,7 +76,7 @@ block grid  Metal1 rails, Metal5 stripes over the SRAMs, TopMetal1 stripes; sign
 chip        TopMetal2 is left to the chip, which joins the TopMetal1 stripes from TopMetal2 straps
 ==========  ========================================================================================
 
-In run chip-1 TopMetal2 straps 10 um wide at a pitch of 75.6 um per net reached all 71 TopMetal1 stripes
+In runs chip-1 and chip-3 TopMetal2 straps 10 um wide at a pitch of 75.6 um per net reached all 71 TopMetal1 stripes
 through 1,704 via arrays.
 
 The specification's limit of 3% static IR drop per rail holds for the block and the chip together, since
@@ -88,16 +85,16 @@ their drops add.
 ==============================  ==================  ====================================================
 share of the 3% IR drop         VDD                 VSS
 ==============================  ==================  ====================================================
-used by the block               0.050% (0.60 mV)    0.075% (0.89 mV)
-left to the chip                2.950%              2.925%
+used by the block, worst rail    0.091% (1.10 mV)    0.091% (1.10 mV)
+left to the chip                2.909%              2.909%
 ==============================  ==================  ====================================================
 
-The block's drop was measured in signoff-4 with the grid fed over all its TopMetal1 stripes, from those
+The block's drop was measured in signoff-6, as the worst of the two rails, with the grid fed over all its TopMetal1 stripes, from those
 stripes to the cells. The drop along the TopMetal1 stripes between the chip's vias therefore belongs to the
 chip's share.
 
-The block takes 62.2 mW on the workload at the typical corner (signoff-4), about 52 mA from ``VDD`` at 1.20 V:
-49.6 mW internal, 12.6 mW switching and 0.02 mW leakage, of which 27.9 mW is in the clock network.
+The block takes 63.1 mW on the workload at the typical corner (signoff-6), about 53 mA from ``VDD`` at 1.20 V:
+50.3 mW internal, 12.8 mW switching and 0.02 mW leakage, of which 28.4 mW is in the clock network.
 
 Clocks
 ------
@@ -114,28 +111,27 @@ clock       period          top owner's part
 All four are asynchronous to each other. In the shift mode all four run at 40 ns on their own pins.
 
 The block's ``dclk`` tree must reach every sink, SRAM clock pins included, within 2.7 ns of the pin. Measured
-in signoff-4 on sign-off's extraction of the routed block:
+in signoff-6 on sign-off's extraction of the routed block:
 
 ====================================================  ======================  ======================
 figure                                                slow corner             fast corner
 ====================================================  ======================  ======================
-latest ``dclk`` sink                                  2.437 ns (limit 2.7)
-``dclk`` skew over all sinks                          0.881 ns (limit 0.6,
-                                                      open)
-mean ``dclk`` arrival at the registers                1.816 ns                0.822 ns
-mean ``rclk`` arrival at the registers                1.098 ns                0.478 ns
-mean ``rxclk0`` / ``rxclk1`` arrival                  0.524 / 0.485 ns        0.226 / 0.212 ns
+latest ``dclk`` sink                                  2.175 ns (limit 2.7)
+``dclk`` skew over all sinks                          0.500 ns (limit 0.6)
+mean ``dclk`` arrival at the registers                1.887 ns                0.856 ns
+mean ``rclk`` arrival at the registers                1.103 ns                0.480 ns
+mean ``rxclk0`` / ``rxclk1`` arrival                  0.531 / 0.491 ns        0.234 / 0.215 ns
 ====================================================  ======================  ======================
 
 The port budgets count from the mean arrival, so the chip tree is balanced when the block's ``dclk`` pin
-is reached 1.816 ns (slow) and 0.822 ns (fast) ahead of the searcher's and decoder's registers.
+is reached 1.887 ns (slow) and 0.856 ns (fast) ahead of the searcher's and decoder's registers.
 
 The lane window is 5.0 ns before to 5.0 ns after each edge of the lane clock at the block's pins, for every
 data and frame bit. Of the half period of 16.954 ns, the pad ring, the board and the transceiver therefore
-take 6.954 ns for skew, jitter and the transitions. Measured in signoff-4, the block's own paths leave a setup
-slack of at least 3.535 ns and a hold slack of at least 4.212 ns against that window (that is, the block
-needs the data from 1.465 ns before to 0.788 ns after each edge). Lane 0's clock skew of 0.586 ns and data
-spread of 0.518 ns miss the specification's 0.5 ns and are open; lane 1 has 0.086 and 0.097 ns.
+take 6.954 ns for skew, jitter and the transitions. Measured in signoff-6, the block's own paths leave a setup
+slack of at least 4.164 ns and a hold slack of at least 4.771 ns against that window (that is, the block
+needs the data from 0.836 ns before to 0.229 ns after each edge). Lane clock skew is 0.236 ns (lane 0) and
+0.145 ns (lane 1), data spread 0.018 and 0.032 ns, against the specification's 0.5 ns.
 
 Port budgets
 ------------
@@ -163,23 +159,20 @@ ports                                       functional mode (ns)                
                                             no hold check
 ==========================================  ==================================  ================================
 
-Run chip-1 timed the chip-level paths, from stand-in pins through the chip's routed wires to the block's
-timing models, under the hand-off constraints. Each mode and corner had one session. These figures are
-estimates, since they rest on the abstract and the models.
+Run chip-3 timed the chip-level paths, from stand-in pins through the chip's routed wires to the block's
+timing models of signoff-6, under the hand-off constraints. Each mode and corner had one session. These
+figures are estimates, since they rest on the abstract and the models.
 
 =================  ==============================  ==============================
 worst slack (ns)   functional, setup / hold        shift, setup / hold
 =================  ==============================  ==============================
-slow corner        0.887 (``out_ready``) /         7.896 (``rst_rx0_n``) /
-                   0.538 (``ring_in_data[2]``)     0.312 (``rx1_frame``)
-fast corner        3.316 (``out_ready``) /         8.330 (``rst_rx0_n``) /
-                   0.135 (``ring_in_data[2]``)     0.082 (``rx1_frame``)
+slow corner        1.389 / 0.576                   8.308 / 0.298
+fast corner        3.517 / 0.153                   8.462 / 0.091
 =================  ==============================  ==============================
 
-The models read up to 0.2 ns more slack than flat timing of the block under the committed constraints: at
-the slow corner ``out_ready`` has 0.690 ns of setup and 0.675 ns of hold there, and the ring inputs 0.353 ns of
-hold. The top should keep that much in hand on these ports until the models follow the flat figures more
-closely.
+The models read up to 0.26 ns more hold slack than flat timing of the block under the committed
+constraints (``ring_in_data`` at the slow corner), and ``out_ready`` 0.174 ns more setup (views-3). The top
+should keep that much in hand on these ports, or time them flat.
 
 Resets
 ------
@@ -215,4 +208,4 @@ chain    clock       flip-flops  note
 
 In the shift mode ``scan_en`` and ``test_mode`` are held at 1 and all four clocks run at 25 MHz on their own
 pins. In the functional mode both are held at 0. The clock gates take their test enable from ``scan_en``. In
-signoff-4 all ten chains shifted through on the routed netlist.
+signoff-6 all ten chains shifted through on the routed netlist.

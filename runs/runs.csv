@@ -41,3 +41,6 @@ drt-5,a2ecbae,detailed route,-0.144,-0.22,0.004,0,0,,flow8 9_final read by OpenR
 eco-4,a2ecbae,ECO round 1,-0.414,-5.37,0.078,0,0,,flow8: dropped on a scan_en path that sign-off does not time; 10_eco is 9_final
 signoff-5,a2ecbae,whole sign-off,0.014,0,0.056,0,0,1395892,SIGNOFF FAIL: 24 passed; antenna 2 nets; die area 4937010 um2 over 4930000; stale setup row; clock slew 37 pins and 1 capacitance pin open; own clock skew 0.652 ns
 eco-5,13509fe,ECO rounds,-0.060,-0.12,0.069,0,0,,flow9 (ECO on flow8's 9_final judged in sign-off's modes): round 1 kept; round 2 met setup (+0.032) but hold -0.010 and was dropped; OpenROAD reading of sign-off's extraction; not signed off
+signoff-6,52832a3,whole sign-off,0.242,0,0.080,0,0,1402384,SIGNOFF PASS: 29 passed; own checks pass; dclk skew 0.500 ns; flow11 10_eco = ECO round 2
+eco-6,cf1965e,ECO rounds,0.015,0,0.067,0,0,,flow11: round 1 (clock edits) and 2 kept, round 3 dropped; OpenROAD reading of sign-off's extraction
+views-3,52832a3,views and chip,,,,,,,views of signoff-6; 33 model port figures over 0.1 ns against flat; chip-3 passes both modes at both corners

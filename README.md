@@ -6,52 +6,52 @@ finger's spatial covariance over the pilot burst, solves the MMSE weights and se
 to the Walsh despreader. It is built in IHP SG13G2 at 117.9648 MHz with the project's own Yosys and OpenROAD
 Tcl flow.
 
-**It is not signed off.** The last whole sign-off run, signoff-5 on commit a2ecbae, ends SIGNOFF FAIL
-with 24 checks passed. Setup and hold are met in both modes at every corner (func setup 0.014 ns at the slow
-corner), and DRC, LVS, IR drop and the lane report pass. Failed or open: two antenna nets, the die area
-(4,937,010 um2 against 4,930,000, since the floorplan still followed the synthesized area), one capacitance
-pin, clock-pin slew on 37 dclk pins at the typical corner and the dclk skew of 0.652 ns. The fixes for the
-antenna nets and the die area are committed (13509fe, f156c5c) but have not been through a whole run. Every
-open item is listed in `signoff/pending`.
+**Release 1.0: signed off.** signoff-6, `make signoff BUILD=build/flow11` on commit 52832a3, ends SIGNOFF
+PASS with 29 checks passed, in both modes at all three corners, and every own check passes. Release 1.0 is the
+design and flow of 52832a3; the commits after it add only this run's records, the views' record and these
+notes. The hand-off views of that database (run views-3) were taken into a chip floorplan (run chip-3), which
+passes both modes at both corners. `signoff run --release` was started on the same database; its verdict is
+given under Open items. Five surviving mutants stay listed in `signoff/pending`, each with its argument.
 
 ![routed layout, Metal2 to Metal5](runs/layout.png)
 
 ## Targets and results
 
 The RTL was frozen at commit 0b4153e and changed once after, in a2ecbae, from a global-route report
-(runs/rtl-2.rst). signoff-5 is `make signoff BUILD=build/flow8` on a2ecbae, with the flow of 27bf5a4, and
-runs/pass-5.rst is its record.
+(runs/rtl-2.rst). signoff-6 is `make signoff BUILD=build/flow11 THREADS=8` on 52832a3, and runs/pass-6.rst is
+its record; runs/closure-2.rst gives the flow and ECO figures of flow11, runs/views-3.rst the views and the
+chip floorplan. Every figure below is from signoff-6 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, twelve runs | all pass | all pass | signoff-5 |
-| `combine_cycles` | at most 4,999 | 4,812 | signoff-5 |
-| `solve_cycles` | at most 96 | 30 (workload), 83 (one offset) | signoff-5 |
-| line and branch coverage | 90% | 99.8% and 98.4% | signoff-5 |
-| mutants, all modules | 26 of 30 | 27 of 30 (3 survivors listed) | signoff-5 |
-| mutants, control logic | 14 of 20 | 18 of 20 (2 survivors listed) | signoff-5 |
-| netlist against the RTL (`rtl`) | every register paired and equal | 7 of 7 items | signoff-5 |
-| crossings | every crossing listed | 11 of 11 | signoff-5 |
-| cells | about 80,000 synthesized with `COMBINER_CMULS` = 4 (estimate; the plan's Size section) | 81,672 synthesized | signoff-5 |
-| utilization | 53% | 53.7% | signoff-5 |
-| die and core | 3:2, long side east-west | die 2,715.36 x 1,818.18 um, core 2,695.2 x 1,795.5 um | signoff-5 |
-| die area | at most 4,930,000 um2 (goal at RTL freeze) | 4,937,010 um2 (open; outline now frozen at 2,711.04 x 1,818.18 um, not yet run) | signoff-5 |
-| setup, `func`, slow / typical / fast | no violation | 0.014 / 2.161 / 3.184 ns | signoff-5 |
-| hold, `func`, slow / typical / fast | no violation | 0.233 / 0.153 / 0.056 ns | signoff-5 |
-| setup, `shift`, slow / typical / fast | no violation | 2.885 / 5.214 / 6.491 ns | signoff-5 |
-| hold, `shift`, slow / typical / fast | no violation | 0.233 / 0.142 / 0.056 ns | signoff-5 |
-| slew and capacitance | within Liberty's limits | 1 capacitance pin over, u_sym_c2a1/rdata[22] Q 319.2 fF against 300 (open) | signoff-5 |
-| clock-pin slew at typical | at most 150 ps | 228.06 ps, 37 of 9,141 pins over (open) | signoff-5 |
-| dclk insertion delay | at most 2.7 ns to every sink | 2.341 ns | own clock report, signoff-5 |
-| dclk skew | at most 0.6 ns | 0.652 ns (0.631 at the registers alone) (open) | own clock report, signoff-5 |
-| SRAM clock ahead of its capture registers | every SRAM | 8 of 8 ahead, by 0.107 to 0.284 ns | own clock report, signoff-5 |
-| lane skew, spread, window slack | 0.5 ns, 0.5 ns, positive | lane 0 0.139 and 0.024 ns, lane 1 0.141 and 0.021 ns; setup slack at least 4.182 ns, hold at least 4.760 ns | own lane report, signoff-5 |
-| routed hold at the SRAM inputs | positive | met at every pin | own SRAM hold report, signoff-5 |
-| scan shift through every chain | all chains | 10 of 10 | own scan shift run, signoff-5 |
-| no control output unknown after reset | none | none | own four-state run, signoff-5 |
-| static IR drop | 3% | 0.078% on VDD, 0.080% on VSS (grid fed over all its top straps) | signoff-5 |
-| DRC and LVS | clean | 0 DRC violations, LVS clean; 2 antenna nets over (open) | signoff-5 |
-| power on the workload, typical corner | (figure) | 63.4 mW | signoff-5 |
+| bench, twelve runs | all pass | all pass | signoff-6 |
+| `combine_cycles` | at most 4,999 | 4,812 | signoff-6 |
+| `solve_cycles` | at most 96 | 30 (workload), 83 (one offset) | signoff-6 |
+| line and branch coverage | 90% | 99.8% and 98.4% | signoff-6 |
+| mutants, all modules | 26 of 30 | 27 of 30 (3 survivors listed) | signoff-6 |
+| mutants, control logic | 14 of 20 | 18 of 20 (2 survivors listed) | signoff-6 |
+| netlist against the RTL (`rtl`) | every register paired and equal | 7 of 7 items | signoff-6 |
+| crossings | every crossing listed | 11 of 11 | signoff-6 |
+| cells | about 80,000 synthesized with `COMBINER_CMULS` = 4 (estimate; the plan's Size section) | 81,672 synthesized, 90,369 placed | signoff-6 |
+| utilization | 53% | 53.9% | signoff-6 |
+| die and core | 3:2, long side east-west | die 2,711.04 x 1,818.18 um, core 2,690.88 x 1,795.5 um | signoff-6 |
+| die area | at most 4,930,000 um2 (goal at RTL freeze) | 4,929,159 um2 | signoff-6 |
+| setup, `func`, slow / typical / fast | no violation | 0.242 / 2.740 / 3.531 ns | signoff-6 |
+| hold, `func`, slow / typical / fast | no violation | 0.235 / 0.153 / 0.102 ns | signoff-6 |
+| setup, `shift`, slow / typical / fast | no violation | 2.332 / 4.702 / 6.000 ns | signoff-6 |
+| hold, `shift`, slow / typical / fast | no violation | 0.235 / 0.145 / 0.080 ns | signoff-6 |
+| slew and capacitance | within Liberty's limits | none over | signoff-6 |
+| clock-pin slew at typical | at most 150 ps | 99.97 ps | signoff-6 |
+| dclk insertion delay | at most 2.7 ns to every sink | 2.175 ns | own clock report, signoff-6 |
+| dclk skew | at most 0.6 ns | 0.500 ns over every sink (0.345 at the registers alone) | own clock report, signoff-6 |
+| SRAM clock ahead of its capture registers | every SRAM | 8 of 8 ahead, by 0.024 to 0.280 ns | own clock report, signoff-6 |
+| lane skew, spread, window slack | 0.5 ns, 0.5 ns, positive | lane 0 0.236 and 0.018 ns, lane 1 0.145 and 0.032 ns; setup slack at least 4.164 ns, hold at least 4.771 ns | own lane report, signoff-6 |
+| routed hold at the SRAM inputs | positive | met at every pin | own SRAM hold report, signoff-6 |
+| scan shift through every chain | all chains | 10 of 10 | own scan shift run, signoff-6 |
+| no control output unknown after reset | none | none | own four-state run, signoff-6 |
+| static IR drop | 3% | 0.091% worst (1.10 mV; grid fed over all its top straps) | signoff-6 |
+| DRC, LVS and antenna | clean | 0 DRC violations, LVS clean, no antenna net over | signoff-6 |
+| power on the workload, typical corner | (figure) | 63.1 mW | signoff-6 |
 
 The cell count is far above the 32,000 placed cells first estimated. SG13G2 has no full-adder cell, so the sixteen combiner
 multipliers, the four solver multipliers and the covariance products take several gates per adder bit. The
@@ -107,10 +107,15 @@ compares them with the committed ones.
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure and reason. Two have committed fixes that no whole
-run has yet been through: the ECO now judges its rounds in sign-off's modes and repairs antennas in up to
-three rounds (on a copy of signoff-5's database the first round was kept, at -0.060 ns setup by OpenROAD's
-reading, and the second was dropped for a hold miss of 0.010 ns), and the floorplan now keeps the frozen
-outline. The dclk skew and the clock-pin slew both come from long routed branch nets that the tree stage
-splits only on placement's estimate. Five mutants survive, each with the argument why no port shows it.
-
+- Five mutants survive, each listed in `signoff/pending` with the argument why no port shows it; two of those
+  arguments rest on reading the RTL, not on a proof.
+- The timing models read some ports better than flat timing (33 port figures over 0.1 ns, reset pins up to
+  1.444 ns; runs/views-3.rst), so port timing across the block's edge is to be signed off flat with the
+  netlist and SPEF, as the integration notes say.
+- The u_sym_c1a1 SRAM clock leads its earliest capture register by only 0.024 ns (required: ahead).
+- OpenROAD reads the slow corner's setup about 0.15 ns worse than sign-off on the same extraction, so the
+  ECO over-repairs a little.
+- Up to signoff-5 the own clock, lane and SRAM hold checks read sign-off's extraction with the wrong divider
+  and timed over 2,000 nets without wires (runs/checks-1.rst); their figures in runs/pass-5.rst and earlier
+  are read again there.
+- `signoff run --release`: RELEASE_VERDICT
