@@ -33,10 +33,9 @@ R7     An offset or enable written mid-pilot mixes     serious     Offsets and e
 R8     Edge rows of three macros exceed the core       serious     Two 1P macros per edge row; the sample pair and the    floorplan check in CI
        width.                                                      carrier 2 pair as facing pairs in the middle band.
 R9     The 2P read path leaves 0.05 ns when the        minor       Each macro's clock pin is clocked ahead of its         routed slow-corner timing (run
-       macro clock is 0.6 ns late.                                 capture flops, with a report of the arrivals.          signoff-4: the five failing
-                                                                                                                          paths reported start at registers;
-                                                                                                                          all eight pins ahead, the least by
-                                                                                                                          0.009 ns)
+       macro clock is 0.6 ns late.                                 capture flops, with a report of the arrivals.          signoff-6: setup met, 0.242 ns;
+                                                                                                                          all eight pins ahead, the least
+                                                                                                                          by 0.024 ns)
 R10    Two 17-bit samples do not fit a 32-bit word.    minor       The frame bit is not stored; a misplaced frame bit is  ``lane_faults``
                                                                    counted and realigns the lane.
 R11    The 9-bit stripped chip does not fit an 8-bit   minor       The covariance takes 9 bits, the buffers 8 after       ``workload`` (full-scale stretches)
@@ -44,7 +43,7 @@ R11    The 9-bit stripped chip does not fit an 8-bit   minor       The covarianc
 R12    Symbol writes during a drain take read cycles.  minor       With four multipliers reads take every second cycle    ``workload`` (``combine_cycles``)
                                                                    and writes the others.
 R13    SRAM input hold delay cells were left out of    minor       The size estimate counts them.                         routed hold at both corners (run
-                                                                                                                          signoff-4: met, worst 0.083 ns)
+                                                                                                                          signoff-6: met, worst 0.087 ns)
        the size.
 R14    Eight multipliers would come nearer the cell    not         The setting is taken from the first synthesis; no      sizing record in runs/
        count.                                          adopted     logic is added to reach a size.

@@ -26,15 +26,16 @@ OpenROAD's timing on sign-off's extraction of each database, both modes with ``s
 held (``reports/eco_rounds.txt``). OpenROAD reads the slow corner's setup about 0.15 ns worse than sign-off
 does on the same extraction (signoff-5: -0.144 ns against 0.014 ns on flow8's routed database).
 
-=========  ===========  ===========  ==========  ===========  =========  ===========  ==========
-database   setup WNS    setup TNS    hold WNS    slew + cap   dclk skew  clock pins   round
-           (ns)         (ns)         (ns)        pins         (ns)       over 0.15 ns
-=========  ===========  ===========  ==========  ===========  =========  ===========  ==========
-9_final    -0.252       -0.485       0.027       3            0.501      26           input
-eco_1      -0.023       -0.046       0.067       0            0.500      0            kept
-eco_2      0.015        0.000        0.067       0            0.500      0            kept
-eco_3      0.049        0.000        0.067       0            0.499      0            dropped
-=========  ===========  ===========  ==========  ===========  =========  ===========  ==========
+========  =========  =========  ========  ==========  =========  ===========  =======
+database  setup WNS  setup TNS  hold WNS  slew, cap   dclk skew  clock pins   round
+========  =========  =========  ========  ==========  =========  ===========  =======
+9_final   -0.252     -0.485     0.027     3           0.501      26           input
+eco_1     -0.023     -0.046     0.067     0           0.500      0            kept
+eco_2     0.015      0.000      0.067     0           0.500      0            kept
+eco_3     0.049      0.000      0.067     0           0.499      0            dropped
+========  =========  =========  ========  ==========  =========  ===========  =======
+
+Times in ns; clock pins are dclk register and SRAM clock pins over 0.15 ns of slew at the slow corner.
 
 eco_3 was dropped because no figure that the rule counts improved: setup TNS was already zero and the skew
 within the limit. ``10_eco`` is eco_2.

@@ -1,5 +1,5 @@
 views-3 and chip-3: hand-off views of signoff-6's database in a chip floorplan
-=============================================================================
+==============================================================================
 
 ``make views BUILD=build/flow11 THREADS=4 VIEWS=build/views3 -o eco-gds`` on commit 52832a3, on the
 database that signoff-6 signed off (``build/flow11/10_eco.odb``, sha256 85e8c81b025d6d55), while signoff-6

@@ -10,8 +10,7 @@ Tcl flow.
 PASS with 29 checks passed, in both modes at all three corners, and every own check passes. Release 1.0 is the
 design and flow of 52832a3; the commits after it add only this run's records, the views' record and these
 notes. The hand-off views of that database (run views-3) were taken into a chip floorplan (run chip-3), which
-passes both modes at both corners. `signoff run --release` was started on the same database; its verdict is
-given under Open items. Five surviving mutants stay listed in `signoff/pending`, each with its argument.
+passes both modes at both corners. `signoff run --release` on the same database gives SIGNOFF PASS. Five surviving mutants stay listed in `signoff/pending`, each with its argument.
 
 ![routed layout, Metal2 to Metal5](runs/layout.png)
 
@@ -118,4 +117,5 @@ compares them with the committed ones.
 - Up to signoff-5 the own clock, lane and SRAM hold checks read sign-off's extraction with the wrong divider
   and timed over 2,000 nets without wires (runs/checks-1.rst); their figures in runs/pass-5.rst and earlier
   are read again there.
-- `signoff run --release`: RELEASE_VERDICT
+- `signoff run --release` on signoff-6's database (its own `--out`, 7 threads, at commit 44718f9): SIGNOFF PASS,
+  30 checks passed; not applicable: frozen, rebuilt, levels, faults.
