@@ -7,7 +7,7 @@ CHIP_FAULT = $(CHIP)/fault
 
 .PHONY: chip chip-fault
 
-$(CHIP)/chip.odb: flow/chip.tcl flow/settings.tcl $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_func_slow.lib
+$(CHIP)/chip.odb: flow/chip.tcl flow/settings.tcl $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP)_func_slow_max.lib
 	@mkdir -p $(CHIP)
 	CHIP_STEP=layout $(CHIP_RUN) > $(CHIP)/layout.log 2>&1 || { grep -E "^(CHIP|miss)" $(CHIP)/layout.log; tail -3 $(CHIP)/layout.log; exit 1; }
 	@grep -E "^CHIP" $(CHIP)/layout.log

@@ -57,16 +57,10 @@ proc planned_side {port} {
     return ""
 }
 
-# The block model declares the buses. A model per mode is used where the views have one, else the
-# functional one, which covers the scan ports too.
-proc block_model {mode corner} {
+# The block has a late and an early model of each mode at each corner, read with -max and -min.
+proc block_models {mode corner} {
     global views top
-    foreach name [list ${top}_${mode}_$corner.lib ${top}_func_$corner.lib] {
-        if {[file readable $views/$name]} {
-            return $views/$name
-        }
-    }
-    fail "no timing model ${top}_${mode}_$corner.lib or ${top}_func_$corner.lib in $views"
+    return [list [need $views/${top}_${mode}_${corner}_max.lib] [need $views/${top}_${mode}_${corner}_min.lib]]
 }
 
 if {$::env(CHIP_STEP) eq "layout"} {
@@ -78,7 +72,7 @@ if {$::env(CHIP_STEP) eq "layout"} {
     read_lef $cell_lef
     read_lef [need $abstract]
     read_liberty $kit/sg13g2_stdcell/lib/$corner_cells(slow).lib
-    read_liberty [block_model func slow]
+    read_liberty [lindex [block_models func slow] 0]
     set master [[ord::get_db] findMaster $top]
     if {$master eq "NULL"} {
         fail "$abstract has no macro $top"
@@ -426,9 +420,10 @@ set sdc $views/${top}_$mode.sdc
 if {[info exists ::env(CHIP_SDC)]} {
     set sdc $::env(CHIP_SDC)
 }
-set model [block_model $mode $corner]
+lassign [block_models $mode $corner] late early
 read_liberty [need $kit/sg13g2_stdcell/lib/$corner_cells($corner).lib]
-read_liberty $model
+read_liberty -max $late
+read_liberty -min $early
 read_db [need $chip/chip.odb]
 read_spef [need $chip/chip.spef]
 

@@ -36,6 +36,163 @@ proc record_ports {path} {
     close $records
 }
 
+# Raw figures for the timing models, in ns: each input's worst check against each clock edge, each reset
+# pin's worst bounded path, and each output's late and early arrival at every load of the model's table.
+# Data counts from the port's own arrival before its driving cell, a clock from its source.
+proc measure_arcs {path loads} {
+    set records [open $path w]
+    foreach port [signal_ports] {
+        set name [get_full_name $port]
+        if {[get_property $port direction] eq "input"} {
+            measure_input $records $port $name
+        }
+    }
+    # the extraction is read again after each load, since the timer keeps the port net's reduction from the
+    # load it first saw
+    foreach load $loads {
+        set_load $load [all_outputs]
+        read_extraction
+        foreach port [signal_ports] {
+            if {[get_property $port direction] eq "output"} {
+                measure_output $records $port [get_full_name $port] $load
+            }
+        }
+    }
+    close $records
+}
+
+proc ns {seconds} {
+    return [format %.5f [expr {$seconds * 1e9}]]
+}
+
+proc signal_ports {} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+    }
+    set ports {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name ni $clock_ports && [[$block findBTerm $name] getSigType] ni {POWER GROUND}} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}
+
+# from the path's own points, since a path end's arrival can carry a clock period that its points don't
+proc data_delay {path_end} {
+    set points [get_property $path_end points]
+    return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+}
+
+proc measure_input {records port name} {
+    # a port bounded by set_max_delay alone, a reset pin, is one arc whatever clock its paths end at; the
+    # timer frees a search's path ends at the next search, so each is read at once
+    set bounded {}
+    set clocks {}
+    foreach delay {max min} {
+        foreach end [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+            lappend bounded [$end is_path_delay]
+            if {![catch {get_name [get_property $end endpoint_clock]} clock]} {
+                lappend clocks $clock
+            }
+        }
+    }
+    set clocks [lsort -unique $clocks]
+    if {[llength [lsort -unique $bounded]] > 1} {
+        utl::error FLW 43 "$name has bounded and clocked paths, which the model writer does not combine"
+    }
+    if {[lindex $bounded 0] == 1} {
+        if {[llength $clocks] != 1} {
+            utl::error FLW 44 "$name is bounded to registers of [llength $clocks] clocks"
+        }
+        foreach transition {rise fall} {
+            foreach end [find_timing_paths -${transition}_from $port -path_delay max -group_path_count 1 \
+                -endpoint_path_count 1] {
+                puts $records [join [list bound $name $transition $clocks rise max [format %.5f [data_delay $end]] \
+                    0 [ns [$end margin]] [get_full_name [get_property $end endpoint]]] \t]
+            }
+        }
+        return
+    }
+    foreach clock $clocks {
+        foreach edge {rise fall} {
+            foreach transition {rise fall} {
+                foreach delay {max min} {
+                    foreach end [find_timing_paths -${transition}_from $port -${edge}_to [get_clocks $clock] \
+                        -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+                        if {[$end is_path_delay] || ![$end is_check]} {
+                            utl::error FLW 45 "$name reaches [get_full_name [get_property $end endpoint]] by\
+                                a path that is not a register check"
+                        }
+                        puts $records [join [list check $name $transition $clock $edge $delay \
+                            [format %.5f [data_delay $end]] [ns [$end target_clk_delay]] [ns [$end margin]] \
+                            [get_full_name [get_property $end endpoint]]] \t]
+                    }
+                }
+            }
+        }
+    }
+}
+
+proc measure_output {records port name load} {
+    foreach clock [all_clocks] {
+        if {[llength [find_timing_paths -fall_from $clock -to $port -group_path_count 1]]} {
+            utl::error FLW 46 "$name is launched on a falling edge of [get_name $clock], which the model writer\
+                does not take"
+        }
+        foreach transition {rise fall} {
+            foreach delay {max min} {
+                foreach end [find_timing_paths -rise_from $clock -${transition}_to $port -path_delay $delay \
+                    -group_path_count 1 -endpoint_path_count 1] {
+                    set arrival [get_property [lindex [get_property $end points] end] arrival]
+                    puts $records [join [list output $name $transition [get_name $clock] rise $delay \
+                        [format %.5f $arrival] $load 0 [get_full_name [get_property $end startpoint]]] \t]
+                }
+            }
+        }
+    }
+}
+
+proc read_extraction {} {
+    set spef $::env(VIEW_SPEF)
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef $spef
+    sta::set_path_divider /
+}
+
+# the driving cell's delay into each model pin: a clock's arrival, and a data input's first step after its port
+proc record_pins {path} {
+    set records [open $path w]
+    foreach clock [all_clocks] {
+        set pin [get_pins u_block/[get_full_name [get_property $clock sources]]]
+        foreach delay {max min} {
+            foreach edge {rise fall} {
+                set arrival [expr {[get_property $pin arrival_${delay}_$edge] - [sta::time_sta_ui [$clock time $edge]]}]
+                puts $records [join [list clock [get_name $clock] $edge $delay [format %.5f $arrival]] \t]
+            }
+        }
+    }
+    foreach port [signal_ports] {
+        if {[get_property $port direction] ne "input"} {
+            continue
+        }
+        foreach transition {rise fall} {
+            foreach delay {max min} {
+                foreach end [find_timing_paths -${transition}_from $port -path_delay $delay -group_path_count 1 \
+                    -endpoint_path_count 1] {
+                    set points [get_property $end points]
+                    puts $records [join [list data [get_full_name $port] $transition $delay [format %.5f \
+                        [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]]] \t]
+                }
+            }
+        }
+    }
+    close $records
+}
+
 # sign-off's export of the routed database, whose names its extraction follows, at one corner
 proc load_routed {} {
     global libs
@@ -43,10 +200,7 @@ proc load_routed {} {
         read_liberty $lib
     }
     read_db $::env(VIEW_DATABASE)
-    set spef $::env(VIEW_SPEF)
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef $spef
-    sta::set_path_divider /
+    read_extraction
     set ::clock_tree_built 1
     set ::churr_demod_corner $::env(VIEW_CORNER)
 }
@@ -92,7 +246,7 @@ if {$step eq "flat"} {
     load_routed
     read_sdc $::env(VIEW_SDC)
     record_ports $::env(VIEW_RECORDS)
-    if {[info exists ::env(VIEW_ARRIVALS)]} {
+    if {[info exists ::env(VIEW_ARRIVALS)] && $::env(VIEW_ARRIVALS) ne ""} {
         set arrivals [open $::env(VIEW_ARRIVALS) w]
         foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
             set keys [array names ::clock_arrival::chosen $clock,*]
@@ -107,10 +261,15 @@ if {$step eq "flat"} {
         }
         close $arrivals
     }
+    if {[info exists ::env(VIEW_ARCS)]} {
+        measure_arcs $::env(VIEW_ARCS) $::env(VIEW_LOADS)
+    }
 }
 
-# The timing model counts a clock port's driving cell into every arc, so it is written from copies of the
-# constraints that drive only the other inputs.
+# The timer's own model gives the pins, their loads, the clock insertion and the output transitions that the
+# models keep. It counts a clock port's driving cell into every arc, so it is written from copies of the
+# constraints that drive only the other inputs. Its arcs leave out the derates, and flow/timing_model.py
+# replaces them.
 if {$step eq "model"} {
     load_routed
     set copies $work/model_constraints
@@ -123,8 +282,9 @@ if {$step eq "model"} {
         puts -nonewline $file [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $text {\1[all_inputs -no_clocks]}]
         close $file
     }
-    read_sdc $copies/${top}_func.sdc
-    set library ${top}_func_$::env(VIEW_CORNER)
+    set mode $::env(VIEW_MODE)
+    read_sdc $copies/${top}_$mode.sdc
+    set library ${top}_${mode}_$::env(VIEW_CORNER)
     write_timing_model -library_name $library -cell_name $top $work/$library.lib
 
     # The model gives the supplies as plain inputs and its area as the sum of the cells'; the top reads the
@@ -136,7 +296,7 @@ if {$step eq "model"} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
     set voltage [lindex [regexp -inline -line {^\s*nom_voltage\s*:\s*([0-9.]+)} $text] 1]
-    set source "$top, mode func, $::env(VIEW_CORNER) corner, written by flow/views.tcl from $::env(VIEW_ORIGIN)"
+    set source "$top, mode $mode, $::env(VIEW_CORNER) corner, from $::env(VIEW_ORIGIN)"
     set edits [list \
         {comment\s*:\s*"";} "comment : \"$source\";" \
         {(voltage_unit\s*:\s*"1v";)} "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" \
@@ -148,21 +308,26 @@ if {$step eq "model"} {
             utl::error FLW 40 "the timing model has no match for $pattern"
         }
     }
-    set file [open $views/$library.lib w]
+    set file [open $work/${library}_timer.lib w]
     puts -nonewline $file $text
     close $file
 }
 
-# the model alone in a top of its own, under the hand-off constraints
+# The model alone in a top of its own, under the hand-off constraints, with the late model for setup and
+# the early one for hold. With VIEW_PINS it also writes the delay of each input's driving cell into the
+# model's pin, which the models then leave out of their arcs.
 if {$step eq "model_check"} {
     read_lef $tech_lef
     read_lef $views/$top.lef
-    set library ${top}_func_$::env(VIEW_CORNER)
     read_liberty [lindex $libs($::env(VIEW_CORNER)) 0]
-    read_liberty $views/$library.lib
+    read_liberty -max $::env(VIEW_MODEL_MAX)
+    read_liberty -min $::env(VIEW_MODEL_MIN)
     read_verilog $work/wrapper.v
     link_design ${top}_wrapper
     set ::churr_demod_corner $::env(VIEW_CORNER)
     read_sdc $::env(VIEW_SDC)
     record_ports $::env(VIEW_RECORDS)
+    if {[info exists ::env(VIEW_PINS)]} {
+        record_pins $::env(VIEW_PINS)
+    }
 }

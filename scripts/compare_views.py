@@ -5,7 +5,8 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser(description="port slack of the timing models and hand-off constraints against flat timing")
 parser.add_argument("--work", default="build/views/work")
-parser.add_argument("--tolerance", type=float, default=0.1)
+parser.add_argument("--worse", type=float, default=0.1, help="how much worse than flat a view may read, in ns")
+parser.add_argument("--better", type=float, default=0.005, help="how much better than flat a view may read, in ns")
 parser.add_argument("--report", default="")
 # in the views themselves a difference is reported, not a failure
 parser.add_argument("--allow-misses", action="store_true")
@@ -13,7 +14,8 @@ arguments = parser.parse_args()
 
 # what is compared: the records of the view, and the flat timing under the committed constraints
 COMPARISONS = [
-    ("model", "model_func", "flat_func"),
+    ("model func", "model_func", "flat_func"),
+    ("model shift", "model_shift", "flat_shift"),
     ("func constraints", "handoff_func", "flat_func"),
     ("shift constraints", "handoff_shift", "flat_shift"),
 ]
@@ -64,7 +66,7 @@ def group(port):
 
 lines = []
 misses = []
-summary = ["comparison         corner  ports  setup difference (ns)            hold difference (ns)"]
+summary = ["comparison         corner  ports  most better, setup (ns)          most better, hold (ns)"]
 for label, view, reference in COMPARISONS:
     for corner in CORNERS:
         ours = load(f"{view}_{corner}")
@@ -72,9 +74,9 @@ for label, view, reference in COMPARISONS:
         if set(ours) != set(theirs):
             misses.append(f"{label} {corner}: ports {' '.join(sorted(set(ours) ^ set(theirs)))} in one record only")
         lines.append(f"{label}, {corner} corner: slack under the view less flat slack under the committed constraints,")
-        lines.append("at the port of each group that differs most")
-        lines.append("  port group       setup flat  difference   hold flat  difference")
-        worst = {"setup": (0.0, "-"), "hold": (0.0, "-")}
+        lines.append("the least flat slack of each group and its largest differences either way")
+        lines.append("  port group       setup flat  better   worse   hold flat  better   worse")
+        worst = {"setup": (None, "-"), "hold": (None, "-")}
         groups = {}
         for port in sorted(set(ours) & set(theirs)):
             direction, *view_slacks = ours[port]
@@ -87,30 +89,33 @@ for label, view, reference in COMPARISONS:
                     continue
                 difference = mine - flat
                 key = (group(port), side)
-                if key not in groups or abs(difference) > abs(groups[key][1]):
-                    groups[key] = (flat, difference)
-                if abs(difference) > abs(worst[side][0]):
+                least, better, worse = groups.get(key, (flat, difference, difference))
+                groups[key] = (min(least, flat), max(better, difference), min(worse, difference))
+                if worst[side][0] is None or difference > worst[side][0]:
                     worst[side] = (difference, port)
-                if abs(difference) > arguments.tolerance:
-                    misses.append(f"{label} {corner}: {port} {side} slack differs by {difference:+.3f} ns")
+                if difference > arguments.better:
+                    misses.append(f"{label} {corner}: {port} {side} reads {difference:+.3f} ns better")
+                elif difference < -arguments.worse:
+                    misses.append(f"{label} {corner}: {port} {side} reads {difference:+.3f} ns worse")
         for name in sorted({name for name, side in groups}):
             cells = []
             for side in ("setup", "hold"):
-                flat, difference = groups.get((name, side), (None, None))
-                cells.append("        none        none" if flat is None else f"{flat:12.3f} {difference:+11.3f}")
+                flat, better, worse = groups.get((name, side), (None, None, None))
+                cells.append(f"{'none':>12}{'':16}" if flat is None else f"{flat:12.3f} {better:+7.3f} {worse:+7.3f}")
             lines.append(f"  {name:15}{cells[0]}{cells[1]}")
         lines.append("")
-        summary.append(f"{label:18} {corner:6}  {len(ours):5}  {worst['setup'][0]:+7.3f} {worst['setup'][1]:24} "
-                       f"{worst['hold'][0]:+7.3f} {worst['hold'][1]}")
+        figures = [("   none" if value is None else f"{value:+7.3f}", port) for value, port in worst.values()]
+        summary.append(f"{label:18} {corner:6}  {len(ours):5}  {figures[0][0]} {figures[0][1]:24} "
+                       f"{figures[1][0]} {figures[1][1]}")
 
-output = summary + [f"tolerance {arguments.tolerance} ns", ""] + lines
+output = summary + [f"a view may read up to {arguments.better} ns better and {arguments.worse} ns worse", ""] + lines
 for miss in misses:
     output.append(f"miss: {miss}")
 if misses:
     verdict = "OPEN" if arguments.allow_misses else "FAIL"
     output.append(f"VIEWS COMPARE {verdict}: {misses[0]} (and {len(misses) - 1} more)")
 else:
-    output.append(f"VIEWS COMPARE PASS: every figure within {arguments.tolerance} ns")
+    output.append(f"VIEWS COMPARE PASS: no figure over {arguments.better} ns better or {arguments.worse} ns worse")
 print("\n".join(output))
 if arguments.report:
     Path(arguments.report).write_text("\n".join(output) + "\n")
