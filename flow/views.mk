@@ -107,17 +107,18 @@ views-model-%:
 views-compare:
 	$(VIEW_COMPARE) --work $(VIEW_WORK)
 
-# A late model whose setup arc of out_ready reads 0.05 ns short must fail, and so must a missing record.
+# A late model whose setup arc of out_ready reads 0.05 ns short, rising and falling, must fail, and so must a
+# missing record.
 VIEW_FAULT = $(VIEW_LOGS)/fault
 views-compare-fault:
 	rm -rf $(VIEW_FAULT)
 	mkdir -p $(VIEW_FAULT)/work
 	cp $(VIEW_WORK)/*.tsv $(VIEW_FAULT)/work/
-	awk '/pin\("out_ready"\)/ {pin = 1} pin && /timing_type : setup_rising/ {arc = 1} \
+	awk '/pin\("out_ready"\)/ {pin = 1} pin && /timing_type : setup_rising/ {arc = 1} arc && /^      }$$/ {pin = arc = 0} \
 		arc && /values\(/ {match($$0, /[-0-9.]+/); $$0 = substr($$0, 1, RSTART - 1) \
-		sprintf("%.5f", substr($$0, RSTART, RLENGTH) - 0.05) substr($$0, RSTART + RLENGTH); pin = arc = 0} {print}' \
+		sprintf("%.5f", substr($$0, RSTART, RLENGTH) - 0.05) substr($$0, RSTART + RLENGTH)} {print}' \
 		$(VIEWS)/$(DESIGN_TOP)_func_slow_max.lib > $(VIEW_FAULT)/optimistic_max.lib
-	test $$(diff $(VIEWS)/$(DESIGN_TOP)_func_slow_max.lib $(VIEW_FAULT)/optimistic_max.lib | grep -c '^>') = 1
+	test $$(diff $(VIEWS)/$(DESIGN_TOP)_func_slow_max.lib $(VIEW_FAULT)/optimistic_max.lib | grep -c '^>') = 2
 	VIEW_CORNER=slow VIEW_STEP=model_check VIEW_SDC=$(VIEWS)/$(DESIGN_TOP)_func.sdc \
 		VIEW_MODEL_MAX=$(VIEW_FAULT)/optimistic_max.lib VIEW_MODEL_MIN=$(VIEWS)/$(DESIGN_TOP)_func_slow_min.lib \
 		VIEW_RECORDS=$(VIEW_FAULT)/work/model_func_slow.tsv $(VIEW_SESSION) > $(VIEW_FAULT)/model_check.log 2>&1
