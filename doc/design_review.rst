@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by engineers who had no part in it, working concrete cases
-through it. A second review of the plan added four cases (S1 to S4); S5 was found while the interface specification
-was settled against the RTL. Each finding below gives its failing
-case, its severity, the fix now in the specification, and the testbench run or flow run that covers it.
-Run names are the testbench's ``+test=`` names.
+The plan was checked against the requirements by working concrete cases through it, from three sides:
+ordinary operation, limits and mode changes, and budgets. A second set of cases (S1 to S4) was added to the
+plan afterwards, and S5 came up while the interface specification was settled against the RTL. Each finding
+below gives its failing case, its severity, the fix now in the specification, and the testbench run or flow
+run that covers it. Run names are the testbench's ``+test=`` names.
 
 =====  ==============================================  ==========  =====================================================  ==================================
 id     failing case                                    severity    fix or reason                                          covered by

@@ -3,18 +3,16 @@ churr_demod integration notes
 
 churr_demod is delivered as a hard block for the modem top. These notes give what the top owner needs to place
 it in the chip floorplan, feed its supplies, clock it and time the paths at its boundary. Every figure names
-the run that measured it. The block is signed off in run signoff-6 (release 1.0; the README gives what stays
-open). Figures that rest on the LEF abstract or the
-timing models, rather than on the block's own layout, are marked as estimates.
+the run that measured it. The block is signed off in run signoff-6, and release 1.1 hands over the views of
+run views-4 from the same database (the README gives what stays open). Figures that rest on the LEF abstract
+or the timing models, rather than on the block's own layout, are marked as estimates.
 
 Views
 -----
 
-``make views`` writes the views of the signed-off database into one folder. The views of release 1.0 are
-those of run views-3, built from signoff-6's database (``build/flow11/10_eco``) with sign-off's own
-extraction of it, and run chip-3 took them into the chip floorplan (runs/views-3.rst). Port timing across
-the block's edge should be signed off flat, with the netlist and SPEF: the models read hold up to 0.262 ns and
-the reset pins up to 1.444 ns better than flat timing (views-3).
+``make views`` writes the views of the signed-off database into one folder. The views of release 1.1 are
+those of run views-4, built from signoff-6's database (``build/flow11/10_eco``) with sign-off's own
+extraction of it, and run chip-4 took them into the chip floorplan (runs/views-4.rst).
 
 ======================================  ========================================================================
 view                                    contents
@@ -23,9 +21,14 @@ view                                    contents
 ``churr_demod.lef``                     abstract: outline 2,711.04 x 1,818.18 um, signal pins on Metal2 and
                                         Metal3 at the edges, supply pins on TopMetal1, obstructions on Metal1
                                         to TopMetal1 over the whole outline
-``churr_demod_func_slow.lib``,          timing models of the functional mode at the slow and fast corners,
-``churr_demod_func_fast.lib``           each written in a session of its own; they carry the scan ports too
-                                        and serve both modes
+``churr_demod_func_slow_max.lib``,      timing models of the functional mode at the slow and fast corners:
+``churr_demod_func_slow_min.lib``,      the late model (``_max``), read with ``read_liberty -max``, and the
+``churr_demod_func_fast_max.lib``,      early model (``_min``), read with ``read_liberty -min``
+``churr_demod_func_fast_min.lib``
+``churr_demod_shift_slow_max.lib``,     timing models of the shift mode, in the same pairs
+``churr_demod_shift_slow_min.lib``,
+``churr_demod_shift_fast_max.lib``,
+``churr_demod_shift_fast_min.lib``
 ``churr_demod_func.sdc``,               constraints of both modes that read no other file; the port budgets
 ``churr_demod_shift.sdc``               count from the block's clock pins with the mean register arrival of
                                         each corner written in, and ``::churr_demod_corner`` (``slow`` or
@@ -37,7 +40,7 @@ view                                    contents
 ======================================  ========================================================================
 
 ``make chip`` takes these views into a chip floorplan as the top owner does, and fails on an overlap, an
-unreached pin or supply, or a failing budget (run chip-3 below). ``make chip-fault`` shows it failing on an
+unreached pin or supply, or a failing budget (run chip-4 below). ``make chip-fault`` shows it failing on an
 abstract with a pin moved inside the outline and on constraints that name a port the block does not have.
 
 Floorplan
@@ -57,7 +60,8 @@ south   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 The block is placed unrotated (R0). The abstract obstructs Metal1 to TopMetal1 over its whole outline, so the
 chip routes over it on TopMetal2 only. In run chip-1 every port reached a stand-in pin 120 um (west and east)
-or 126 um (north and south) away on Metal2 and Metal3, with 11,746 um of wire and no routing violation; in chip-3 the 96 nets routed again with no violation.
+or 126 um (north and south) away on Metal2 and Metal3, with 11,746 um of wire and no routing violation. In
+chip-3 and chip-4 the 96 nets routed again with no violation.
 
 The abstract carries no antenna values. The chip should therefore put an antenna diode (``sg13g2_antennanp``)
 beside each block input and beside each gate that a block output drives, because long chip wires into the
@@ -76,7 +80,7 @@ block grid  Metal1 rails, Metal5 stripes over the SRAMs, TopMetal1 stripes; sign
 chip        TopMetal2 is left to the chip, which joins the TopMetal1 stripes from TopMetal2 straps
 ==========  ========================================================================================
 
-In runs chip-1 and chip-3 TopMetal2 straps 10 um wide at a pitch of 75.6 um per net reached all 71 TopMetal1 stripes
+In runs chip-1, chip-3 and chip-4 TopMetal2 straps 10 um wide at a pitch of 75.6 um per net reached all 71 TopMetal1 stripes
 through 1,704 via arrays.
 
 The specification's limit of 3% static IR drop per rail holds for the block and the chip together, since
@@ -159,20 +163,29 @@ ports                                       functional mode (ns)                
                                             no hold check
 ==========================================  ==================================  ================================
 
-Run chip-3 timed the chip-level paths, from stand-in pins through the chip's routed wires to the block's
-timing models of signoff-6, under the hand-off constraints. Each mode and corner had one session. These
-figures are estimates, since they rest on the abstract and the models.
+Run chip-4 timed the chip-level paths, from stand-in pins through the chip's routed wires to the block's
+timing models of views-4, under the hand-off constraints. Each mode and corner had one session with the
+models of that mode. These figures are estimates, since they rest on the abstract and the models.
 
 =================  ==============================  ==============================
 worst slack (ns)   functional, setup / hold        shift, setup / hold
 =================  ==============================  ==============================
-slow corner        1.389 / 0.576                   8.308 / 0.298
-fast corner        3.517 / 0.153                   8.462 / 0.091
+slow corner        1.216 / 0.440                   2.281 / 0.224
+fast corner        3.427 / 0.089                   5.961 / 0.067
 =================  ==============================  ==============================
 
-The models read up to 0.26 ns more hold slack than flat timing of the block under the committed
-constraints (``ring_in_data`` at the slow corner), and ``out_ready`` 0.174 ns more setup (views-3). The top
-should keep that much in hand on these ports, or time them flat.
+Timing models
+-------------
+
+The models are written from flat timing of the routed block with sign-off's extraction, under the
+committed constraints of their mode and at their corner. A setup arc takes late data against the early
+clock, and a hold arc early data against the late clock, with the 5% derates of the constraints. The
+output tables of the late model hold the longest path and those of the early model the shortest, at eight
+loads from 0.001 to 0.6 pF. They are divided by the derate that the hand-off constraints put on cell delays
+(1.05 late, 0.95 early), so the top must set that derate on the block as well, and no ``-cell_check``
+derate. Input arcs are scalars at the edge of the hand-off driving cell (``sg13g2_buf_4``). In views-4 every
+port's setup and hold slack under the models is within 0.0005 ns of flat timing, in both modes at both
+corners, and no margin is added to any arc.
 
 Resets
 ------
@@ -181,6 +194,19 @@ Each clock domain has its own active-low reset: ``rst_dclk_n``, ``rst_rx0_n``, `
 ``rst_rclk_n``. Each is asserted asynchronously and released through a synchronizer in the block, so the
 top needs no synchronizer of its own, and the resets may be released in any order. With ``test_mode`` high
 the synchronizers are bypassed. What each reset alone does is given in the interface specification, Resets.
+
+The top constrains each reset pin as the block does, from the pin with the clock latency ignored and with
+no hold check:
+
+.. code-block:: tcl
+
+   set_max_delay 8.477 -ignore_clock_latency -from [get_ports rst_dclk_n]
+   set_false_path -hold -from [get_ports rst_dclk_n]
+
+The model's reset arc is a setup arc to the domain's clock pin that holds the path to the synchronizer (in
+the shift mode, to every register of the domain) and its recovery time, with the block's clock tree left
+out. Under the bound above the top then reads the block's own slack. A reset pin timed against its clock
+with the latency counted reads worse by the block's clock insertion.
 
 For the first start-up:
 
@@ -200,11 +226,15 @@ Scan
 =======  ==========  ==========  ===================================================
 chain    clock       flip-flops  note
 =======  ==========  ==========  ===================================================
-0 to 6   ``dclk``    1,150 each  approximate count
-7        ``rxclk0``  173         falling-edge flip-flops first
-8        ``rxclk1``  173         falling-edge flip-flops first
+0 to 5   ``dclk``    1,199 each
+6        ``dclk``    1,193
+7        ``rxclk0``  173         8 falling-edge flip-flops first
+8        ``rxclk1``  173         8 falling-edge flip-flops first
 9        ``rclk``    408
 =======  ==========  ==========  ===================================================
+
+The counts are traced from ``scan_in`` to ``scan_out`` in the netlist of signoff-6's database
+(``make scan-shift``), 9,141 flip-flops in all.
 
 In the shift mode ``scan_en`` and ``test_mode`` are held at 1 and all four clocks run at 25 MHz on their own
 pins. In the functional mode both are held at 0. The clock gates take their test enable from ``scan_en``. In

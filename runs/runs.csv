@@ -44,3 +44,4 @@ eco-5,13509fe,ECO rounds,-0.060,-0.12,0.069,0,0,,flow9 (ECO on flow8's 9_final j
 signoff-6,52832a3,whole sign-off,0.242,0,0.080,0,0,1402384,SIGNOFF PASS: 29 passed; own checks pass; dclk skew 0.500 ns; flow11 10_eco = ECO round 2
 eco-6,cf1965e,ECO rounds,0.015,0,0.067,0,0,,flow11: round 1 (clock edits) and 2 kept, round 3 dropped; OpenROAD reading of sign-off's extraction
 views-3,52832a3,views and chip,,,,,,,views of signoff-6; 33 model port figures over 0.1 ns against flat; chip-3 passes both modes at both corners
+views-4,f776558,views and chip,,,,,,,views of signoff-6 for release 1.1; late and early models of both modes; every port within 0.0005 ns of flat timing; chip-4 passes both modes at both corners

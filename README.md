@@ -6,11 +6,15 @@ finger's spatial covariance over the pilot burst, solves the MMSE weights and se
 to the Walsh despreader. It is built in IHP SG13G2 at 117.9648 MHz with the project's own Yosys and OpenROAD
 Tcl flow.
 
-**Release 1.0: signed off.** signoff-6, `make signoff BUILD=build/flow11` on commit 52832a3, ends SIGNOFF
-PASS with 29 checks passed, in both modes at all three corners, and every own check passes. Release 1.0 is the
-design and flow of 52832a3; the commits after it add only this run's records, the views' record and these
-notes. The hand-off views of that database (run views-3) were taken into a chip floorplan (run chip-3), which
-passes both modes at both corners. `signoff run --release` on the same database gives SIGNOFF PASS. Five surviving mutants stay listed in `signoff/pending`, each with its argument.
+**Release 1.1: signed off.** signoff-6, `make signoff BUILD=build/flow11` on commit 52832a3, ends SIGNOFF
+PASS with 29 checks passed, in both modes at all three corners, and every own check passes. Release 1.0 was
+the design and flow of 52832a3 with the views of run views-3. Release 1.1 keeps that database and hands over
+the views of run views-4 (`make views` on commit f776558; the later commits change only a fault case, the
+records and these notes): timing models of both modes at both corners, in late and early pairs, that read
+every port's setup and hold slack within 0.0005 ns of flat timing, where views-3 read 33 port figures more
+than 0.1 ns better. Run chip-4 took them into a chip floorplan and passes both modes at both corners.
+`signoff run --release` on the same database gives SIGNOFF PASS. Five surviving mutants stay listed in
+`signoff/pending`; two of them are now proved by k-induction, one of those in part.
 
 ![routed layout, Metal2 to Metal5](runs/layout.png)
 
@@ -18,8 +22,8 @@ passes both modes at both corners. `signoff run --release` on the same database 
 
 The RTL was frozen at commit 0b4153e and changed once after, in a2ecbae, from a global-route report
 (runs/rtl-2.rst). signoff-6 is `make signoff BUILD=build/flow11 THREADS=8` on 52832a3, and runs/pass-6.rst is
-its record; runs/closure-2.rst gives the flow and ECO figures of flow11, runs/views-3.rst the views and the
-chip floorplan. Every figure below is from signoff-6 unless another run is named.
+its record; runs/closure-2.rst gives the flow and ECO figures of flow11, runs/views-4.rst the views of
+release 1.1, the chip floorplan and sign-off's worst paths, and runs/proofs-1.rst the mutant proofs. Every figure below is from signoff-6 unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -76,7 +80,7 @@ plan's Size section gives the breakdown and the choice of four combiner multipli
 The project needs these installed tools and builds from its own checkout with them:
 
 - `signoff`, the machine's sign-off command, which is the project's sign-off. Only SIGNOFF PASS is signed off.
-- Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
+- Yosys with `read_slang`, SymbiYosys with z3, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
 - The IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`, read at run time and never copied.
 
 ## Use
@@ -92,25 +96,28 @@ includes that count. A whole run takes about three hours, the DRC deck alone abo
 `make own-checks-fault` runs each own check on a bad input, where it must fail.
 
 `make views` builds the hand-off views from the signed-off database into `build/views` (GDS, LEF abstract,
-func timing models at the slow and fast corners, netlist, SPEF, standalone SDC of both modes and the lane
-report) and compares the models with flat timing. `make chip` takes the abstract and the models into a chip
+late and early timing models of both modes at the slow and fast corners, netlist, SPEF, standalone SDC of
+both modes and the lane report) and compares the models and the standalone SDC with flat timing; a view may
+read a port at most 0.005 ns better and 0.1 ns worse. `make views-compare-fault` shows the comparison
+failing on a model with one optimistic arc. `make chip` takes the abstract and the models into a chip
 floorplan and times the chip-level paths; `make chip-fault` shows it failing on a moved pin and on a
 constraint naming a missing port. The integration notes (doc/integration.rst) describe both.
 
 `.ci/run` is the test command: it checks the locked limits, runs the bench and the mutants through
-`signoff`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and
-scan check with its fault run. `python3 model/make_cases.py` rewrites the bench's cases, and `--check`
+`signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan and
+scan check with its fault run, and the mutant proofs (`make proofs`) with their fault runs. `python3 model/make_cases.py` rewrites the bench's cases, and `--check`
 compares them with the committed ones.
 
 `build/` is best made a link to a folder outside the checkout, since the flow writes several gigabytes.
 
 ## Open items
 
-- Five mutants survive, each listed in `signoff/pending` with the argument why no port shows it; two of those
-  arguments rest on reading the RTL, not on a proof.
-- The timing models read some ports better than flat timing (33 port figures over 0.1 ns, reset pins up to
-  1.444 ns; runs/views-3.rst), so port timing across the block's edge is to be signed off flat with the
-  netlist and SPEF, as the integration notes say.
+- Five mutants survive, each listed in `signoff/pending` with the argument why no port shows it. The weight
+  solver's unreset `output_mask` is proved equivalent by k-induction. For `ram_en[4]` stuck at 1 the proof
+  covers the symbol store and its buffer, and the step into the combiner stays an argument, since a miter
+  with the combiner did not close. The other three arguments rest on reading the RTL (runs/proofs-1.rst).
+- The timing models' input arcs are scalars at the edge of the hand-off driving cell, and the models carry
+  no power or noise figures.
 - The u_sym_c1a1 SRAM clock leads its earliest capture register by only 0.024 ns (required: ahead).
 - OpenROAD reads the slow corner's setup about 0.15 ns worse than sign-off on the same extraction, so the
   ECO over-repairs a little.
