@@ -42,9 +42,17 @@ for side in ("early", "late"):
         fail(f"{arguments.constraints} sets the {side} cell derate {len(found)} times")
     derates[side] = float(found[0])
 
-# what the hand-off driving cell takes into the model's pins, which the flat figures already count
-clock_pin = defaultdict(float)
-data_pin = defaultdict(float)
+# what the hand-off driving cell takes into the model's pins, which the flat figures already count; a draft
+# has none
+class Delays(dict):
+    def __missing__(self, key):
+        if arguments.pins:
+            fail(f"{arguments.pins} has no driving cell delay for {' '.join(key)}")
+        return 0.0
+
+
+clock_pin = Delays()
+data_pin = Delays()
 if arguments.pins:
     for kind, name, transition, delay, value in read_rows(arguments.pins, 5):
         if kind == "clock":
