@@ -1,5 +1,5 @@
-# hand-off views of the final database: layout, abstract, netlist, parasitics and timing models at both corners,
-# constraints of both modes that read no other file, and the lane report
+# hand-off views of the final database: layout, abstract, netlist, parasitics, late and early timing models of
+# both modes at both corners, constraints of both modes that read no other file, and the lane report
 VIEWS ?= build/views
 VIEW_DATABASE ?= $(BUILD)/$(FINAL).odb
 # names the run in the constraints, the models and the lane report
