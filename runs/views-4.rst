@@ -112,6 +112,11 @@ it, so the fault now shortens both:
    VIEWS COMPARE FAIL: model func slow: out_ready setup reads +0.050 ns better (and 0 more)
    VIEWS COMPARE FAIL: no record build/views4/logs/fault/work/flat_shift_fast.tsv
 
+Run views-5 repeated ``make views`` from a clean checkout of commit a9a003d, with an empty home folder, on
+the same database (``BUILD`` pointing at it, ``-o eco-gds``). It gave ``VIEWS COMPARE PASS`` and
+``LANE REPORT PASS`` again, and all eight models equal those of views-4 but for the comment that names the
+run.
+
 Other views
 -----------
 

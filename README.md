@@ -124,5 +124,6 @@ compares them with the committed ones.
 - Up to signoff-5 the own clock, lane and SRAM hold checks read sign-off's extraction with the wrong divider
   and timed over 2,000 nets without wires (runs/checks-1.rst); their figures in runs/pass-5.rst and earlier
   are read again there.
-- `signoff run --release` on signoff-6's database (its own `--out`, 7 threads, at commit 44718f9): SIGNOFF PASS,
-  30 checks passed; not applicable: frozen, rebuilt, levels, faults.
+- `signoff run --release` on signoff-6's database (its own `--out`, 7 threads, started on commit 7671426, and
+  no file that sign-off reads has changed since): SIGNOFF PASS, 30 checks passed, with signoff-6's figures;
+  not applicable: frozen, rebuilt, levels, faults. Release 1.0's run at commit 44718f9 gave the same.
