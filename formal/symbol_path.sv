@@ -3,6 +3,7 @@ module symbol_path #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         sym_valid,
   input  logic [1:0]   sym_carrier,
   input  logic [1:0]   sym_finger,
@@ -39,6 +40,7 @@ module symbol_path #(
     symbol_store_mutant u_store (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .sym_valid      (sym_valid),
       .sym_carrier    (sym_carrier),
       .sym_finger     (sym_finger),
@@ -68,6 +70,7 @@ module symbol_path #(
     symbol_store u_store (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .sym_valid      (sym_valid),
       .sym_carrier    (sym_carrier),
       .sym_finger     (sym_finger),

@@ -1,6 +1,7 @@
 module symbol_store_miter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         sym_valid,
   input  logic [1:0]   sym_carrier,
   input  logic [1:0]   sym_finger,
@@ -35,6 +36,7 @@ module symbol_store_miter (
     ) u_path (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .sym_valid      (sym_valid),
       .sym_carrier    (sym_carrier),
       .sym_finger     (sym_finger),
@@ -105,7 +107,13 @@ module symbol_store_miter (
                     && g_copy[0].u_path.g_store.u_store.g_carrier[2].newest == g_copy[1].u_path.g_store.u_store.g_carrier[2].newest
                     && g_copy[0].u_path.g_store.u_store.g_carrier[0].newest_valid == g_copy[1].u_path.g_store.u_store.g_carrier[0].newest_valid
                     && g_copy[0].u_path.g_store.u_store.g_carrier[1].newest_valid == g_copy[1].u_path.g_store.u_store.g_carrier[1].newest_valid
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].newest_valid == g_copy[1].u_path.g_store.u_store.g_carrier[2].newest_valid;
+                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].newest_valid == g_copy[1].u_path.g_store.u_store.g_carrier[2].newest_valid
+                    && g_copy[0].u_path.g_store.u_store.g_carrier[0].tail_select == g_copy[1].u_path.g_store.u_store.g_carrier[0].tail_select
+                    && g_copy[0].u_path.g_store.u_store.g_carrier[1].tail_select == g_copy[1].u_path.g_store.u_store.g_carrier[1].tail_select
+                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].tail_select == g_copy[1].u_path.g_store.u_store.g_carrier[2].tail_select
+                    && g_copy[0].u_path.g_store.u_store.g_carrier[0].pin_entry == g_copy[1].u_path.g_store.u_store.g_carrier[0].pin_entry
+                    && g_copy[0].u_path.g_store.u_store.g_carrier[1].pin_entry == g_copy[1].u_path.g_store.u_store.g_carrier[1].pin_entry
+                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].pin_entry == g_copy[1].u_path.g_store.u_store.g_carrier[2].pin_entry;
 
   assign same_entries = g_copy[0].u_path.g_store.u_store.g_carrier[0].entry_finger == g_copy[1].u_path.g_store.u_store.g_carrier[0].entry_finger
                      && g_copy[0].u_path.g_store.u_store.g_carrier[1].entry_finger == g_copy[1].u_path.g_store.u_store.g_carrier[1].entry_finger

@@ -363,6 +363,7 @@ module churr_demod (
   symbol_store u_symbol_store (
     .clk            (dclk),
     .rst_n          (dclk_rst_n),
+    .scan_en        (scan_en),
     .sym_valid      (sym_valid),
     .sym_carrier    (sym_carrier),
     .sym_finger     (sym_finger),

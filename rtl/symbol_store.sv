@@ -1,6 +1,7 @@
 module symbol_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         sym_valid,
   input  logic [1:0]   sym_carrier,
   input  logic [1:0]   sym_finger,
@@ -41,12 +42,15 @@ module symbol_store (
   assign sym_chip = 14'(sym_hs) * 14'd800 + 14'(sym_d);
 
   for (genvar c = 0; c < 3; c++) begin : g_carrier
-    logic [DEPTH-1:0][1:0]  entry_finger;
-    logic [DEPTH-1:0][13:0] entry_chip;
-    logic [DEPTH-1:0][15:0] entry_x0;
-    logic [DEPTH-1:0][15:0] entry_x1;
+    logic [1:0]  entry_finger [DEPTH];
+    logic [13:0] entry_chip [DEPTH];
+    logic [15:0] entry_x0 [DEPTH];
+    logic [15:0] entry_x1 [DEPTH];
     logic [1:0]  head;
     logic [1:0]  tail;
+    logic [DEPTH-1:0] tail_select;
+    logic [1:0]  pin_entry;
+    logic [1:0]  head_next;
     logic [2:0]  count;
     logic [2:0]  count_next;
     logic [2:0]  pending;
@@ -65,8 +69,9 @@ module symbol_store (
     assign reading = read_valid & (read_carrier == 2'(c));
     assign pop = (count != 3'd0) & ~reading;
     assign count_next = count + 3'(push) - 3'(pop);
-    assign head_chip = entry_chip[head];
-    assign head_finger = entry_finger[head];
+    assign head_next = head + 2'(pop);
+    assign head_chip = entry_chip[pin_entry];
+    assign head_finger = entry_finger[pin_entry];
 
     // queue pointers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -86,14 +91,55 @@ module symbol_store (
       end
     end
 
-    // queue entries
-    always_ff @(posedge clk) begin
-      if (push) begin
-        entry_finger[tail] <= sym_finger;
-        entry_chip[tail] <= sym_chip;
-        entry_x0[tail] <= sym_x0;
-        entry_x1[tail] <= sym_x1;
+    // one-hot copy of tail, the gate enables of the entries
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_select <= DEPTH'(1);
+      end else if (push) begin
+        tail_select <= {tail_select[DEPTH-2:0], tail_select[DEPTH-1]};
       end
+    end
+
+    // The write pins show the head entry while the queue holds one, and the entry written last while it
+    // is empty, so that the macro inputs stay still between writes.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pin_entry <= 2'(DEPTH - 1);
+      end else if (count_next != 3'd0) begin
+        pin_entry <= head_next;
+      end else begin
+        pin_entry <= head_next - 2'd1;
+      end
+    end
+
+    // queue entries, clocked only while tail points at them
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic        entry_clk;
+      logic [1:0]  finger;
+      logic [13:0] chip;
+      logic [15:0] x0;
+      logic [15:0] x1;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (tail_select[e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (push && tail == 2'(e)) begin
+          finger <= sym_finger;
+          chip <= sym_chip;
+          x0 <= sym_x0;
+          x1 <= sym_x1;
+        end
+      end
+
+      assign entry_finger[e] = finger;
+      assign entry_chip[e] = chip;
+      assign entry_x0[e] = x0;
+      assign entry_x1[e] = x1;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -132,8 +178,8 @@ module symbol_store (
       assign ram_wmask[64*(2*c+a) +: 64] = lane_mask;
     end
 
-    assign ram_wdata[64*(2*c) +: 64] = {4{entry_x0[head]}};
-    assign ram_wdata[64*(2*c+1) +: 64] = {4{entry_x1[head]}};
+    assign ram_wdata[64*(2*c) +: 64] = {4{entry_x0[pin_entry]}};
+    assign ram_wdata[64*(2*c+1) +: 64] = {4{entry_x1[pin_entry]}};
     assign written_chip[14*c +: 14] = newest;
     assign written_valid[c] = newest_valid;
     assign write_waiting[c] = (count != 3'd0);
