@@ -30,5 +30,31 @@ power-equiv-symbol_store-fault: $(POWER)/symbol_store_release.sv $(POWER)/symbol
 	grep "counterexample trace \[basecase\]" $(POWER)/symbol_store_fault/logfile.txt
 	grep "failed assertion" $(POWER)/symbol_store_fault/logfile.txt
 
+# symbol buffer wrapper: read data capture registers clocked only in the cycle after an access; the
+# macro model moves its output after any access and holds it otherwise
+.PHONY: power-equiv-symbol_ram power-equiv-symbol_ram-fault
+
+$(POWER)/symbol_ram_release.sv: FORCE
+	@mkdir -p $(POWER)
+	git show $(RELEASE):rtl/symbol_ram.sv | sed 's/^module symbol_ram (/module symbol_ram_release (/' > $@
+	grep -q "^module symbol_ram_release (" $@
+
+$(POWER)/symbol_ram_fault.sv: rtl/symbol_ram.sv
+	@mkdir -p $(POWER)
+	sed 's/\.enable      (accessed),/.enable      (en),/' $< > $@
+	grep -q "\.enable      (en)," $@
+
+power-equiv-symbol_ram: $(POWER)/symbol_ram_release.sv
+	sby -f -d $(POWER)/symbol_ram_equivalent formal/power/symbol_ram.sby equivalent
+	grep -q "successful proof by k-induction" $(POWER)/symbol_ram_equivalent/logfile.txt
+	grep -q "^PASS " $(POWER)/symbol_ram_equivalent/status
+
+# the gate takes the access itself, a cycle early
+power-equiv-symbol_ram-fault: $(POWER)/symbol_ram_release.sv $(POWER)/symbol_ram_fault.sv
+	! sby -f -d $(POWER)/symbol_ram_fault formal/power/symbol_ram.sby fault
+	grep -q "^FAIL " $(POWER)/symbol_ram_fault/status
+	grep "counterexample trace \[basecase\]" $(POWER)/symbol_ram_fault/logfile.txt
+	grep "failed assertion" $(POWER)/symbol_ram_fault/logfile.txt
+
 .PHONY: FORCE
 FORCE:

@@ -99,13 +99,15 @@ module symbol_path #(
   end
 
   symbol_ram u_sym_c2a0 (
-    .clk   (clk),
-    .en    (ram_en[4]),
-    .we    (ram_we[4]),
-    .addr  (ram_addr[44:36]),
-    .wdata (ram_wdata[319:256]),
-    .wmask (ram_wmask[319:256]),
-    .rdata (c2a0_rdata)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .en      (ram_en[4]),
+    .we      (ram_we[4]),
+    .addr    (ram_addr[44:36]),
+    .wdata   (ram_wdata[319:256]),
+    .wmask   (ram_wmask[319:256]),
+    .rdata   (c2a0_rdata)
   );
 
 endmodule

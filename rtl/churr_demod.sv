@@ -391,63 +391,75 @@ module churr_demod (
   );
 
   symbol_ram u_sym_c0a0 (
-    .clk   (dclk),
-    .en    (ram_en[0]),
-    .we    (ram_we[0]),
-    .addr  (ram_addr[8:0]),
-    .wdata (ram_wdata[63:0]),
-    .wmask (ram_wmask[63:0]),
-    .rdata (ram_rdata[63:0])
+    .clk     (dclk),
+    .rst_n   (dclk_rst_n),
+    .scan_en (scan_en),
+    .en      (ram_en[0]),
+    .we      (ram_we[0]),
+    .addr    (ram_addr[8:0]),
+    .wdata   (ram_wdata[63:0]),
+    .wmask   (ram_wmask[63:0]),
+    .rdata   (ram_rdata[63:0])
   );
 
   symbol_ram u_sym_c0a1 (
-    .clk   (dclk),
-    .en    (ram_en[1]),
-    .we    (ram_we[1]),
-    .addr  (ram_addr[17:9]),
-    .wdata (ram_wdata[127:64]),
-    .wmask (ram_wmask[127:64]),
-    .rdata (ram_rdata[127:64])
+    .clk     (dclk),
+    .rst_n   (dclk_rst_n),
+    .scan_en (scan_en),
+    .en      (ram_en[1]),
+    .we      (ram_we[1]),
+    .addr    (ram_addr[17:9]),
+    .wdata   (ram_wdata[127:64]),
+    .wmask   (ram_wmask[127:64]),
+    .rdata   (ram_rdata[127:64])
   );
 
   symbol_ram u_sym_c1a0 (
-    .clk   (dclk),
-    .en    (ram_en[2]),
-    .we    (ram_we[2]),
-    .addr  (ram_addr[26:18]),
-    .wdata (ram_wdata[191:128]),
-    .wmask (ram_wmask[191:128]),
-    .rdata (ram_rdata[191:128])
+    .clk     (dclk),
+    .rst_n   (dclk_rst_n),
+    .scan_en (scan_en),
+    .en      (ram_en[2]),
+    .we      (ram_we[2]),
+    .addr    (ram_addr[26:18]),
+    .wdata   (ram_wdata[191:128]),
+    .wmask   (ram_wmask[191:128]),
+    .rdata   (ram_rdata[191:128])
   );
 
   symbol_ram u_sym_c1a1 (
-    .clk   (dclk),
-    .en    (ram_en[3]),
-    .we    (ram_we[3]),
-    .addr  (ram_addr[35:27]),
-    .wdata (ram_wdata[255:192]),
-    .wmask (ram_wmask[255:192]),
-    .rdata (ram_rdata[255:192])
+    .clk     (dclk),
+    .rst_n   (dclk_rst_n),
+    .scan_en (scan_en),
+    .en      (ram_en[3]),
+    .we      (ram_we[3]),
+    .addr    (ram_addr[35:27]),
+    .wdata   (ram_wdata[255:192]),
+    .wmask   (ram_wmask[255:192]),
+    .rdata   (ram_rdata[255:192])
   );
 
   symbol_ram u_sym_c2a0 (
-    .clk   (dclk),
-    .en    (ram_en[4]),
-    .we    (ram_we[4]),
-    .addr  (ram_addr[44:36]),
-    .wdata (ram_wdata[319:256]),
-    .wmask (ram_wmask[319:256]),
-    .rdata (ram_rdata[319:256])
+    .clk     (dclk),
+    .rst_n   (dclk_rst_n),
+    .scan_en (scan_en),
+    .en      (ram_en[4]),
+    .we      (ram_we[4]),
+    .addr    (ram_addr[44:36]),
+    .wdata   (ram_wdata[319:256]),
+    .wmask   (ram_wmask[319:256]),
+    .rdata   (ram_rdata[319:256])
   );
 
   symbol_ram u_sym_c2a1 (
-    .clk   (dclk),
-    .en    (ram_en[5]),
-    .we    (ram_we[5]),
-    .addr  (ram_addr[53:45]),
-    .wdata (ram_wdata[383:320]),
-    .wmask (ram_wmask[383:320]),
-    .rdata (ram_rdata[383:320])
+    .clk     (dclk),
+    .rst_n   (dclk_rst_n),
+    .scan_en (scan_en),
+    .en      (ram_en[5]),
+    .we      (ram_we[5]),
+    .addr    (ram_addr[53:45]),
+    .wdata   (ram_wdata[383:320]),
+    .wmask   (ram_wmask[383:320]),
+    .rdata   (ram_rdata[383:320])
   );
 
   // combining and output

@@ -1,5 +1,7 @@
 module symbol_ram (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [8:0]  addr,
@@ -9,6 +11,8 @@ module symbol_ram (
 );
 
   logic [63:0] read_word;
+  logic        accessed;
+  logic        capture_clk;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_ram (
     .A_CLK       (clk),
@@ -30,8 +34,25 @@ module symbol_ram (
     .A_BIST_BM   (64'd0)
   );
 
+  // The output only moves after an access, so the capture registers are clocked in the cycle after
+  // one. The gate is held open in reset to load them with whatever the macro shows.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accessed <= 1'b1;
+    end else begin
+      accessed <= en;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (accessed),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
   // capture at the macro pins, nothing in between
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     rdata <= read_word;
   end
 

@@ -1,0 +1,33 @@
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [8:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  logic [63:0] read_register;
+
+  // The output takes a word from the miter after any access, read or write, and holds it otherwise.
+  // Both copies see the same pins, so they get the same word.
+  always_ff @(posedge A_CLK) begin
+    if (A_MEN) begin
+      read_register <= symbol_ram_miter.macro_word;
+    end
+  end
+
+  assign A_DOUT = read_register;
+
+endmodule
