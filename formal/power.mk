@@ -56,5 +56,31 @@ power-equiv-symbol_ram-fault: $(POWER)/symbol_ram_release.sv $(POWER)/symbol_ram
 	grep "counterexample trace \[basecase\]" $(POWER)/symbol_ram_fault/logfile.txt
 	grep "failed assertion" $(POWER)/symbol_ram_fault/logfile.txt
 
+# sample store: each lane's sample register loaded only in the tick cycle, so the port a data holds
+# between writes; the data is compared only in a write cycle
+.PHONY: power-equiv-sample_store power-equiv-sample_store-fault
+
+$(POWER)/sample_store_release.sv: FORCE
+	@mkdir -p $(POWER)
+	git show $(RELEASE):rtl/sample_store.sv | sed 's/^module sample_store (/module sample_store_release (/' > $@
+	grep -q "^module sample_store_release (" $@
+
+$(POWER)/sample_store_fault.sv: rtl/sample_store.sv
+	@mkdir -p $(POWER)
+	sed 's/      end else if (tick) begin/      end else if (tick_phase == 2'"'"'d1) begin/' $< > $@
+	grep -q "end else if (tick_phase == 2'd1) begin" $@
+
+power-equiv-sample_store: $(POWER)/sample_store_release.sv
+	sby -f -d $(POWER)/sample_store_equivalent formal/power/sample_store.sby equivalent
+	grep -q "successful proof by k-induction" $(POWER)/sample_store_equivalent/logfile.txt
+	grep -q "^PASS " $(POWER)/sample_store_equivalent/status
+
+# the sample register loaded a cycle late
+power-equiv-sample_store-fault: $(POWER)/sample_store_release.sv $(POWER)/sample_store_fault.sv
+	! sby -f -d $(POWER)/sample_store_fault formal/power/sample_store.sby fault
+	grep -q "^FAIL " $(POWER)/sample_store_fault/status
+	grep "counterexample trace \[basecase\]" $(POWER)/sample_store_fault/logfile.txt
+	grep "failed assertion" $(POWER)/sample_store_fault/logfile.txt
+
 .PHONY: FORCE
 FORCE:

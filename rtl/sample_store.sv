@@ -153,10 +153,11 @@ module sample_store (
       end
     end
 
+    // loaded only in the tick cycle, so that the port a data pins stay still between writes
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= 16'd0;
-      end else begin
+      end else if (tick) begin
         value <= take ? head[15:0] : 16'd0;
       end
     end
