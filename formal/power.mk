@@ -56,6 +56,32 @@ power-equiv-symbol_ram-fault: $(POWER)/symbol_ram_release.sv $(POWER)/symbol_ram
 	grep "counterexample trace \[basecase\]" $(POWER)/symbol_ram_fault/logfile.txt
 	grep "failed assertion" $(POWER)/symbol_ram_fault/logfile.txt
 
+# sample buffer wrapper: port b capture registers clocked only in the cycle after a read; the macro
+# model moves port b's output after a port b access and holds it otherwise
+.PHONY: power-equiv-sample_ram power-equiv-sample_ram-fault
+
+$(POWER)/sample_ram_release.sv: FORCE
+	@mkdir -p $(POWER)
+	git show $(RELEASE):rtl/sample_ram.sv | sed 's/^module sample_ram (/module sample_ram_release (/' > $@
+	grep -q "^module sample_ram_release (" $@
+
+$(POWER)/sample_ram_fault.sv: rtl/sample_ram.sv
+	@mkdir -p $(POWER)
+	sed 's/\.enable      (accessed),/.enable      (rd_en),/' $< > $@
+	grep -q "\.enable      (rd_en)," $@
+
+power-equiv-sample_ram: $(POWER)/sample_ram_release.sv
+	sby -f -d $(POWER)/sample_ram_equivalent formal/power/sample_ram.sby equivalent
+	grep -q "successful proof by k-induction" $(POWER)/sample_ram_equivalent/logfile.txt
+	grep -q "^PASS " $(POWER)/sample_ram_equivalent/status
+
+# the gate takes the read itself, a cycle early
+power-equiv-sample_ram-fault: $(POWER)/sample_ram_release.sv $(POWER)/sample_ram_fault.sv
+	! sby -f -d $(POWER)/sample_ram_fault formal/power/sample_ram.sby fault
+	grep -q "^FAIL " $(POWER)/sample_ram_fault/status
+	grep "counterexample trace \[basecase\]" $(POWER)/sample_ram_fault/logfile.txt
+	grep "failed assertion" $(POWER)/sample_ram_fault/logfile.txt
+
 # sample store: each lane's sample register loaded only in the tick cycle, so the port a data holds
 # between writes; the data is compared only in a write cycle
 .PHONY: power-equiv-sample_store power-equiv-sample_store-fault

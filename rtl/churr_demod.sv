@@ -222,6 +222,8 @@ module churr_demod (
   // sample history
   sample_ram u_smp0 (
     .clk     (dclk),
+    .rst_n   (dclk_rst_n),
+    .scan_en (scan_en),
     .wr_en   (smp_wr_en),
     .wr_addr (smp_wr_addr),
     .wr_data (smp0_wr_data),
@@ -233,6 +235,8 @@ module churr_demod (
 
   sample_ram u_smp1 (
     .clk     (dclk),
+    .rst_n   (dclk_rst_n),
+    .scan_en (scan_en),
     .wr_en   (smp_wr_en),
     .wr_addr (smp_wr_addr),
     .wr_data (smp1_wr_data),

@@ -1,5 +1,7 @@
 module sample_ram (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -10,6 +12,8 @@ module sample_ram (
 );
 
   logic [31:0] read_word;
+  logic        accessed;
+  logic        capture_clk;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_ram (
     .A_CLK       (clk),
@@ -50,8 +54,25 @@ module sample_ram (
     .B_BIST_BM   (32'd0)
   );
 
+  // Port B's output only moves after a read, so the capture registers are clocked in the cycle after
+  // one. The gate is held open in reset to load them with whatever the macro shows.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accessed <= 1'b1;
+    end else begin
+      accessed <= rd_en;
+    end
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (accessed),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
   // capture at the macro pins, nothing in between
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     rd_data <= read_word;
   end
 
