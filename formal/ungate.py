@@ -56,7 +56,8 @@ for _, _, kind, _, connections in cells:
 if not gate_enable:
     fail("no latch-based clock gate found")
 
-# every user of a gated clock must be a plain flip-flop's clock pin
+# every user of a gated clock must be a flip-flop's clock pin, with or without an asynchronous reset or load
+ENABLED = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe"}
 users = {net: 0 for net in gate_enable}
 edits = {}
 for first, last, kind, parameters, connections in cells:
@@ -65,18 +66,18 @@ for first, last, kind, parameters, connections in cells:
             continue
         if port == "Y" and kind == "$and":
             continue
-        if kind != "$dff" or port != "CLK" or parameters.get("CLK_POLARITY") != "1":
+        if kind not in ENABLED or port != "CLK" or parameters.get("CLK_POLARITY") != "1":
             fail(f"gated clock {signal} drives {kind} port {port}")
         users[signal] += 1
-        edits[first] = (last, signal)
+        edits[first] = (last, signal, kind)
 
 output = []
 number = 0
 while number < len(lines):
     if number in edits:
-        last, signal = edits[number]
+        last, signal, kind = edits[number]
         block = lines[number:last]
-        block[0] = block[0].replace("cell $dff ", "cell $dffe ", 1)
+        block[0] = block[0].replace(f"cell {kind} ", f"cell {ENABLED[kind]} ", 1)
         block = [f"    connect \\CLK {clock}" if row.startswith("    connect \\CLK ") else row for row in block]
         block.insert(1, "    parameter \\EN_POLARITY 1")
         block.append(f"    connect \\EN {gate_enable[signal]}")

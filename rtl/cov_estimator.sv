@@ -86,6 +86,8 @@ module cov_estimator (
   logic [3:0]         bank_hs [FINGERS];
   logic [FINGERS-1:0] bank_enable;
   logic [FINGERS-1:0] bank_clk;
+  logic               partial_clk;
+  logic               product_clk;
 
   // chip products: squares of y0 and y1, then the cross terms
   assign operand_a[0] = pil_y0i;
@@ -115,11 +117,24 @@ module cov_estimator (
     end
   end
 
+  // finger and half-slot tags run every cycle, since cov_done_finger and cov_done_hs show them
   always_ff @(posedge clk) begin
     partial_finger <= pil_finger;
+    partial_hs <= pil_hs;
+  end
+
+  // pil_valid is the despreader's register, so it drives the gate directly. The pilot chips come from
+  // registers that the despreader loads only for pilot jobs, so the multipliers stay still between chips.
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (pil_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     partial_first <= pil_first;
     partial_last <= pil_last;
-    partial_hs <= pil_hs;
     partial_y0i <= pil_y0i;
     partial_y0q <= pil_y0q;
     partial_y1i <= pil_y1i;
@@ -127,7 +142,7 @@ module cov_estimator (
   end
 
   for (genvar m = 0; m < 8; m++) begin : g_partial
-    always_ff @(posedge clk) begin
+    always_ff @(posedge partial_clk) begin
       partial_low[m] <= operand_a[m] * $signed({1'b0, operand_b[m][3:0]});
       partial_high[m] <= operand_a[m] * $signed(operand_b[m][8:4]);
     end
@@ -145,9 +160,20 @@ module cov_estimator (
 
   always_ff @(posedge clk) begin
     product_finger <= partial_finger;
+    product_hs <= partial_hs;
+  end
+
+  // the partial products hold while idle, so the product adders do not toggle
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_first <= partial_first;
     product_last <= partial_last;
-    product_hs <= partial_hs;
     product_r00 <= $unsigned(full[0]) + $unsigned(full[1]);
     product_r11 <= $unsigned(full[2]) + $unsigned(full[3]);
     product_ar <= 19'(full[4]) + 19'(full[5]);
@@ -191,10 +217,19 @@ module cov_estimator (
   assign sum_h1i = base_h1i + 16'(product_y1i);
   assign sum_h1q = base_h1q + 16'(product_y1q);
 
+  // bank select, one cycle ahead of the product stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_enable <= '0;
+    end else begin
+      for (int f = 0; f < FINGERS; f++) begin
+        bank_enable[f] <= partial_valid && partial_finger == 4'(f);
+      end
+    end
+  end
+
   // accumulator banks, one clock gate per finger
   for (genvar f = 0; f < FINGERS; f++) begin : g_bank
-    assign bank_enable[f] = product_valid && product_finger == 4'(f);
-
     clock_gate u_bank_gate (
       .clk         (clk),
       .enable      (bank_enable[f]),
