@@ -246,6 +246,7 @@ module churr_demod (
   slot_timer u_slot_timer (
     .clk            (dclk),
     .rst_n          (dclk_rst_n),
+    .scan_en        (scan_en),
     .slot_strobe    (slot_strobe),
     .cfg_pn_load    (cfg_pn_load),
     .cfg_pn_phase   (cfg_pn_phase),

@@ -1,6 +1,7 @@
 module slot_timer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        slot_strobe,
   input  logic        cfg_pn_load,
   input  logic [14:0] cfg_pn_phase,
@@ -35,6 +36,10 @@ module slot_timer (
   logic        pn_lock;
   logic        pn_advance;
   logic        pn_step;
+  logic        tick_next;
+  logic        tick_clk;
+  logic        target_clk;
+  logic        history_clk;
 
   // strobe register, tick 0 follows the sampling edge by one cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,7 +54,6 @@ module slot_timer (
   assign tick_end = (tick_phase == 2'd3);
   assign triple_end = tick_end && (tick_carrier == 2'd2);
   assign half_end = triple_end && (ref_sample == 13'd8191);
-  assign chip_start = strobe || (triple_end && ref_sample[2:0] == 3'd7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,7 +65,23 @@ module slot_timer (
     end
   end
 
+  // a strobe or a tick end in the next cycle, as a register for the gate
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_next <= 1'b0;
+    end else begin
+      tick_next <= slot_strobe || (!strobe && tick_phase == 2'd2);
+    end
+  end
+
+  clock_gate u_tick_gate (
+    .clk         (clk),
+    .enable      (tick_next),
+    .test_enable (scan_en),
+    .gated_clk   (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_carrier <= 2'd0;
     end else if (strobe || triple_end) begin
@@ -72,7 +92,7 @@ module slot_timer (
   end
 
   // a strobe starts a new tick, so the history place moves on as well
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tick_clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_sample <= 10'd0;
     end else if (strobe || tick_end) begin
@@ -80,7 +100,7 @@ module slot_timer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tick_clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_sample <= 13'd0;
     end else if (strobe) begin
@@ -90,11 +110,20 @@ module slot_timer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tick_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_count <= 4'd0;
     end else if (strobe || half_end) begin
       half_count <= half_count + 4'd1;
+    end
+  end
+
+  // chip start, a cycle ahead: a strobe, or the last tick of a chip
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_start <= 1'b0;
+    end else begin
+      chip_start <= slot_strobe || (!strobe && tick_phase == 2'd2 && tick_carrier == 2'd2 && ref_sample[2:0] == 3'd7);
     end
   end
 
@@ -125,7 +154,15 @@ module slot_timer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // cfg_pn_load is a register of the ring interface, so it drives the gate directly
+  clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (cfg_pn_load),
+    .test_enable (scan_en),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge target_clk or negedge rst_n) begin
     if (!rst_n) begin
       pn_target <= 15'd0;
     end else if (cfg_pn_load) begin
@@ -147,7 +184,14 @@ module slot_timer (
   end
 
   // reference chips, newest in bit 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (chip_start),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
     if (!rst_n) begin
       pn_history_i <= 42'd0;
       pn_history_q <= 42'd0;
