@@ -26,3 +26,39 @@ power-equiv-cov_estimator-fault: $(POWER)/cov_estimator_release.sv
 	grep -q "^FAIL " $(POWER)/cov_estimator_fault/status
 	grep "counterexample trace \[basecase\]" $(POWER)/cov_estimator_fault/logfile.txt
 	grep "failed assertion" $(POWER)/cov_estimator_fault/logfile.txt
+
+.PHONY: power-equiv-slot_timer power-equiv-slot_timer-fault
+
+# slot timer: tick, target and history gates
+power-equiv-slot_timer: $(POWER)/slot_timer_release.sv
+	sby -f -d $(POWER)/slot_timer_equivalent formal/power/slot_timer.sby equivalent
+	grep -q "successful proof by k-induction" $(POWER)/slot_timer_equivalent/logfile.txt
+	grep -q "^PASS " $(POWER)/slot_timer_equivalent/status
+
+# the tick gate opened a cycle early
+power-equiv-slot_timer-fault: $(POWER)/slot_timer_release.sv
+	test "$$(grep -c -x '      tick_next <= slot_strobe || (!strobe && tick_phase == 2.d2);' rtl/slot_timer.sv)" = 1
+	sed "s/^      tick_next <= slot_strobe || (!strobe \&\& tick_phase == 2'd2);$$/      tick_next <= slot_strobe || (!strobe \&\& tick_phase == 2'd1);/" rtl/slot_timer.sv > $(POWER)/slot_timer_fault.sv
+	! cmp -s rtl/slot_timer.sv $(POWER)/slot_timer_fault.sv
+	! sby -f -d $(POWER)/slot_timer_fault formal/power/slot_timer.sby fault
+	grep -q "^FAIL " $(POWER)/slot_timer_fault/status
+	grep "counterexample trace \[basecase\]" $(POWER)/slot_timer_fault/logfile.txt
+	grep "failed assertion" $(POWER)/slot_timer_fault/logfile.txt
+
+.PHONY: power-equiv-despreader power-equiv-despreader-fault
+
+# despreader: sample, pilot, symbol and half-slot tag gates
+power-equiv-despreader: $(POWER)/despreader_release.sv
+	sby -f -d $(POWER)/despreader_equivalent formal/power/despreader.sby equivalent
+	grep -q "successful proof by k-induction" $(POWER)/despreader_equivalent/logfile.txt
+	grep -q "^PASS " $(POWER)/despreader_equivalent/status
+
+# the sample gate opened by the read a cycle before the data arrives
+power-equiv-despreader-fault: $(POWER)/despreader_release.sv
+	test "$$(grep -c -x '    .enable      (read_pipe\[1\]),' rtl/despreader.sv)" = 1
+	sed 's/^    .enable      (read_pipe\[1\]),$$/    .enable      (read_pipe[0]),/' rtl/despreader.sv > $(POWER)/despreader_fault.sv
+	! cmp -s rtl/despreader.sv $(POWER)/despreader_fault.sv
+	! sby -f -d $(POWER)/despreader_fault formal/power/despreader.sby fault
+	grep -q "^FAIL " $(POWER)/despreader_fault/status
+	grep "counterexample trace \[basecase\]" $(POWER)/despreader_fault/logfile.txt
+	grep "failed assertion" $(POWER)/despreader_fault/logfile.txt

@@ -264,6 +264,7 @@ module churr_demod (
   despreader u_despreader (
     .clk            (dclk),
     .rst_n          (dclk_rst_n),
+    .scan_en        (scan_en),
     .tick_phase     (tick_phase),
     .tick_carrier   (tick_carrier),
     .tick_sample    (tick_sample),

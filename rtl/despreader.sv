@@ -1,6 +1,7 @@
 module despreader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   tick_phase,
   input  logic [1:0]   tick_carrier,
   input  logic [9:0]   tick_sample,
@@ -130,6 +131,14 @@ module despreader (
   logic        done_stage;
   logic [3:0]  done_hs;
 
+  logic        boundary_next;
+  logic        pilot_next;
+  logic        symbol_next;
+  logic        half_clk;
+  logic        sample_clk;
+  logic        pilot_clk;
+  logic        symbol_clk;
+
   // a pn load stops at once, a restart begins every finger at reference sample 0
   assign clear = cfg_pn_load || finger_restart;
 
@@ -209,7 +218,6 @@ module despreader (
       finger_offset <= '0;
       finger_wait <= '0;
       finger_enable <= '0;
-      finger_hs <= '0;
     end else if (clear) begin
       finger_offset <= '0;
       finger_wait <= '0;
@@ -218,9 +226,32 @@ module despreader (
       finger_offset[fetch.finger] <= fetch.new_offset;
       finger_wait[fetch.finger] <= offset_rise;
       finger_enable[fetch.finger] <= fetch.new_enable;
-      finger_hs[fetch.finger] <= fetch.half;
     end else if (chip_start) begin
       finger_wait[fetch.finger] <= 1'b0;
+    end
+  end
+
+  // boundary of the next cycle, from the fetch stage's inputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_next <= 1'b0;
+    end else begin
+      boundary_next <= pn_locked && !clear && ref_sample == {4'd0, fetch_offset} && !finger_wait[fetch_finger];
+    end
+  end
+
+  clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (boundary_next),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finger_hs <= '0;
+    end else if (!clear && boundary) begin
+      finger_hs[fetch.finger] <= fetch.half;
     end
   end
 
@@ -280,7 +311,14 @@ module despreader (
 
   assign rd_addr = tick_sample[9:1];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (read_pipe[1]),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (read_pipe[1]) begin
       sample0 <= half_pipe[2] ? rd_data0[31:16] : rd_data0[15:0];
       sample1 <= half_pipe[2] ? rd_data1[31:16] : rd_data1[15:0];
@@ -331,7 +369,25 @@ module despreader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pilot and data jobs of the next cycle, from the last job stage but one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_next <= 1'b0;
+      symbol_next <= 1'b0;
+    end else begin
+      pilot_next <= !clear && job_valid_pipe[JOB_STAGES-2] && job_pipe[JOB_STAGES-2].chip >= 10'd464 && job_pipe[JOB_STAGES-2].chip <= 10'd559;
+      symbol_next <= (!clear && job_valid_pipe[JOB_STAGES-2]) || zero_pending != 12'd0 || boundary;
+    end
+  end
+
+  clock_gate u_pilot_gate (
+    .clk         (clk),
+    .enable      (pilot_next),
+    .test_enable (scan_en),
+    .gated_clk   (pilot_clk)
+  );
+
+  always_ff @(posedge pilot_clk) begin
     if (job_valid && job_pilot) begin
       pil_y0i <= y0i;
       pil_y0q <= y0q;
@@ -363,7 +419,15 @@ module despreader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a data job or a skipped chip may write in the next cycle
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_next),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
     if (data_write) begin
       sym_x0 <= {round_chip(y0i), round_chip(y0q)};
       sym_x1 <= {round_chip(y1i), round_chip(y1q)};

@@ -102,6 +102,7 @@ module slot_timer_miter (
     assert (u_release.pn_history_q == u_gated.pn_history_q);
     assert (u_gated.chip_start == u_release.chip_start);
     assert (u_gated.tick_next == (u_release.strobe || u_release.tick_end));
+    assert (u_release.tick_carrier != 2'd3);
   end
 
 endmodule
