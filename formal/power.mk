@@ -53,7 +53,8 @@ power-equiv-despreader: $(POWER)/despreader_release.sv
 	grep -q "successful proof by k-induction" $(POWER)/despreader_equivalent/logfile.txt
 	grep -q "^PASS " $(POWER)/despreader_equivalent/status
 
-# the sample gate opened by the read a cycle before the data arrives
+# the sample gate opened by the read a cycle before the data arrives, and the timeline gate shut on a
+# late clear
 power-equiv-despreader-fault: $(POWER)/despreader_release.sv
 	test "$$(grep -c -x '    .enable      (read_pipe\[1\]),' rtl/despreader.sv)" = 1
 	sed 's/^    .enable      (read_pipe\[1\]),$$/    .enable      (read_pipe[0]),/' rtl/despreader.sv > $(POWER)/despreader_fault.sv
@@ -62,3 +63,10 @@ power-equiv-despreader-fault: $(POWER)/despreader_release.sv
 	grep -q "^FAIL " $(POWER)/despreader_fault/status
 	grep "counterexample trace \[basecase\]" $(POWER)/despreader_fault/logfile.txt
 	grep "failed assertion" $(POWER)/despreader_fault/logfile.txt
+	test "$$(grep -c -x '      timeline_next <= clear || (pn_locked && ref_sample == {4.d0, fetch_offset});' rtl/despreader.sv)" = 1
+	sed 's/^      timeline_next <= clear || (pn_locked/      timeline_next <= (pn_locked/' rtl/despreader.sv > $(POWER)/despreader_fault.sv
+	! cmp -s rtl/despreader.sv $(POWER)/despreader_fault.sv
+	! sby -f -d $(POWER)/despreader_fault_clear formal/power/despreader.sby fault
+	grep -q "^FAIL " $(POWER)/despreader_fault_clear/status
+	grep "counterexample trace \[basecase\]" $(POWER)/despreader_fault_clear/logfile.txt
+	grep "failed assertion" $(POWER)/despreader_fault_clear/logfile.txt

@@ -131,6 +131,12 @@ module despreader (
   logic        done_stage;
   logic [3:0]  done_hs;
 
+  logic        clear_late;
+  logic        timeline_next;
+  logic        zero_next;
+  logic        timeline_clk;
+  logic        zero_clk;
+  logic        boundary_due;
   logic        boundary_next;
   logic        pilot_next;
   logic        symbol_next;
@@ -145,7 +151,7 @@ module despreader (
   // fetch finger 4c+f in cycle f of carrier c's tick, with the code of its lag in this tick
   assign offset_field = cfg_offset;
   assign fetch_finger = {tick_carrier, tick_phase};
-  assign fetch_offset = finger_offset[fetch_finger];
+  assign fetch_offset = clear_late ? 9'd0 : finger_offset[fetch_finger];
   assign raw_offset = offset_field[fetch_finger];
 
   always_comb begin
@@ -167,8 +173,8 @@ module despreader (
       fetch.valid <= pn_locked && !clear;
       fetch.finger <= fetch_finger;
       fetch.offset <= fetch_offset;
-      fetch.waiting <= finger_wait[fetch_finger];
-      fetch.enable <= finger_enable[fetch_finger];
+      fetch.waiting <= !clear_late && finger_wait[fetch_finger];
+      fetch.enable <= !clear_late && finger_enable[fetch_finger];
       fetch.new_offset <= new_offset;
       fetch.new_enable <= cfg_valid && cfg_finger_en[fetch_finger] && cfg_carrier_en[tick_carrier];
       fetch.at_offset <= (ref_sample == {4'd0, fetch_offset});
@@ -212,13 +218,34 @@ module despreader (
   assign eval_job.pn_i = boundary ? fetch.new_pn_i : fetch.pn_i;
   assign eval_job.pn_q = boundary ? fetch.new_pn_q : fetch.pn_q;
 
-  // finger timelines
+  // A clear finds the timeline and zero count gates closed unless a boundary opens them, so these banks
+  // take it a cycle late, and clear_late reads them as zero in between.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_late <= 1'b0;
+      timeline_next <= 1'b0;
+      zero_next <= 1'b0;
+    end else begin
+      clear_late <= clear;
+      timeline_next <= clear || (pn_locked && ref_sample == {4'd0, fetch_offset});
+      zero_next <= clear || boundary || boundary_due || zero_count != '0;
+    end
+  end
+
+  // finger timelines
+  clock_gate u_timeline_gate (
+    .clk         (clk),
+    .enable      (timeline_next),
+    .test_enable (scan_en),
+    .gated_clk   (timeline_clk)
+  );
+
+  always_ff @(posedge timeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       finger_offset <= '0;
       finger_wait <= '0;
       finger_enable <= '0;
-    end else if (clear) begin
+    end else if (clear || clear_late) begin
       finger_offset <= '0;
       finger_wait <= '0;
       finger_enable <= '0;
@@ -232,11 +259,13 @@ module despreader (
   end
 
   // boundary of the next cycle, from the fetch stage's inputs
+  assign boundary_due = pn_locked && !clear && ref_sample == {4'd0, fetch_offset} && (clear_late || !finger_wait[fetch_finger]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       boundary_next <= 1'b0;
     end else begin
-      boundary_next <= pn_locked && !clear && ref_sample == {4'd0, fetch_offset} && !finger_wait[fetch_finger];
+      boundary_next <= boundary_due;
     end
   end
 
@@ -266,13 +295,20 @@ module despreader (
   end
 
   for (genvar i = 0; i < 12; i++) begin : g_zero
-    assign zero_pending[i] = (zero_count[i] != 6'd0);
+    assign zero_pending[i] = !clear_late && zero_count[i] != 6'd0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_zero_gate (
+    .clk         (clk),
+    .enable      (zero_next),
+    .test_enable (scan_en),
+    .gated_clk   (zero_clk)
+  );
+
+  always_ff @(posedge zero_clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_count <= '0;
-    end else if (clear) begin
+    end else if (clear || clear_late) begin
       zero_count <= '0;
     end else begin
       if (zero_write) begin
@@ -291,6 +327,9 @@ module despreader (
       2'd2: carrier_offset = finger_offset[11:8];
       default: carrier_offset = finger_offset[3:0];
     endcase
+    if (clear_late) begin
+      carrier_offset = '0;
+    end
   end
 
   for (genvar f = 0; f < 4; f++) begin : g_hint
@@ -414,7 +453,7 @@ module despreader (
         sym_carrier <= zero_finger[3:2];
         sym_finger <= zero_finger[1:0];
         sym_hs <= finger_hs[zero_finger];
-        sym_d <= {4'd0, zero_count[zero_finger] - 6'd1};
+        sym_d <= {4'd0, (clear_late ? 6'd0 : zero_count[zero_finger]) - 6'd1};
       end
     end
   end
@@ -471,7 +510,7 @@ module despreader (
     end
   end
 
-  assign fin_en = finger_enable;
+  assign fin_en = clear_late ? 12'd0 : finger_enable;
 
   // a code bit of 1 negates, so 256 is possible and saturates to 255
   function automatic logic [8:0] saturate_chip(input logic [9:0] sum);

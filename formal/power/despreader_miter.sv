@@ -188,11 +188,11 @@ module despreader_miter (
   // invariants: every register of the release copy has its value in the gated copy
   always_comb begin
     assert (u_release.fetch == u_gated.fetch);
-    assert (u_release.finger_offset == u_gated.finger_offset);
-    assert (u_release.finger_wait == u_gated.finger_wait);
-    assert (u_release.finger_enable == u_gated.finger_enable);
+    assert (u_gated.clear_late ? u_release.finger_offset == '0 : u_release.finger_offset == u_gated.finger_offset);
+    assert (u_gated.clear_late ? u_release.finger_wait == '0 : u_release.finger_wait == u_gated.finger_wait);
+    assert (u_gated.clear_late ? u_release.finger_enable == '0 : u_release.finger_enable == u_gated.finger_enable);
     assert (u_release.finger_hs == u_gated.finger_hs);
-    assert (u_release.zero_count == u_gated.zero_count);
+    assert (u_gated.clear_late ? u_release.zero_count == '0 : u_release.zero_count == u_gated.zero_count);
     assert (u_release.pending_even == u_gated.pending_even);
     assert (u_release.pending_odd == u_gated.pending_odd);
     assert (u_release.rd_en == u_gated.rd_en);
@@ -225,6 +225,8 @@ module despreader_miter (
     assert (u_gated.boundary_next == u_release.boundary);
     assert (u_gated.pilot_next == (u_release.job_valid && u_release.job_pilot));
     assert (u_gated.symbol_next || !(u_release.data_write || u_release.zero_write));
+    assert (u_gated.timeline_next || !(u_gated.clear_late || u_release.boundary || u_release.chip_start));
+    assert (u_gated.zero_next || !(u_gated.clear_late || u_release.zero_write || u_release.boundary));
   end
 
   // offsets stay within the clamp, so the code history is never read past bit 41
