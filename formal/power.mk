@@ -29,13 +29,13 @@ power-equiv-cov_estimator-fault: $(POWER)/cov_estimator_release.sv
 
 .PHONY: power-equiv-slot_timer power-equiv-slot_timer-fault
 
-# slot timer: tick, target and history gates
+# slot timer: tick, target, code and history gates
 power-equiv-slot_timer: $(POWER)/slot_timer_release.sv
 	sby -f -d $(POWER)/slot_timer_equivalent formal/power/slot_timer.sby equivalent
 	grep -q "successful proof by k-induction" $(POWER)/slot_timer_equivalent/logfile.txt
 	grep -q "^PASS " $(POWER)/slot_timer_equivalent/status
 
-# the tick gate opened a cycle early
+# the tick gate opened a cycle early, and the code gate shut on a late load
 power-equiv-slot_timer-fault: $(POWER)/slot_timer_release.sv
 	test "$$(grep -c -x '      tick_next <= slot_strobe || (!strobe && tick_phase == 2.d2);' rtl/slot_timer.sv)" = 1
 	sed "s/^      tick_next <= slot_strobe || (!strobe \&\& tick_phase == 2'd2);$$/      tick_next <= slot_strobe || (!strobe \&\& tick_phase == 2'd1);/" rtl/slot_timer.sv > $(POWER)/slot_timer_fault.sv
@@ -44,10 +44,17 @@ power-equiv-slot_timer-fault: $(POWER)/slot_timer_release.sv
 	grep -q "^FAIL " $(POWER)/slot_timer_fault/status
 	grep "counterexample trace \[basecase\]" $(POWER)/slot_timer_fault/logfile.txt
 	grep "failed assertion" $(POWER)/slot_timer_fault/logfile.txt
+	test "$$(grep -c '^      code_next <= cfg_pn_load || (pn_stepping' rtl/slot_timer.sv)" = 1
+	sed 's/^      code_next <= cfg_pn_load || (pn_stepping/      code_next <= (pn_stepping/' rtl/slot_timer.sv > $(POWER)/slot_timer_fault.sv
+	! cmp -s rtl/slot_timer.sv $(POWER)/slot_timer_fault.sv
+	! sby -f -d $(POWER)/slot_timer_fault_load formal/power/slot_timer.sby fault
+	grep -q "^FAIL " $(POWER)/slot_timer_fault_load/status
+	grep "counterexample trace \[basecase\]" $(POWER)/slot_timer_fault_load/logfile.txt
+	grep "failed assertion" $(POWER)/slot_timer_fault_load/logfile.txt
 
 .PHONY: power-equiv-despreader power-equiv-despreader-fault
 
-# despreader: sample, pilot, symbol and half-slot tag gates
+# despreader: timeline, zero count, half-slot tag, sample, pilot and symbol gates
 power-equiv-despreader: $(POWER)/despreader_release.sv
 	sby -f -d $(POWER)/despreader_equivalent formal/power/despreader.sby equivalent
 	grep -q "successful proof by k-induction" $(POWER)/despreader_equivalent/logfile.txt

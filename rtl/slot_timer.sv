@@ -40,6 +40,12 @@ module slot_timer (
   logic        tick_clk;
   logic        target_clk;
   logic        history_clk;
+  logic        load_late;
+  logic        code_next;
+  logic        code_clk;
+  logic [14:0] index_view;
+  logic [14:0] window_i_view;
+  logic [14:0] window_q_view;
 
   // strobe register, tick 0 follows the sampling edge by one cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -127,16 +133,40 @@ module slot_timer (
     end
   end
 
-  // code generator, index 32767 is the inserted zero
-  assign pn_chip_i = (pn_index != PN_LAST) & (pn_window_i[1] ^ pn_window_i[5] ^ pn_window_i[6] ^ pn_window_i[7] ^ pn_window_i[9] ^ pn_window_i[14]);
-  assign pn_chip_q = (pn_index != PN_LAST) & (pn_window_q[2] ^ pn_window_q[3] ^ pn_window_q[4] ^ pn_window_q[8] ^ pn_window_q[9] ^ pn_window_q[10] ^ pn_window_q[11] ^ pn_window_q[14]);
+  // A load finds the code gate closed unless the generator steps, so the index and windows take it a cycle
+  // late, and load_late reads them as loaded in between.
+  assign index_view = load_late ? 15'd0 : pn_index;
+  assign window_i_view = load_late ? PN_START : pn_window_i;
+  assign window_q_view = load_late ? PN_START : pn_window_q;
 
-  assign pn_ready = pn_stepping && (pn_index == pn_target);
+  // code generator, index 32767 is the inserted zero
+  assign pn_chip_i = (index_view != PN_LAST) & (window_i_view[1] ^ window_i_view[5] ^ window_i_view[6] ^ window_i_view[7] ^ window_i_view[9] ^ window_i_view[14]);
+  assign pn_chip_q = (index_view != PN_LAST) & (window_q_view[2] ^ window_q_view[3] ^ window_q_view[4] ^ window_q_view[8] ^ window_q_view[9] ^ window_q_view[10] ^ window_q_view[11] ^ window_q_view[14]);
+
+  assign pn_ready = pn_stepping && (index_view == pn_target);
   assign pn_lock = pn_ready && strobe;
   assign pn_advance = pn_lock || (pn_locked && chip_start);
   assign pn_step = pn_advance || (pn_stepping && !pn_ready);
 
+  // a load, a late load, stepping or a chip start in the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_late <= 1'b0;
+      code_next <= 1'b0;
+    end else begin
+      load_late <= cfg_pn_load;
+      code_next <= cfg_pn_load || (pn_stepping && !pn_lock) || slot_strobe || (!strobe && tick_phase == 2'd2 && tick_carrier == 2'd2 && ref_sample[2:0] == 3'd7);
+    end
+  end
+
+  clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (code_next),
+    .test_enable (scan_en),
+    .gated_clk   (code_clk)
+  );
+
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       pn_index <= 15'd0;
       pn_window_i <= PN_START;
@@ -146,11 +176,17 @@ module slot_timer (
       pn_window_i <= PN_START;
       pn_window_q <= PN_START;
     end else if (pn_step) begin
-      pn_index <= pn_index + 15'd1;
-      if (pn_index != PN_LAST) begin
-        pn_window_i <= {pn_window_i[13:0], pn_chip_i};
-        pn_window_q <= {pn_window_q[13:0], pn_chip_q};
+      pn_index <= index_view + 15'd1;
+      pn_window_i <= window_i_view;
+      pn_window_q <= window_q_view;
+      if (index_view != PN_LAST) begin
+        pn_window_i <= {window_i_view[13:0], pn_chip_i};
+        pn_window_q <= {window_q_view[13:0], pn_chip_q};
       end
+    end else begin
+      pn_index <= index_view;
+      pn_window_i <= window_i_view;
+      pn_window_q <= window_q_view;
     end
   end
 

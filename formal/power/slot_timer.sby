@@ -5,6 +5,7 @@ fault
 [options]
 mode prove
 depth 4
+fault: depth 10
 timeout 1200
 
 [engines]

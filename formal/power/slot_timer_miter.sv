@@ -92,9 +92,9 @@ module slot_timer_miter (
     assert (u_release.tick_sample == u_gated.tick_sample);
     assert (u_release.ref_sample == u_gated.ref_sample);
     assert (u_release.half_count == u_gated.half_count);
-    assert (u_release.pn_index == u_gated.pn_index);
-    assert (u_release.pn_window_i == u_gated.pn_window_i);
-    assert (u_release.pn_window_q == u_gated.pn_window_q);
+    assert (u_gated.load_late ? u_release.pn_index == 15'd0 : u_release.pn_index == u_gated.pn_index);
+    assert (u_gated.load_late ? u_release.pn_window_i == 15'h4000 : u_release.pn_window_i == u_gated.pn_window_i);
+    assert (u_gated.load_late ? u_release.pn_window_q == 15'h4000 : u_release.pn_window_q == u_gated.pn_window_q);
     assert (u_release.pn_target == u_gated.pn_target);
     assert (u_release.pn_stepping == u_gated.pn_stepping);
     assert (u_release.pn_locked == u_gated.pn_locked);
@@ -103,6 +103,7 @@ module slot_timer_miter (
     assert (u_gated.chip_start == u_release.chip_start);
     assert (u_gated.tick_next == (u_release.strobe || u_release.tick_end));
     assert (u_release.tick_carrier != 2'd3);
+    assert (u_gated.code_next || !(u_gated.load_late || u_release.pn_step));
   end
 
 endmodule
