@@ -250,6 +250,7 @@ module churr_demod (
   slot_timer u_slot_timer (
     .clk            (dclk),
     .rst_n          (dclk_rst_n),
+    .scan_en        (scan_en),
     .slot_strobe    (slot_strobe),
     .cfg_pn_load    (cfg_pn_load),
     .cfg_pn_phase   (cfg_pn_phase),
@@ -267,6 +268,7 @@ module churr_demod (
   despreader u_despreader (
     .clk            (dclk),
     .rst_n          (dclk_rst_n),
+    .scan_en        (scan_en),
     .tick_phase     (tick_phase),
     .tick_carrier   (tick_carrier),
     .tick_sample    (tick_sample),

@@ -1,6 +1,7 @@
 module despreader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   tick_phase,
   input  logic [1:0]   tick_carrier,
   input  logic [9:0]   tick_sample,
@@ -130,13 +131,27 @@ module despreader (
   logic        done_stage;
   logic [3:0]  done_hs;
 
+  logic        clear_late;
+  logic        timeline_next;
+  logic        zero_next;
+  logic        timeline_clk;
+  logic        zero_clk;
+  logic        boundary_due;
+  logic        boundary_next;
+  logic        pilot_next;
+  logic        symbol_next;
+  logic        half_clk;
+  logic        sample_clk;
+  logic        pilot_clk;
+  logic        symbol_clk;
+
   // a pn load stops at once, a restart begins every finger at reference sample 0
   assign clear = cfg_pn_load || finger_restart;
 
   // fetch finger 4c+f in cycle f of carrier c's tick, with the code of its lag in this tick
   assign offset_field = cfg_offset;
   assign fetch_finger = {tick_carrier, tick_phase};
-  assign fetch_offset = finger_offset[fetch_finger];
+  assign fetch_offset = clear_late ? 9'd0 : finger_offset[fetch_finger];
   assign raw_offset = offset_field[fetch_finger];
 
   always_comb begin
@@ -158,8 +173,8 @@ module despreader (
       fetch.valid <= pn_locked && !clear;
       fetch.finger <= fetch_finger;
       fetch.offset <= fetch_offset;
-      fetch.waiting <= finger_wait[fetch_finger];
-      fetch.enable <= finger_enable[fetch_finger];
+      fetch.waiting <= !clear_late && finger_wait[fetch_finger];
+      fetch.enable <= !clear_late && finger_enable[fetch_finger];
       fetch.new_offset <= new_offset;
       fetch.new_enable <= cfg_valid && cfg_finger_en[fetch_finger] && cfg_carrier_en[tick_carrier];
       fetch.at_offset <= (ref_sample == {4'd0, fetch_offset});
@@ -203,14 +218,34 @@ module despreader (
   assign eval_job.pn_i = boundary ? fetch.new_pn_i : fetch.pn_i;
   assign eval_job.pn_q = boundary ? fetch.new_pn_q : fetch.pn_q;
 
-  // finger timelines
+  // A clear finds the timeline and zero count gates closed unless a boundary opens them, so these banks
+  // take it a cycle late, and clear_late reads them as zero in between.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_late <= 1'b0;
+      timeline_next <= 1'b0;
+      zero_next <= 1'b0;
+    end else begin
+      clear_late <= clear;
+      timeline_next <= clear || (pn_locked && ref_sample == {4'd0, fetch_offset});
+      zero_next <= clear || boundary || boundary_due || zero_count != '0;
+    end
+  end
+
+  // finger timelines
+  clock_gate u_timeline_gate (
+    .clk         (clk),
+    .enable      (timeline_next),
+    .test_enable (scan_en),
+    .gated_clk   (timeline_clk)
+  );
+
+  always_ff @(posedge timeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       finger_offset <= '0;
       finger_wait <= '0;
       finger_enable <= '0;
-      finger_hs <= '0;
-    end else if (clear) begin
+    end else if (clear || clear_late) begin
       finger_offset <= '0;
       finger_wait <= '0;
       finger_enable <= '0;
@@ -218,9 +253,34 @@ module despreader (
       finger_offset[fetch.finger] <= fetch.new_offset;
       finger_wait[fetch.finger] <= offset_rise;
       finger_enable[fetch.finger] <= fetch.new_enable;
-      finger_hs[fetch.finger] <= fetch.half;
     end else if (chip_start) begin
       finger_wait[fetch.finger] <= 1'b0;
+    end
+  end
+
+  // boundary of the next cycle, from the fetch stage's inputs
+  assign boundary_due = pn_locked && !clear && ref_sample == {4'd0, fetch_offset} && (clear_late || !finger_wait[fetch_finger]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_next <= 1'b0;
+    end else begin
+      boundary_next <= boundary_due;
+    end
+  end
+
+  clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (boundary_next),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finger_hs <= '0;
+    end else if (!clear && boundary) begin
+      finger_hs[fetch.finger] <= fetch.half;
     end
   end
 
@@ -235,13 +295,20 @@ module despreader (
   end
 
   for (genvar i = 0; i < 12; i++) begin : g_zero
-    assign zero_pending[i] = (zero_count[i] != 6'd0);
+    assign zero_pending[i] = !clear_late && zero_count[i] != 6'd0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_zero_gate (
+    .clk         (clk),
+    .enable      (zero_next),
+    .test_enable (scan_en),
+    .gated_clk   (zero_clk)
+  );
+
+  always_ff @(posedge zero_clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_count <= '0;
-    end else if (clear) begin
+    end else if (clear || clear_late) begin
       zero_count <= '0;
     end else begin
       if (zero_write) begin
@@ -260,6 +327,9 @@ module despreader (
       2'd2: carrier_offset = finger_offset[11:8];
       default: carrier_offset = finger_offset[3:0];
     endcase
+    if (clear_late) begin
+      carrier_offset = '0;
+    end
   end
 
   for (genvar f = 0; f < 4; f++) begin : g_hint
@@ -280,7 +350,14 @@ module despreader (
 
   assign rd_addr = tick_sample[9:1];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (read_pipe[1]),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (read_pipe[1]) begin
       sample0 <= half_pipe[2] ? rd_data0[31:16] : rd_data0[15:0];
       sample1 <= half_pipe[2] ? rd_data1[31:16] : rd_data1[15:0];
@@ -331,7 +408,25 @@ module despreader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pilot and data jobs of the next cycle, from the last job stage but one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_next <= 1'b0;
+      symbol_next <= 1'b0;
+    end else begin
+      pilot_next <= !clear && job_valid_pipe[JOB_STAGES-2] && job_pipe[JOB_STAGES-2].chip >= 10'd464 && job_pipe[JOB_STAGES-2].chip <= 10'd559;
+      symbol_next <= (!clear && job_valid_pipe[JOB_STAGES-2]) || zero_pending != 12'd0 || boundary;
+    end
+  end
+
+  clock_gate u_pilot_gate (
+    .clk         (clk),
+    .enable      (pilot_next),
+    .test_enable (scan_en),
+    .gated_clk   (pilot_clk)
+  );
+
+  always_ff @(posedge pilot_clk) begin
     if (job_valid && job_pilot) begin
       pil_y0i <= y0i;
       pil_y0q <= y0q;
@@ -358,12 +453,20 @@ module despreader (
         sym_carrier <= zero_finger[3:2];
         sym_finger <= zero_finger[1:0];
         sym_hs <= finger_hs[zero_finger];
-        sym_d <= {4'd0, zero_count[zero_finger] - 6'd1};
+        sym_d <= {4'd0, (clear_late ? 6'd0 : zero_count[zero_finger]) - 6'd1};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a data job or a skipped chip may write in the next cycle
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_next),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
     if (data_write) begin
       sym_x0 <= {round_chip(y0i), round_chip(y0q)};
       sym_x1 <= {round_chip(y1i), round_chip(y1q)};
@@ -407,7 +510,7 @@ module despreader (
     end
   end
 
-  assign fin_en = finger_enable;
+  assign fin_en = clear_late ? 12'd0 : finger_enable;
 
   // a code bit of 1 negates, so 256 is possible and saturates to 255
   function automatic logic [8:0] saturate_chip(input logic [9:0] sum);
