@@ -79,7 +79,7 @@ foreach lane {0 1} {
 
 # tree for every clock, without dummy loads, which would count against the fanout limit
 repair_clock_inverters
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_sink_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load -obstruction_aware -repair_clock_nets

@@ -65,6 +65,12 @@ set sdc constraints/churr_demod_func.sdc
 # clock tree: the kit's fanout limit of 8 binds the tree too, so leaf clusters of 8 at most
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+
+# Left to itself the tree builder made every one of its 1,812 buffers a buf_16, and the tree took about
+# 30 mW of OpenROAD's typical estimate on release 1.1's placement. A buf_4 drives a cluster of eight
+# registers within 60 um well inside the slew target, and as leaf buffer it brought that to 17 mW for
+# 0.33 ns more insertion delay (runs/power-2.rst).
+set cts_sink_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 400
