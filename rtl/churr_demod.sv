@@ -101,6 +101,7 @@ module churr_demod (
 
   logic         w_valid;
   logic [3:0]   w_finger;
+  logic [11:0]  w_enable;
   logic         w_first;
   logic [63:0]  w_data;
   logic         solve_done;
@@ -354,6 +355,7 @@ module churr_demod (
     .w_finger        (w_finger),
     .w_first         (w_first),
     .w_data          (w_data),
+    .w_enable        (w_enable),
     .solve_done      (solve_done),
     .solve_hs        (solve_hs),
     .solve_en        (solve_en)

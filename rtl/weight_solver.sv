@@ -21,6 +21,7 @@ module weight_solver (
   output logic [3:0]         w_finger,
   output logic               w_first,
   output logic [63:0]        w_data,
+  output logic [11:0]        w_enable,
   output logic               solve_done,
   output logic [3:0]         solve_hs,
   output logic [11:0]        solve_en
@@ -42,6 +43,16 @@ module weight_solver (
   logic [3:0]         gap;
   logic               start;
   logic [LAST:0]      stage_valid;
+  logic               operand_load;
+  logic               product_load;
+  logic               tag_load;
+  logic               divide_load;
+  logic               back_load;
+  logic               operand_clk;
+  logic               product_clk;
+  logic               tag_clk;
+  logic               divide_clk;
+  logic               back_clk;
   logic [3:0]         tag_finger [1:LAST];
   logic [3:0]         tag_hs [1:LAST];
 
@@ -149,7 +160,63 @@ module weight_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage enables, each registered a cycle ahead of the stages that it opens
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_load <= 1'b0;
+      product_load <= 1'b0;
+      tag_load <= 1'b0;
+      divide_load <= 1'b0;
+      back_load <= 1'b0;
+    end else begin
+      operand_load <= start || stage_valid[1] || stage_valid[2] || stage_valid[3] || stage_valid[10] || stage_valid[12];
+      product_load <= operand_load;
+      tag_load <= start || stage_valid[14:0] != '0;
+      divide_load <= stage_valid[9:1] != '0;
+      back_load <= stage_valid[14:10] != '0;
+    end
+  end
+
+  // gates by pipeline segment
+  // The stages behind these gates hold their last values between fingers instead of following the
+  // free-running pipeline, and only the values at each finger's own stage reach the weights.
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_load),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (divide_load),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (back_load),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
+
+  // finger tags
+  always_ff @(posedge tag_clk) begin
     tag_finger[1] <= cov_finger;
     tag_hs[1] <= cov_hs;
     for (int k = 2; k <= LAST; k++) begin
@@ -268,16 +335,19 @@ module weight_solver (
 
   // 18x18 multipliers as two partial products; each user adds the partials in its own sum
   for (genvar c = 0; c < 4; c++) begin : g_multiplier
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_clk) begin
       operand_a[c] <= operand_a_next[c];
       operand_b[c] <= operand_b_next[c];
+    end
+
+    always_ff @(posedge product_clk) begin
       partial_low[c] <= operand_a[c] * $signed({1'b0, operand_b[c][8:0]});
       partial_high[c] <= operand_a[c] * $signed(operand_b[c][17:9]);
     end
   end
 
   // determinant r00*r11 - a*a - b*b, cycle 2
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divide_clk) begin
     determinant <= (36'(partial_high[0]) <<< 9) + 36'(partial_low[0])
                  + (36'(partial_high[1]) <<< 9) + 36'(partial_low[1])
                  + (36'(partial_high[2]) <<< 9) + 36'(partial_low[2]);
@@ -296,8 +366,11 @@ module weight_solver (
   assign positive = !determinant[35] && determinant != 36'd0;
   assign divisor = 16'({determinant[33:0], 16'd0} >> (msb + 6'd1));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divide_clk) begin
     divide_dn[0] <= divisor;
+  end
+
+  always_ff @(posedge tag_clk) begin
     tag_msb[4] <= msb;
     tag_positive[4] <= positive;
   end
@@ -310,10 +383,13 @@ module weight_solver (
   assign first_r = first_difference[16] ? {first_remainder, 1'b0} : first_difference[15:0];
   assign second_difference = {first_r, 1'b0} - {1'b0, divide_dn[0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge divide_clk) begin
     divide_dn[1] <= divide_dn[0];
     divide_q[1] <= {!first_difference[16], !second_difference[16], 12'd0};
     divide_r[1] <= second_difference[16] ? {first_r[14:0], 1'b0} : second_difference[15:0];
+  end
+
+  always_ff @(posedge tag_clk) begin
     tag_special[5] <= divide_dn[0] == 16'h8000;
   end
 
@@ -333,7 +409,7 @@ module weight_solver (
       quotient[14-2*j] = !difference_second[16];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge divide_clk) begin
       divide_dn[j] <= divide_dn[j-1];
       divide_q[j] <= quotient;
       divide_r[j] <= difference_second[16] ? {remainder_first[14:0], 1'b0} : difference_second[15:0];
@@ -344,9 +420,7 @@ module weight_solver (
   assign last_bit = {divide_r[DIVIDE_STAGES], 1'b0} >= {1'b0, divide_dn[DIVIDE_STAGES]};
   assign reciprocal_next = tag_special[11] ? 17'h10000 : {1'b0, 1'b1, divide_q[DIVIDE_STAGES], last_bit};
 
-  always_ff @(posedge clk) begin
-    reciprocal <= reciprocal_next;
-    reciprocal_late <= reciprocal;
+  always_ff @(posedge tag_clk) begin
     for (int k = 5; k <= LAST; k++) begin
       tag_msb[k] <= tag_msb[k-1];
       tag_positive[k] <= tag_positive[k-1];
@@ -354,6 +428,11 @@ module weight_solver (
     for (int k = 6; k <= 11; k++) begin
       tag_special[k] <= tag_special[k-1];
     end
+  end
+
+  always_ff @(posedge back_clk) begin
+    reciprocal <= reciprocal_next;
+    reciprocal_late <= reciprocal;
   end
 
   // channel terms g0 and g1, cycles 4 to 6
@@ -365,9 +444,12 @@ module weight_solver (
   );
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       channel_sum[c] <= (stage_valid[4] ? 34'd0 : channel_sum[c])
                       + (34'(partial_high[c]) <<< 9) + 34'(partial_low[c]);
+    end
+
+    always_ff @(posedge back_clk) begin
       channel_late[c] <= channel_hold[c][16:0];
     end
 
@@ -385,7 +467,7 @@ module weight_solver (
   );
 
   // decoded a cycle ahead from the stage before, since tag_msb moves every cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge back_clk) begin
     round_bit <= 52'd1 << (tag_msb[14] + 6'd7);
   end
 
@@ -395,7 +477,7 @@ module weight_solver (
       high_high[c] <= partial_high[c];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge back_clk) begin
       total[c] <= (52'(high_high[c]) <<< 26) + (52'(high_low[c]) <<< 17)
                 + (52'(partial_high[c]) <<< 9) + 52'(partial_low[c]) + $signed(round_bit);
     end
@@ -434,6 +516,7 @@ module weight_solver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_valid <= 1'b0;
+      w_enable <= 12'd0;
       w_first <= 1'b0;
       solve_done <= 1'b0;
       output_open <= 1'b0;
@@ -441,6 +524,7 @@ module weight_solver (
       solve_hs <= 4'd0;
     end else begin
       w_valid <= stage_valid[LAST];
+      w_enable <= stage_valid[LAST] ? 12'd1 << tag_finger[LAST] : 12'd0;
       w_first <= stage_valid[LAST] && output_new;
       solve_done <= stage_valid[LAST] && output_complete;
       if (stage_valid[LAST]) begin
