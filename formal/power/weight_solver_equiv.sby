@@ -1,0 +1,33 @@
+[tasks]
+equivalent
+fault
+
+[options]
+equivalent: mode prove
+fault: mode bmc
+equivalent: depth 2
+fault: depth 8
+timeout 1200
+
+[engines]
+smtbmc z3
+
+[script]
+read_slang --top weight_solver_equiv weight_solver.sv weight_solver_release.sv clock_gate.sv sg13g2_slgcp_1.sv weight_solver_equiv.sv
+prep -top weight_solver_equiv
+memory_map
+opt_clean
+select -assert-none t:$mem t:$mem_v2
+write_rtlil gated.il
+exec -expect-return 0 -- python3 ungate.py clk gated.il ungated.il
+design -reset
+read_rtlil ungated.il
+
+[files]
+weight_solver_release.sv build/formal/power/weight_solver_release.sv
+rtl/clock_gate.sv
+tb/sg13g2_slgcp_1.sv
+formal/power/weight_solver_equiv.sv
+formal/ungate.py
+equivalent: weight_solver.sv rtl/weight_solver.sv
+fault: weight_solver.sv build/formal/power/weight_solver_fault.sv
