@@ -13,6 +13,9 @@ smtbmc z3
 [script]
 read_slang --top weight_solver_miter weight_solver.sv mutant.sv clock_gate.sv sg13g2_slgcp_1.sv weight_solver_miter.sv
 prep -top weight_solver_miter
+memory_map
+opt_clean
+select -assert-none t:$mem t:$mem_v2
 write_rtlil gated.il
 exec -expect-return 0 -- python3 ungate.py clk gated.il ungated.il
 design -reset
