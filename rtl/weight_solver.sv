@@ -19,6 +19,7 @@ module weight_solver (
   input  logic [3:0]         cov_hs,
   output logic               w_valid,
   output logic [3:0]         w_finger,
+  output logic [11:0]        w_enable,
   output logic               w_first,
   output logic [63:0]        w_data,
   output logic               solve_done,
@@ -434,6 +435,7 @@ module weight_solver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_valid <= 1'b0;
+      w_enable <= 12'd0;
       w_first <= 1'b0;
       solve_done <= 1'b0;
       output_open <= 1'b0;
@@ -441,6 +443,7 @@ module weight_solver (
       solve_hs <= 4'd0;
     end else begin
       w_valid <= stage_valid[LAST];
+      w_enable <= stage_valid[LAST] ? 12'd1 << tag_finger[LAST] : 12'd0;
       w_first <= stage_valid[LAST] && output_new;
       solve_done <= stage_valid[LAST] && output_complete;
       if (stage_valid[LAST]) begin
