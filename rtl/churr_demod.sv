@@ -101,6 +101,7 @@ module churr_demod (
 
   logic         w_valid;
   logic [3:0]   w_finger;
+  logic [11:0]  w_enable;
   logic         w_first;
   logic [63:0]  w_data;
   logic         solve_done;
@@ -352,6 +353,7 @@ module churr_demod (
     .cov_hs          (cov_hs),
     .w_valid         (w_valid),
     .w_finger        (w_finger),
+    .w_enable        (w_enable),
     .w_first         (w_first),
     .w_data          (w_data),
     .solve_done      (solve_done),
@@ -455,8 +457,10 @@ module churr_demod (
   ) u_combiner (
     .clk               (dclk),
     .rst_n             (dclk_rst_n),
+    .scan_en           (scan_en),
     .w_valid           (w_valid),
     .w_finger          (w_finger),
+    .w_enable          (w_enable),
     .w_first           (w_first),
     .w_data            (w_data),
     .solve_done        (solve_done),

@@ -3,8 +3,10 @@ module combiner #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         w_valid,
   input  logic [3:0]   w_finger,
+  input  logic [11:0]  w_enable,
   input  logic         w_first,
   input  logic [63:0]  w_data,
   input  logic         solve_done,
@@ -55,6 +57,7 @@ module combiner #(
 
   logic [11:0][63:0] weight;
   logic [63:0]       weight_word;
+  logic [11:0]       weight_clk;
 
   logic        wfirst;
   logic        last_valid;
@@ -118,6 +121,14 @@ module combiner #(
   logic [32*COMBINER_CMULS-1:0] operand_w;
   logic [1:0]   operand_carrier;
   logic [1:0]   pass;
+  logic [1:0]   pass_next;
+  logic         operand_enable;
+  logic         operand_clk;
+  logic         held_clk;
+  logic         product_enable;
+  logic         product_clk;
+  logic         sum_enable;
+  logic         sum_clk;
 
   logic signed [23:0] partial_ii [COMBINER_CMULS];
   logic signed [23:0] partial_qq [COMBINER_CMULS];
@@ -136,21 +147,34 @@ module combiner #(
 
   chip_t [SKID-1:0] skid;
   logic [2:0]   skid_count;
+  logic [2:0]   skid_count_next;
   logic         out_free;
+  logic         out_valid_next;
+  logic         skid_enable;
+  logic         skid_clk;
 
   assign wfirst = w_valid & w_first;
 
-  // weight registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight <= '0;
-    end else begin
-      for (int f = 0; f < 12; f++) begin
-        if (w_valid && w_finger == 4'(f)) begin
-          weight[f] <= w_data;
-        end
+  // weight registers, one clock gate per finger
+  for (genvar f = 0; f < 12; f++) begin : g_weight
+    logic [63:0] bank;
+
+    clock_gate u_weight_gate (
+      .clk         (clk),
+      .enable      (w_enable[f]),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk[f])
+    );
+
+    always_ff @(posedge weight_clk[f] or negedge rst_n) begin
+      if (!rst_n) begin
+        bank <= '0;
+      end else if (w_valid && w_finger == 4'(f)) begin
+        bank <= w_data;
       end
     end
+
+    assign weight[f] = bank;
   end
 
   // burst requests, chip limits 512 ahead of the first chip, mod 12,800
@@ -429,23 +453,83 @@ module combiner #(
     end
   end
 
+  // operand and pipeline gates, each enable a register set a cycle ahead. The
+  // operands load exactly when operand_enable is high, and every later stage
+  // opens in the cycle after the stage before it loaded.
+  always_comb begin
+    if (tag_valid[2]) begin
+      pass_next = '0;
+    end else if (pass != 2'(PASSES - 1)) begin
+      pass_next = pass + 2'd1;
+    end else begin
+      pass_next = pass;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_enable <= 1'b1;
+      product_enable <= 1'b0;
+      sum_enable <= 1'b0;
+    end else begin
+      operand_enable <= tag_valid[1] || pass_next != 2'(PASSES - 1);
+      product_enable <= operand_enable;
+      sum_enable <= product_enable;
+    end
+  end
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (tag_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  // operands
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_x <= '0;
       operand_w <= '0;
-      held <= '0;
-      operand_carrier <= '0;
       pass <= '0;
     end else if (tag_valid[2]) begin
       operand_x <= x_first;
       operand_w <= w_first_pass;
-      held <= masked;
-      operand_carrier <= tag_carrier[2];
       pass <= '0;
     end else if (pass != 2'(PASSES - 1)) begin
       operand_x <= x_next;
       operand_w <= w_next;
       pass <= pass + 2'd1;
+    end
+  end
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+      operand_carrier <= '0;
+    end else if (tag_valid[2]) begin
+      held <= masked;
+      operand_carrier <= tag_carrier[2];
     end
   end
 
@@ -461,7 +545,7 @@ module combiner #(
     assign w_i = operand_w[32*m +: 16];
     assign w_q = operand_w[32*m+16 +: 16];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge product_clk or negedge rst_n) begin
       if (!rst_n) begin
         partial_ii[m] <= '0;
         partial_qq[m] <= '0;
@@ -487,7 +571,7 @@ module combiner #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_re <= '0;
       sum_im <= '0;
@@ -518,6 +602,9 @@ module combiner #(
     logic signed [27:0] acc_re;
     logic signed [27:0] acc_im;
     logic               accumulate;
+    logic               accumulate_ahead;
+    logic               accumulate_enable;
+    logic               accumulate_clk;
 
     always_comb begin
       accumulate = 1'b0;
@@ -526,7 +613,30 @@ module combiner #(
       end
     end
 
+    // the accumulator loads with tag_valid[5] to tag_valid[PASSES + 3], one stage ahead here
+    always_comb begin
+      accumulate_ahead = 1'b0;
+      for (int j = 4; j <= PASSES + 2; j++) begin
+        accumulate_ahead = accumulate_ahead || tag_valid[j];
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulate_enable <= 1'b0;
+      end else begin
+        accumulate_enable <= accumulate_ahead;
+      end
+    end
+
+    clock_gate u_accumulate_gate (
+      .clk         (clk),
+      .enable      (accumulate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (accumulate_clk)
+    );
+
+    always_ff @(posedge accumulate_clk or negedge rst_n) begin
       if (!rst_n) begin
         acc_re <= '0;
         acc_im <= '0;
@@ -570,6 +680,21 @@ module combiner #(
   // output register with a skid buffer behind it
   assign out_free = !out_valid || out_ready;
 
+  always_comb begin
+    out_valid_next = out_valid;
+    skid_count_next = skid_count;
+    if (out_free) begin
+      if (skid_count != 3'd0) begin
+        out_valid_next = 1'b1;
+        skid_count_next = skid_count - 3'd1 + 3'(result_valid);
+      end else begin
+        out_valid_next = result_valid;
+      end
+    end else if (result_valid) begin
+      skid_count_next = skid_count + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -577,11 +702,43 @@ module combiner #(
       out_carrier <= '0;
       out_i <= '0;
       out_q <= '0;
-      skid <= '0;
       skid_count <= '0;
+    end else begin
+      out_valid <= out_valid_next;
+      skid_count <= skid_count_next;
+      if (out_free) begin
+        if (skid_count != 3'd0) begin
+          {out_first, out_carrier, out_i, out_q} <= skid[0];
+        end else begin
+          {out_first, out_carrier, out_i, out_q} <= result;
+        end
+      end
+    end
+  end
+
+  // The skid buffer moves only while it holds a chip or takes one behind a
+  // full output register. Both are known a cycle ahead except for out_ready in
+  // that cycle, so the enable assumes it low.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_enable <= 1'b0;
+    end else begin
+      skid_enable <= out_valid_next && (skid_count_next != 3'd0 || tag_valid[LATENCY-2]);
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_enable),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid <= '0;
     end else if (out_free) begin
       if (skid_count != 3'd0) begin
-        {out_first, out_carrier, out_i, out_q} <= skid[0];
         for (int s = 0; s < SKID; s++) begin
           if (s == int'(skid_count) - 1) begin
             skid[s] <= result;
@@ -589,11 +746,6 @@ module combiner #(
             skid[s] <= skid[s+1];
           end
         end
-        skid_count <= skid_count - 3'd1 + 3'(result_valid);
-        out_valid <= 1'b1;
-      end else begin
-        {out_first, out_carrier, out_i, out_q} <= result;
-        out_valid <= result_valid;
       end
     end else if (result_valid) begin
       for (int s = 0; s < SKID; s++) begin
@@ -601,7 +753,6 @@ module combiner #(
           skid[s] <= result;
         end
       end
-      skid_count <= skid_count + 3'd1;
     end
   end
 
