@@ -359,9 +359,9 @@ module churr_demod (
     .cov_hs          (cov_hs),
     .w_valid         (w_valid),
     .w_finger        (w_finger),
+    .w_enable        (w_enable),
     .w_first         (w_first),
     .w_data          (w_data),
-    .w_enable        (w_enable),
     .solve_done      (solve_done),
     .solve_hs        (solve_hs),
     .solve_en        (solve_en)
@@ -476,8 +476,10 @@ module churr_demod (
   ) u_combiner (
     .clk               (dclk),
     .rst_n             (dclk_rst_n),
+    .scan_en           (scan_en),
     .w_valid           (w_valid),
     .w_finger          (w_finger),
+    .w_enable          (w_enable),
     .w_first           (w_first),
     .w_data            (w_data),
     .solve_done        (solve_done),
