@@ -115,7 +115,7 @@ eco-gds: $(FINAL_STAGE)
 		-- klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/$(FINAL).def -rd top_name=$(DESIGN_TOP) \
 		-rd gds_file=$(BUILD)/$(FINAL).gds -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)"
 
-include flow/views.mk flow/chip.mk formal/mutants.mk
+include flow/views.mk flow/chip.mk formal/mutants.mk formal/power.mk scripts/duty.mk
 
 # the whole sign-off: every stage to the layout stream, the sign-off command and the project's own checks,
 # all of them run past a failure, which then fails the target; the own checks read sign-off's export of the
