@@ -288,11 +288,28 @@ sram-hold-fault:
 	! $(PYTHON) scripts/timing_checks.py sram --database $(CHECKS)/missing.odb > $(CHECKS)/sram_hold_missing.log 2>&1
 	grep "SRAM HOLD FAIL: no database" $(CHECKS)/sram_hold_missing.log
 
+# each clock gate's enable straight from a flip-flop in the synthesized netlist; the ring interface's two
+# gates of release 1.0 take one gate of logic, which the rclk and dclk periods leave far inside their setup
+GATE_ALLOW = --allow "u_ring_if/u_shadow_gate/u_cell=enable is the request synchronizer's output against its seen flag, one xor2" \
+	--allow "u_ring_if/u_snapshot_gate/u_cell=enable is the rclk handshake's idle state, one nand2"
+gate-enables:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/gate_enables.py $(BUILD)/1_synth.v $(GATE_ALLOW) --table $(CHECKS)/gate_enables.tsv
+
+# the same netlist without the two allowances must fail, and so must a missing netlist
+gate-enables-fault:
+	@mkdir -p $(CHECKS)
+	! $(PYTHON) scripts/gate_enables.py $(BUILD)/1_synth.v > $(CHECKS)/gate_enables_fault.log 2>&1
+	grep "miss: u_ring_if/u_shadow_gate/u_cell: enable u_ring_if/transfer comes from sg13g2_xor2_1" $(CHECKS)/gate_enables_fault.log
+	grep "GATE ENABLE FAIL: 2 of" $(CHECKS)/gate_enables_fault.log
+	! $(PYTHON) scripts/gate_enables.py $(CHECKS)/missing.v > $(CHECKS)/gate_enables_missing.log 2>&1
+	grep "GATE ENABLE FAIL: no netlist" $(CHECKS)/gate_enables_missing.log
+
 # every own check, and every fault run; make -k runs them all past a failure
 .PHONY: own-checks own-checks-fault
-own-checks: scan-shift reset-x solve-bound accumulate-check utilization clock-report lane-report sram-hold
+own-checks: scan-shift reset-x solve-bound accumulate-check utilization clock-report lane-report sram-hold gate-enables
 own-checks-fault: scan-shift-fault reset-x-fault solve-bound-fault accumulate-check-fault utilization-fault \
-	clock-report-fault lane-report-fault sram-hold-fault
+	clock-report-fault lane-report-fault sram-hold-fault gate-enables-fault
 
 # picture of the signed-off layout for the repository's front page
 layout-image: eco-gds
