@@ -60,7 +60,7 @@ GDS_LAYOUTS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 
 cts: place
 	@$(STAGE) cts --build $(BUILD) --outputs 6_cts.odb \
-		--inputs $(BUILD)/place.stamp flow/cts.tcl flow/clocks.tcl $(ROUTE_COMMON) -- $(OPENROAD) flow/cts.tcl
+		--inputs $(BUILD)/place.stamp flow/cts.tcl flow/clocks.tcl flow/gates.tcl $(ROUTE_COMMON) -- $(OPENROAD) flow/cts.tcl
 
 balance: cts
 	@$(STAGE) balance --build $(BUILD) --outputs 6_balance.odb \

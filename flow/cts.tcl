@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/repair.tcl
 source flow/clocks.tcl
+source flow/gates.tcl
 
 load_stage $build/5_place.odb
 read_constraints
@@ -79,11 +80,21 @@ foreach lane {0 1} {
 
 # tree for every clock, without dummy loads, which would count against the fanout limit
 repair_clock_inverters
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_buffer $cts_sink_buffer \
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load -obstruction_aware -repair_clock_nets
 report_cts
+
+# gated branches of the tree builder replaced by clusters under the gate
+set gate_span [expr {round($cts_cluster_diameter * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        lassign [rebuild_gated_tree $inst $cts_cluster_size $gate_span $cts_sink_buffer $gate_branch_buffer $cts_root_buffer] removed registers levels
+        utl::report "[$inst getName]: $registers registers, $levels levels in place of $removed buffers"
+    }
+}
+global_connect
 
 # The tree builder hangs up to 32 cluster buffers on the root of a small tree (the lanes, the gated
 # branches), over the fanout limit; such loads are split by location into groups under buffers of their own.
@@ -189,6 +200,10 @@ foreach net [$block getNets] {
     utl::report [format "%s: slew %.3f ns, %d loads in %d groups" [$net getName] $worst [llength $loads] [llength $groups]]
 }
 utl::report "$slew_count buffers on clock nets wider than their slew allows"
+estimate_parasitics -placement
+
+# gates up the tree, ahead of the free registers by their branch's delay
+raise_gates dclk $cts_cluster_size $gate_reach
 estimate_parasitics -placement
 
 # dclk subtrees whose registers come early are delayed towards the latest register
