@@ -90,6 +90,10 @@ module combiner_miter (
     .stat_overrun      (stat_overrun[1])
   );
 
+  // Assumptions, all listed: rst_n low with scan_en high in the first cycle and rst_n high after it,
+  // w_enable equal to the decode of w_valid and w_finger (asserted in the weight solver's own miter),
+  // and the shared products below with their hold rule. scan_en is free after the first cycle.
+
   // first cycle
   logic starting = 1'b1;
 
@@ -188,10 +192,50 @@ module combiner_miter (
     assert (u_release.queue_count != 2'd3);
   end
 
-  // gate enables cover every load
+  // gate enables against the loads that they allow
   always_comb begin
-    assert (u_gated.operand_enable || !(u_gated.tag_valid[2] || u_gated.pass != 2'd1));
+    assert (u_gated.operand_enable == (u_gated.tag_valid[2] || u_gated.pass != 2'd1));
+    assert (u_gated.g_passes.accumulate_enable == u_gated.tag_valid[5]);
+    assert (u_gated.skid_enable == (u_gated.out_valid && (u_gated.skid_count != 3'd0 || u_gated.tag_valid[6])));
     assert (u_gated.skid_count == 3'd0 || u_gated.out_valid);
+  end
+
+  // The products of both copies are cut points in this proof: one free value per product, shared
+  // by the two copies, since their operands are equal in every cycle (asserted above). A product
+  // is assumed to hold whenever its operands held, which every multiplier does, and reset leaves
+  // zero operands and zero products.
+  logic [191:0] operand_last;
+  logic [191:0] operand_before;
+  logic [383:0] product_last;
+  logic [383:0] product;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      product[96*m +: 96] = {u_release.partial_ii[m], u_release.partial_qq[m], u_release.partial_iq[m], u_release.partial_qi[m]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_last <= {u_release.operand_x, u_release.operand_w};
+    operand_before <= operand_last;
+    product_last <= product;
+  end
+
+  always_comb begin
+    if (operand_last == operand_before) begin
+      assume (product == product_last);
+    end
+  end
+
+  // closed product and sum gates hold what the free-running stages would load again
+  always_comb begin
+    if (!starting && !u_gated.product_enable) begin
+      assert ({u_release.operand_x, u_release.operand_w} == operand_last);
+    end
+    if (!u_gated.sum_enable) begin
+      assert (u_release.sum_re == u_release.pass_re);
+      assert (u_release.sum_im == u_release.pass_im);
+    end
   end
 
 endmodule
