@@ -189,7 +189,7 @@ POWER_FORMAL := $(POWER)
 POWER_RELEASE := $(RELEASE)
 
 
-.PHONY: power-equiv-weight_solver power-equiv-weight_solver-fault
+.PHONY: power-equiv-weight_solver power-equiv-weight_solver-fault power-ungate-fault
 
 # weight solver
 $(POWER_FORMAL)/weight_solver_release.sv:
@@ -203,7 +203,16 @@ power-equiv-weight_solver: $(POWER_FORMAL)/weight_solver_release.sv
 	grep -q "successful proof by k-induction" $(POWER_FORMAL)/weight_solver_equivalent/logfile.txt
 	grep -q "^PASS " $(POWER_FORMAL)/weight_solver_equivalent/status
 
-# the operand gate opened by the product stage's enable, a cycle late for every operand load
+# without the memory mapping the tag and divider arrays stay memories on their gated clocks, which
+# ungate.py must refuse
+power-ungate-fault: $(POWER_FORMAL)/weight_solver_release.sv
+	! sby -f -d $(POWER_FORMAL)/weight_solver_unmapped formal/power/weight_solver_equiv.sby unmapped
+	grep -q "^ERROR" $(POWER_FORMAL)/weight_solver_unmapped/status
+	grep "still on gated clock" $(POWER_FORMAL)/weight_solver_unmapped/model/design.log
+	grep -q "UNGATE FAIL: .* still on a gated clock after the rewrite" $(POWER_FORMAL)/weight_solver_unmapped/model/design.log
+
+# the operand gate opened by the product stage's enable, a cycle late for every operand load, then the
+# product gate opened by the operand stage's enable, a cycle early, which the cut products must not hide
 power-equiv-weight_solver-fault: $(POWER_FORMAL)/weight_solver_release.sv
 	sed "s/.enable      (operand_load),/.enable      (product_load),/" rtl/weight_solver.sv > $(POWER_FORMAL)/weight_solver_fault.sv
 	test "$$(diff rtl/weight_solver.sv $(POWER_FORMAL)/weight_solver_fault.sv | grep -c '^>')" = 1
@@ -211,6 +220,12 @@ power-equiv-weight_solver-fault: $(POWER_FORMAL)/weight_solver_release.sv
 	grep -q "^FAIL " $(POWER_FORMAL)/weight_solver_fault/status
 	grep "counterexample trace: " $(POWER_FORMAL)/weight_solver_fault/logfile.txt
 	grep "failed assertion" $(POWER_FORMAL)/weight_solver_fault/logfile.txt
+	sed "s/^    .enable      (product_load),$$/    .enable      (operand_load),/" rtl/weight_solver.sv > $(POWER_FORMAL)/weight_solver_fault.sv
+	test "$$(diff rtl/weight_solver.sv $(POWER_FORMAL)/weight_solver_fault.sv | grep -c '^>')" = 1
+	! sby -f -d $(POWER_FORMAL)/weight_solver_fault_product formal/power/weight_solver_equiv.sby fault
+	grep -q "^FAIL " $(POWER_FORMAL)/weight_solver_fault_product/status
+	grep "counterexample trace: " $(POWER_FORMAL)/weight_solver_fault_product/logfile.txt
+	grep "failed assertion" $(POWER_FORMAL)/weight_solver_fault_product/logfile.txt
 
 
 .PHONY: power-equiv-combiner power-equiv-combiner-bounded power-equiv-combiner-fault
@@ -232,7 +247,8 @@ power-equiv-combiner-bounded: $(POWER_FORMAL)/combiner_release.sv
 	sby -f -d $(POWER_FORMAL)/combiner_bounded formal/power/combiner_equiv.sby bounded
 	grep -q "^PASS " $(POWER_FORMAL)/combiner_bounded/status
 
-# every weight bank gated by finger 0's enable, so a write to any other finger is lost
+# every weight bank gated by finger 0's enable, so a write to any other finger is lost, then the product
+# gate opened a cycle late, which the cut products must not hide
 power-equiv-combiner-fault: $(POWER_FORMAL)/combiner_release.sv
 	sed 's/^      \.enable      (w_enable\[f\]),$$/      .enable      (w_enable[0]),/' rtl/combiner.sv > $(POWER_FORMAL)/combiner_fault.sv
 	test "$$(diff rtl/combiner.sv $(POWER_FORMAL)/combiner_fault.sv | grep -c '^>')" = 1
@@ -240,3 +256,9 @@ power-equiv-combiner-fault: $(POWER_FORMAL)/combiner_release.sv
 	grep -q "^FAIL " $(POWER_FORMAL)/combiner_fault/status
 	grep "counterexample trace \[basecase\]" $(POWER_FORMAL)/combiner_fault/logfile.txt
 	grep "failed assertion" $(POWER_FORMAL)/combiner_fault/logfile.txt
+	sed 's/^    \.enable      (product_enable),$$/    .enable      (sum_enable),/' rtl/combiner.sv > $(POWER_FORMAL)/combiner_fault.sv
+	test "$$(diff rtl/combiner.sv $(POWER_FORMAL)/combiner_fault.sv | grep -c '^>')" = 1
+	! sby -f -d $(POWER_FORMAL)/combiner_fault_product formal/power/combiner_equiv.sby fault
+	grep -q "^FAIL " $(POWER_FORMAL)/combiner_fault_product/status
+	grep "counterexample trace \[basecase\]" $(POWER_FORMAL)/combiner_fault_product/logfile.txt
+	grep "failed assertion" $(POWER_FORMAL)/combiner_fault_product/logfile.txt

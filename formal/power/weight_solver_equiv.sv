@@ -104,6 +104,13 @@ module weight_solver_equiv (
     end
   end
 
+  // The eight products of each copy are cut points in this proof: one free value per product,
+  // shared by the two copies. A gated product register loads only in the cycles where the operands
+  // of both copies are asserted equal below, so it loads the same value as the release copy would.
+  //
+  // Assumptions, all listed: scan_en low in every cycle, rst_n low in the first cycle (free after
+  // it), w_data and w_finger equal in the first cycle, and the shared products above.
+
   // outputs in every cycle
   always_comb begin
     assert (cov_finger[0] == cov_finger[1]);
