@@ -91,3 +91,8 @@ reason = "status copy, held by the core from the acknowledge to the next request
 [[goal]]
 figure = "bench_max_solve_cycles"
 max = 96
+
+# the project's own power target on the workload at the typical corner, a fifth below release 1.1
+[[goal]]
+figure = "power_mw"
+max = 50.5
