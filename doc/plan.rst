@@ -268,6 +268,38 @@ Global routes move the arrivals (on signoff-4's database the registers spread ov
 0.4 ns estimated at placement), so the same balancing and the SRAM leads are redone in a stage of their own
 on the first global routes, timed with the global-route wire model below.
 
+Clock gates sit in the units, each a ``clock_gate`` (``sg13g2_slgcp_1``) in front of a bank of registers,
+with its enable taken straight from a register and its test enable on ``scan_en``, so that shift clocks
+every flip-flop. The tree builder clusters a gate with the registers around it and gives its branch an
+H-tree of ``sg13g2_buf_16``, three or four levels for 48 registers. The flow therefore builds each gated
+branch itself: its registers in clusters of at most 8 within 60 um under an ``sg13g2_buf_4``, the clusters
+in groups of 8 under ``sg13g2_buf_8``, and one ``sg13g2_buf_16`` beside the gate, since the gate cell is
+weak. Each gate then moves up the tree onto the latest net within 600 um that has room under the fanout
+limit and leads the free registers by the branch's own delay, and the balancing that follows delays
+whatever comes early. A closed gate so stops its whole branch.
+
+====================  =====  =========  ==========================================================
+unit                  gates  registers  banks behind a gate (enable register)
+====================  =====  =========  ==========================================================
+``u_combiner``        18     1,630      twelve weight banks (``w_enable``), operands, held samples,
+                                        products, pass sums, accumulator, skid buffer
+``u_weight_solver``   9      1,981      operands, products, tags, divider, back stages, and the four
+                                        gates of release 1.0 (fingers, hold, high part, output)
+``u_cov_estimator``   14     2,346      twelve accumulator banks (``bank_enable``), partial products
+                                        (``pil_valid``), products (``partial_valid``)
+``u_symbol_store``    12     576        each carrier's four queue entries (``tail_select``)
+``u_sym_*``           6      384        read data capture registers (``accessed``)
+``u_smp0``, ``u_smp1``  2      64         read data capture registers (``accessed``)
+``u_despreader``      6      352        timelines, zero counts, half-slot counts, samples, pilot
+                                        and symbol outputs
+``u_slot_timer``      4      173        tick counts, PN history, PN index and window, PN target
+``u_ring_if``         2      333        configuration snapshot (``rclk``) and shadows
+====================  =====  =========  ==========================================================
+
+Of the 9,206 flip-flops, 7,839 sit behind the 73 gates. Only the ring interface's two gates of release 1.0
+take an enable through one gate of logic (an ``xor2`` and a ``nand2``); ``make gate-enables`` checks the
+others in the synthesized netlist.
+
 Each lane's capture registers are kept off the lane tree while it is built. The lane then gets a branch of its
 own on the tree, about two stages ahead of its other registers: an ``sg13g2_buf_8``, two ``sg13g2_buf_4``
 for the nine rising-edge registers and one ``sg13g2_inv_4`` for the eight falling-edge ones, so that both
@@ -325,4 +357,42 @@ lane clock tree                skew at most 0.5 ns across the lane's flip-flops
 weight solve                   at most 96 cycles from the latest finger's last pilot sample write
 combine                        under 5,000 busy cycles for a three-carrier half-slot
 static IR drop                 at most 3% on VDD and on VSS
+workload power                 at most 50.5 mW at the typical corner (the project's own target, a fifth
+                               below release 1.1's 63.1 mW)
 =============================  ==========================================================================
+
+Power
+-----
+
+Run power-1 measured release 1.1 on the workload at the typical corner: 63.1 mW, of which the clock tree
+takes 28.4 mW (19.1 in its 910 ``sg13g2_buf_16`` leaf buffers) and the flip-flops 29.5, almost all of it
+clock-pin power. Logic takes 3.8 mW and the SRAMs 1.5 mW. 6,250 of the 9,141 flip-flops were clocked in
+every cycle, while the combiner works in 4% of the cycles and the weight solver in 0.2%. A flip-flop that
+stops costs about 5.3 uW less: its own 3.2 uW (29.5 mW over 9,141) and its share of the leaf buffers,
+2.1 uW. The measures below are ordered by the saving expected from that figure, the registers they stop
+and the duty measured by ``make duty``.
+
+=================================  ========  ================================================================
+measure                            expected  reason
+=================================  ========  ================================================================
+combiner gates                     8.6 mW    1,696 registers stop in 96% of the cycles
+weight solver gates                7.6 mW    1,430 registers stop in 99.8% of the cycles
+symbol store and SRAM capture      4.6 mW    576 queue registers stop in 75% of the cycles and 448 capture
+gates                                        registers in 90 to 96%
+despreader and slot timer gates    2.3 mW    about 490 registers stop in 75 to 99.9% of the cycles
+covariance estimator gates         2.0 mW    374 partial and product registers stop in 99% of the cycles
+gated branches built by the flow   1.0 mW    buf_4 leaves and one buffer per gate in place of the tree
+                                             builder's buf_16 H-trees under the existing gates; the trunk
+                                             above a gate still toggles
+SRAM enables and still pins        0.3 mW    the enables were already per access; about 20 pin changes per
+                                             idle cycle stop, against 1.5 mW for all eight macros
+operand isolation                  0.3 mW    the operands of the multipliers were already held by their
+                                             enables; the gated operand and product registers hold the rest
+power recovery on the routed       0.3 mW    not done: logic takes 3.8 mW, and downsizing on paths with
+database                                     slack would save a tenth of it at most
+=================================  ========  ================================================================
+
+The gates and their enable registers cost about 0.3 mW, so about 26 mW is expected in all, well below the
+target. The gated branches lengthen the tree, and the budget of 2.7 ns of insertion delay binds them:
+with ``sg13g2_buf_4`` leaves everywhere the ungated tree came 0.33 ns later on release 1.1's placement, so
+the tree builder keeps its own leaves for the free registers.
