@@ -136,3 +136,21 @@ views-abstract-fault:
 	grep -E "^miss: pin \S+ on TopMetal2 at the \w+ edge, planned on Metal3" $(VIEW_LOGS)/abstract_fault.log
 	! $(VIEW_ABSTRACT_CHECK) --lef $(VIEW_LOGS)/missing.lef > $(VIEW_LOGS)/abstract_missing.log 2>&1
 	grep "ABSTRACT FAIL: no file" $(VIEW_LOGS)/abstract_missing.log
+
+# the abstract against release 1.1's, which the chip floorplan holds: the outline and every pin's name, layer
+# and rectangles must be unchanged; a pin moved by one track must fail
+RELEASE_LEF ?= build/release/$(DESIGN_TOP).lef
+.PHONY: views-lef-compare views-lef-compare-fault
+views-lef-compare:
+	@mkdir -p $(VIEW_LOGS)
+	$(PYTHON) scripts/compare_lef.py $(RELEASE_LEF) $(VIEWS)/$(DESIGN_TOP).lef | tee $(VIEW_LOGS)/lef_compare.log
+
+views-lef-compare-fault:
+	@mkdir -p $(VIEW_LOGS)
+	awk '/^  PIN out_valid$$/ {pin=1} pin && /^ *RECT / && !done {$$2 = sprintf("%.3f", $$2 + 0.48); $$4 = sprintf("%.3f", $$4 + 0.48); done=1} {print}' \
+		$(VIEWS)/$(DESIGN_TOP).lef > $(VIEW_LOGS)/moved_out_valid.lef
+	! $(PYTHON) scripts/compare_lef.py $(RELEASE_LEF) $(VIEW_LOGS)/moved_out_valid.lef > $(VIEW_LOGS)/lef_compare_fault.log 2>&1
+	grep "miss: pin out_valid: shapes differ" $(VIEW_LOGS)/lef_compare_fault.log
+	! $(PYTHON) scripts/compare_lef.py $(VIEW_LOGS)/missing.lef $(VIEWS)/$(DESIGN_TOP).lef > $(VIEW_LOGS)/lef_compare_missing.log 2>&1
+	grep "LEF COMPARE FAIL: no file" $(VIEW_LOGS)/lef_compare_missing.log
+
