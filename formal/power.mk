@@ -262,3 +262,11 @@ power-equiv-combiner-fault: $(POWER_FORMAL)/combiner_release.sv
 	grep -q "^FAIL " $(POWER_FORMAL)/combiner_fault_product/status
 	grep "counterexample trace \[basecase\]" $(POWER_FORMAL)/combiner_fault_product/logfile.txt
 	grep "failed assertion" $(POWER_FORMAL)/combiner_fault_product/logfile.txt
+
+# every unit changed for power, and every fault case
+.PHONY: power-equiv power-equiv-fault
+power-equiv: power-equiv-combiner power-equiv-weight_solver power-equiv-cov_estimator power-equiv-despreader \
+	power-equiv-slot_timer power-equiv-symbol_store power-equiv-symbol_ram power-equiv-sample_ram power-equiv-sample_store
+power-equiv-fault: power-equiv-combiner-fault power-equiv-weight_solver-fault power-equiv-cov_estimator-fault \
+	power-equiv-despreader-fault power-equiv-slot_timer-fault power-equiv-symbol_store-fault power-equiv-symbol_ram-fault \
+	power-equiv-sample_ram-fault power-equiv-sample_store-fault power-ungate-fault
