@@ -5,8 +5,9 @@ FORMAL := build/formal
 MUTANT_FILES := $(FORMAL)/mutants
 
 .PHONY: proofs proofs-fault proof-output-mask proof-ram-en4 proof-output-mask-fault proof-ram-en4-fault
+.PHONY: proof-entry-gate-c2e3 proof-pn-history-q7 proof-entry-gate-c2e3-fault proof-pn-history-q7-fault
 
-proofs: proof-output-mask proof-ram-en4
+proofs: proof-output-mask proof-ram-en4 proof-entry-gate-c2e3 proof-pn-history-q7
 
 # weight_solver with output_mask never reset
 proof-output-mask:
@@ -22,8 +23,28 @@ proof-ram-en4:
 	grep -q "successful proof by k-induction" $(FORMAL)/symbol_store_en_equivalent/logfile.txt
 	grep -q "^PASS " $(FORMAL)/symbol_store_en_equivalent/status
 
+# symbol_store with the test enable of carrier 2's entry 3 gate stuck at 1; scan_en stays a free input
+proof-entry-gate-c2e3:
+	$(PYTHON) formal/mutate.py entry_gate_c2e3_test_stuck_1 $(MUTANT_FILES)/entry_gate_c2e3_test_stuck_1.sv
+	sby -f -d $(FORMAL)/symbol_store_entry_gate_equivalent formal/symbol_store_entry_gate.sby equivalent
+	grep -q "successful proof by k-induction" $(FORMAL)/symbol_store_entry_gate_equivalent/logfile.txt
+	grep -q "^PASS " $(FORMAL)/symbol_store_entry_gate_equivalent/status
+
+# slot_timer with bit 7 of pn_history_q inverted on the hold path. It is not equivalent: a chip start
+# without a chip advance (any strobe before the PN lock) changes pn_history_q, so the full miter must
+# fail. What is proved is that every other output is unchanged and that pn_history_q is unchanged in
+# every bit shifted in since the last PN lock while the code is locked.
+proof-pn-history-q7:
+	$(PYTHON) formal/mutate.py pn_history_q7_hold_inverted $(MUTANT_FILES)/pn_history_q7_hold_inverted.sv
+	! sby -f -d $(FORMAL)/slot_timer_history_equivalent formal/slot_timer_history.sby equivalent
+	grep -q "^FAIL " $(FORMAL)/slot_timer_history_equivalent/status
+	grep "counterexample trace \[basecase\]" $(FORMAL)/slot_timer_history_equivalent/logfile.txt
+	sby -f -d $(FORMAL)/slot_timer_history_locked formal/slot_timer_history.sby locked
+	grep -q "successful proof by k-induction" $(FORMAL)/slot_timer_history_locked/logfile.txt
+	grep -q "^PASS " $(FORMAL)/slot_timer_history_locked/status
+
 # the same miters must fail, with a counterexample, on mutants that are not equivalent
-proofs-fault: proof-output-mask-fault proof-ram-en4-fault
+proofs-fault: proof-output-mask-fault proof-ram-en4-fault proof-entry-gate-c2e3-fault proof-pn-history-q7-fault
 
 # solve_done never reset
 proof-output-mask-fault:
@@ -40,3 +61,19 @@ proof-ram-en4-fault:
 	grep -q "^FAIL " $(FORMAL)/symbol_store_en_fault/status
 	grep "counterexample trace \[basecase\]" $(FORMAL)/symbol_store_en_fault/logfile.txt
 	grep "failed assertion" $(FORMAL)/symbol_store_en_fault/logfile.txt
+
+# the enable of carrier 2's entry 3 gate stuck at 0
+proof-entry-gate-c2e3-fault:
+	$(PYTHON) formal/mutate.py entry_gate_c2e3_enable_stuck_0 $(MUTANT_FILES)/entry_gate_c2e3_enable_stuck_0.sv
+	! sby -f -d $(FORMAL)/symbol_store_entry_gate_fault formal/symbol_store_entry_gate.sby fault
+	grep -q "^FAIL " $(FORMAL)/symbol_store_entry_gate_fault/status
+	grep "counterexample trace \[basecase\]" $(FORMAL)/symbol_store_entry_gate_fault/logfile.txt
+	grep "failed assertion" $(FORMAL)/symbol_store_entry_gate_fault/logfile.txt
+
+# bit 7 of pn_history_q inverted on the shift path, which changes the chips since the lock
+proof-pn-history-q7-fault:
+	$(PYTHON) formal/mutate.py pn_history_q7_shift_inverted $(MUTANT_FILES)/pn_history_q7_shift_inverted.sv
+	! sby -f -d $(FORMAL)/slot_timer_history_fault formal/slot_timer_history.sby fault
+	grep -q "^FAIL " $(FORMAL)/slot_timer_history_fault/status
+	grep "counterexample trace \[basecase\]" $(FORMAL)/slot_timer_history_fault/logfile.txt
+	grep "failed assertion" $(FORMAL)/slot_timer_history_fault/logfile.txt

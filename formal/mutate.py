@@ -26,6 +26,28 @@ MUTATIONS = {
         "      assign ram_en[2*c+a] = reading | pop;",
         "      assign ram_en[2*c+a] = (2*c+a == 4) ? pop : reading | pop;",
     ),
+    "pn_history_q7_hold_inverted": (
+        "rtl/slot_timer.sv", "slot_timer",
+        "    end else if (pn_advance && !cfg_pn_load) begin",
+        "    end else if (!(pn_advance && !cfg_pn_load)) begin\n"
+        "      pn_history_q[7] <= !pn_history_q[7];\n"
+        "    end else begin",
+    ),
+    "pn_history_q7_shift_inverted": (
+        "rtl/slot_timer.sv", "slot_timer",
+        "      pn_history_q <= {pn_history_q[40:0], pn_chip_q};",
+        "      pn_history_q <= {pn_history_q[40:0], pn_chip_q} ^ 42'h80;",
+    ),
+    "entry_gate_c2e3_test_stuck_1": (
+        "rtl/symbol_store.sv", "symbol_store",
+        "        .test_enable (scan_en),",
+        "        .test_enable ((c == 2 && e == 3) ? 1'b1 : scan_en),",
+    ),
+    "entry_gate_c2e3_enable_stuck_0": (
+        "rtl/symbol_store.sv", "symbol_store",
+        "        .enable      (tail_select[e]),",
+        "        .enable      ((c == 2 && e == 3) ? 1'b0 : tail_select[e]),",
+    ),
 }
 
 
@@ -65,5 +87,5 @@ lines[heads[0]] = header.sub(f"module {module}_mutant", lines[heads[0]])
 output = Path(args.output)
 output.parent.mkdir(parents=True, exist_ok=True)
 output.write_text("\n".join(lines))
-print(f"{args.mutation}: {source}:{hits[0] + 1} '{before.strip()}' -> "
-      f"'{after.strip() if after else 'removed'}', module {module}_mutant in {output}")
+shown = " ".join(row.strip() for row in after.split("\n")) if after else "removed"
+print(f"{args.mutation}: {source}:{hits[0] + 1} '{before.strip()}' -> '{shown}', module {module}_mutant in {output}")
