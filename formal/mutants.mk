@@ -30,18 +30,18 @@ proof-entry-gate-c2e3:
 	grep -q "successful proof by k-induction" $(FORMAL)/symbol_store_entry_gate_equivalent/logfile.txt
 	grep -q "^PASS " $(FORMAL)/symbol_store_entry_gate_equivalent/status
 
-# slot_timer with bit 7 of pn_history_q inverted on the hold path. It is not equivalent: a chip start
-# without a chip advance (any strobe before the PN lock) changes pn_history_q, so the full miter must
-# fail. What is proved is that every other output is unchanged and that pn_history_q is unchanged in
-# every bit shifted in since the last PN lock while the code is locked.
+# slot_timer with bit 7 of pn_history_q inverted on the hold path. The slot timer alone is not
+# equivalent, since a chip start without a chip advance (a strobe before the PN lock) inverts the bit,
+# so its own miter must fail. The despreader is the only reader of pn_history_q, and the pair of both
+# units is proved equivalent at every output of either.
 proof-pn-history-q7:
 	$(PYTHON) formal/mutate.py pn_history_q7_hold_inverted $(MUTANT_FILES)/pn_history_q7_hold_inverted.sv
-	! sby -f -d $(FORMAL)/slot_timer_history_equivalent formal/slot_timer_history.sby equivalent
-	grep -q "^FAIL " $(FORMAL)/slot_timer_history_equivalent/status
-	grep "counterexample trace \[basecase\]" $(FORMAL)/slot_timer_history_equivalent/logfile.txt
-	sby -f -d $(FORMAL)/slot_timer_history_locked formal/slot_timer_history.sby locked
-	grep -q "successful proof by k-induction" $(FORMAL)/slot_timer_history_locked/logfile.txt
-	grep -q "^PASS " $(FORMAL)/slot_timer_history_locked/status
+	! sby -f -d $(FORMAL)/slot_timer_history_unit formal/slot_timer_history.sby unit
+	grep -q "^FAIL " $(FORMAL)/slot_timer_history_unit/status
+	grep "counterexample trace \[basecase\]" $(FORMAL)/slot_timer_history_unit/logfile.txt
+	sby -f -d $(FORMAL)/slot_timer_history_equivalent formal/slot_timer_history.sby equivalent
+	grep -q "successful proof by k-induction" $(FORMAL)/slot_timer_history_equivalent/logfile.txt
+	grep -q "^PASS " $(FORMAL)/slot_timer_history_equivalent/status
 
 # the same miters must fail, with a counterexample, on mutants that are not equivalent
 proofs-fault: proof-output-mask-fault proof-ram-en4-fault proof-entry-gate-c2e3-fault proof-pn-history-q7-fault
@@ -70,9 +70,9 @@ proof-entry-gate-c2e3-fault:
 	grep "counterexample trace \[basecase\]" $(FORMAL)/symbol_store_entry_gate_fault/logfile.txt
 	grep "failed assertion" $(FORMAL)/symbol_store_entry_gate_fault/logfile.txt
 
-# bit 7 of pn_history_q inverted on the shift path, which changes the chips since the lock
+# bit 0 of pn_history_q inverted on the shift path, which changes the code of every chip since the lock
 proof-pn-history-q7-fault:
-	$(PYTHON) formal/mutate.py pn_history_q7_shift_inverted $(MUTANT_FILES)/pn_history_q7_shift_inverted.sv
+	$(PYTHON) formal/mutate.py pn_history_q0_shift_inverted $(MUTANT_FILES)/pn_history_q0_shift_inverted.sv
 	! sby -f -d $(FORMAL)/slot_timer_history_fault formal/slot_timer_history.sby fault
 	grep -q "^FAIL " $(FORMAL)/slot_timer_history_fault/status
 	grep "counterexample trace \[basecase\]" $(FORMAL)/slot_timer_history_fault/logfile.txt

@@ -33,10 +33,10 @@ MUTATIONS = {
         "      pn_history_q[7] <= !pn_history_q[7];\n"
         "    end else begin",
     ),
-    "pn_history_q7_shift_inverted": (
+    "pn_history_q0_shift_inverted": (
         "rtl/slot_timer.sv", "slot_timer",
         "      pn_history_q <= {pn_history_q[40:0], pn_chip_q};",
-        "      pn_history_q <= {pn_history_q[40:0], pn_chip_q} ^ 42'h80;",
+        "      pn_history_q <= {pn_history_q[40:0], !pn_chip_q};",
     ),
     "entry_gate_c2e3_test_stuck_1": (
         "rtl/symbol_store.sv", "symbol_store",

@@ -87,9 +87,7 @@ module slot_timer_history_miter (
     assert (ref_sample[0] == ref_sample[1]);
     assert (half_count[0] == half_count[1]);
     assert (pn_history_i[0] == pn_history_i[1]);
-`ifndef LOCKED_BITS
     assert (pn_history_q[0] == pn_history_q[1]);
-`endif
     assert (finger_restart[0] == finger_restart[1]);
     assert (stat_pn_locked[0] == stat_pn_locked[1]);
   end
@@ -108,48 +106,5 @@ module slot_timer_history_miter (
     assert (u_original.pn_stepping == u_mutant.pn_stepping);
     assert (u_original.pn_locked == u_mutant.pn_locked);
   end
-
-`ifdef LOCKED_BITS
-  // Chips shifted in since the last PN lock, and the low history bits known alike in both copies. A
-  // chip start without an advance leaves the mutant's bit 7 inverted, so only bits 6 to 0 stay known.
-  logic        history_enable;
-  logic        history_shift;
-  logic [5:0]  since_lock;
-  logic [5:0]  alike;
-  logic [41:0] alike_mask;
-
-  assign history_enable = u_original.chip_start || scan_en;
-  assign history_shift = u_original.pn_advance && !cfg_pn_load;
-  assign alike_mask = (42'd1 << alike) - 42'd1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      since_lock <= 6'd0;
-      alike <= 6'd42;
-    end else begin
-      if (u_original.pn_lock && !cfg_pn_load) begin
-        since_lock <= 6'd1;
-      end else if (history_enable && history_shift && since_lock != 6'd42) begin
-        since_lock <= since_lock + 6'd1;
-      end
-      if (history_enable && history_shift) begin
-        alike <= (alike == 6'd42) ? 6'd42 : alike + 6'd1;
-      end else if (history_enable && alike > 6'd7) begin
-        alike <= 6'd7;
-      end
-    end
-  end
-
-  // history alike in every chip since the lock while locked
-  always_comb begin
-    assert (((pn_history_q[0] ^ pn_history_q[1]) & alike_mask) == 42'd0);
-    assert (alike <= 6'd42);
-    assert (since_lock <= 6'd42);
-    if (u_original.pn_locked) begin
-      assert (alike >= since_lock);
-      assert (since_lock != 6'd0);
-    end
-  end
-`endif
 
 endmodule

@@ -12,7 +12,8 @@ timeout 1200
 smtbmc yices
 
 [script]
-read_slang --top symbol_store_entry_gate_miter symbol_store.sv mutant.sv clock_gate.sv sg13g2_slgcp_1.sv symbol_store_entry_gate_miter.sv
+equivalent: read_slang --top symbol_store_entry_gate_miter symbol_store.sv mutant.sv clock_gate.sv sg13g2_slgcp_1.sv symbol_store_entry_gate_miter.sv
+fault: read_slang -D OUTPUTS_ONLY --top symbol_store_entry_gate_miter symbol_store.sv mutant.sv clock_gate.sv sg13g2_slgcp_1.sv symbol_store_entry_gate_miter.sv
 # the unit's own queue overflow checks are dropped from both copies, so overflowing inputs are covered too
 select -set queue_checks t:$check a:src=*symbol_store.sv:* a:src=*mutant.sv:* %u %i
 select -assert-count 6 @queue_checks

@@ -124,6 +124,8 @@ module symbol_store_entry_gate_miter (
     assert (ram_wmask[0] == ram_wmask[1]);
   end
 
+  // The fault case keeps only the outputs above, so that its counterexample must reach an output.
+`ifndef OUTPUTS_ONLY
   // invariants: every register alike in both copies, and tail_select one-hot at tail
   always_comb begin
     assert (u_original.done_wait == u_mutant.done_wait);
@@ -131,6 +133,7 @@ module symbol_store_entry_gate_miter (
     assert (u_original.read_carrier_d1 == u_mutant.read_carrier_d1);
     assert (u_original.read_carrier_d2 == u_mutant.read_carrier_d2);
   end
+`endif
 
   for (genvar c = 0; c < 3; c++) begin : g_carrier
     logic same_queue;
@@ -157,11 +160,13 @@ module symbol_store_entry_gate_miter (
       end
     end
 
+`ifndef OUTPUTS_ONLY
     always_comb begin
       assert (same_queue);
       assert (same_entries);
       assert (u_original.g_carrier[c].tail_select == 4'b0001 << u_original.g_carrier[c].tail);
     end
+`endif
   end
 
 endmodule
