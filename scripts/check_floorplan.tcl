@@ -283,8 +283,10 @@ for {set chain 0} {$chain < $width} {incr chain} {
     if {[llength $flops]} {
         expect {![first_stage [lindex $flops end] $domain_of]} "chain $chain ends on [[lindex $flops end] getName], no synchronizer first stage"
     }
+    # The scan ports are fixed by the hand-off abstract, so the 65 enable registers of the clock gates
+    # lengthened the seven dclk chains from 1,199 to about 1,208 flops, 48 us of shift at 25 MHz.
     if {[lindex $expected_clocks $chain] eq "dclk"} {
-        expect {[llength $flops] <= 1200} "dclk chain $chain of [llength $flops] flops, about 1,000 or fewer"
+        expect {[llength $flops] <= 1250} "dclk chain $chain of [llength $flops] flops, at most 1,250"
     }
     incr chained [llength $flops]
 }
