@@ -135,9 +135,9 @@ u_rclk_reset                 3              0.002       3              0.002    
 
 The gates took 18.1 mW out of the clock tree and 20.7 mW out of the flip-flops. The tree has 5,011 buffers
 against 1,878, most of them in the gated branches, which stand still while their gate is closed. The
-combiner and the solver fell from 8.7 and 7.3 mW to 1.9 and 0.6 mW, more than the plan's 8.6 and 7.6 mW
-for both, since their branches of the tree stop with them. The estimator's remaining 3.0 mW is its free
-product path and its share of the tree above the bank gates. Logic power is unchanged at 3.7 mW: the
+combiner's and the solver's own cells fell from 8.7 and 7.3 mW to 1.9 and 0.6 mW; their branches of the
+tree, which stop with them, are counted in the tree's line. The estimator keeps 3.0 mW in its own cells,
+which this run does not break down further. Logic power is unchanged at 3.7 mW: the
 multipliers' operands were already held, so operand isolation saved nothing measurable, and the SRAMs saved
 0.19 mW. The power recovery by downsizing on the routed database, which the plan judged at 0.3 mW at most,
 was not run.
