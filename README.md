@@ -18,6 +18,18 @@ than 0.1 ns better. Run chip-4 took them into a chip floorplan and passes both m
 
 ![routed layout, Metal2 to Metal5](runs/layout.png)
 
+**Release 1.2: in progress, not signed off.** Release 1.2 cuts the workload's power at the typical corner
+to at most 50.5 mW, the project's own target, with the same function, outline, pins and timing margins.
+Release 1.1 stays the released design: check out commit 2ed762d to rebuild it (`make eco-gds` rebuilds its
+database to the same sha256, run power-1). The head of the repository holds the clock-gated design:
+73 clock gates with registered enables (55 of them new) put 7,839 of the 9,206 flip-flops behind a gate,
+each changed unit is proved equal to its release 1.1 copy at every output by k-induction, and the flow
+builds the gated branches of the tree itself. Its first routed database (run power-2, commit cbc1929)
+reads 24.173 mW against release 1.1's 63.138 mW (run power-1), but misses the dclk insertion delay (2.896
+ns against 2.7), the project's setup target (0.092 ns against 0.2) and the clock-pin slew on one pin
+(165.83 ps against 150); its ECO rounds, a full sign-off, the views and the chip have not yet run.
+runs/power-1.rst and runs/power-2.rst give the breakdowns, and the plan's Power section the measures.
+
 ## Targets and results
 
 The RTL was frozen at commit 0b4153e and changed once after, in a2ecbae, from a global-route report
@@ -55,6 +67,7 @@ release 1.1, the chip floorplan and sign-off's worst paths, and runs/proofs-1.rs
 | static IR drop | 3% | 0.091% worst (1.10 mV; grid fed over all its top straps) | signoff-6 |
 | DRC, LVS and antenna | clean | 0 DRC violations, LVS clean, no antenna net over | signoff-6 |
 | power on the workload, typical corner | (figure) | 63.1 mW | signoff-6 |
+| power on the workload, typical corner (release 1.2) | at most 50.5 mW (project target) | 24.173 mW, not signed off | power-2 |
 
 The cell count is far above the 32,000 placed cells first estimated. SG13G2 has no full-adder cell, so the sixteen combiner
 multipliers, the four solver multipliers and the covariance products take several gates per adder bit. The
@@ -103,6 +116,14 @@ failing on a model with one optimistic arc. `make chip` takes the abstract and t
 floorplan and times the chip-level paths; `make chip-fault` shows it failing on a moved pin and on a
 constraint naming a missing port. The integration notes (doc/integration.rst) describe both.
 
+`make power-equiv` proves each unit changed for power equal to its release 1.1 copy, read from the
+repository's history at commit 2ed762d, and `make power-equiv-fault` shows each proof failing on a wrong
+gate enable. `make duty` measures each unit's duty, every clock gate's enable and the SRAM pins' idle
+toggling over the workload run; `make gate-enables` checks in the synthesized netlist that every gate's
+enable comes straight from a register; `python3 scripts/power_breakdown.py` prints sign-off's power by
+class and by unit; `make views-lef-compare RELEASE_LEF=FILE` holds a new abstract to release 1.1's outline
+and pins.
+
 `.ci/run` is the test command: it checks the locked limits, runs the bench and the mutants through
 `signoff`, the flow through placement, `signoff run --early` on the placed database, the floorplan and
 scan check with its fault run, and the mutant proofs (`make proofs`) with their fault runs. `python3 model/make_cases.py` rewrites the bench's cases, and `--check`
@@ -112,6 +133,20 @@ compares them with the committed ones.
 
 ## Open items
 
+- Release 1.2 (head of the repository, run power-2): dclk insertion delay 2.896 ns over the plan's 2.7 ns,
+  setup in `func` at the slow corner 0.092 ns under the project's 0.2 ns target, and one clock pin at
+  165.83 ps over 150 ps at the typical corner, on the routed database before its ECO rounds. The gated
+  branches start from the tree's leaves where no earlier net lies within reach, which sets the insertion
+  delay. No full sign-off, DRC, LVS, views or chip run of the gated design has been made.
+- Sign-off's mutant draw over all modules stands at 25 of 30 on the gated RTL, one under its bar, and is a
+  `tool:` row of `signoff/pending`: sign-off's own proof reports a symbol store entry gate's test enable
+  stuck at 1 as not equivalent and leaves a slot timer hold-path mutant undecided, while the project's proofs
+  (`make proofs`) show both equivalent at every output. A new control survivor in the combiner's skid write
+  needs a bench case, and the bench is locked for this release.
+- The gating's 65 enable registers lengthen the seven dclk scan chains to about 1,208 flip-flops, since the
+  scan ports are fixed by the abstract; the floorplan check allows 1,250.
+- The ring interface's two release gates take their enable through one gate of logic (an `xor2` and a
+  `nand2`); `make gate-enables` lists them by name.
 - Five mutants survive, each listed in `signoff/pending` with the argument why no port shows it. The weight
   solver's unreset `output_mask` is proved equivalent by k-induction. For `ram_en[4]` stuck at 1 the proof
   covers the symbol store and its buffer, and the step into the combiner stays an argument, since a miter
