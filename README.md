@@ -147,10 +147,12 @@ compares them with the committed ones.
   scan ports are fixed by the abstract; the floorplan check allows 1,250.
 - The ring interface's two release gates take their enable through one gate of logic (an `xor2` and a
   `nand2`); `make gate-enables` lists them by name.
-- Five mutants survive, each listed in `signoff/pending` with the argument why no port shows it. The weight
-  solver's unreset `output_mask` is proved equivalent by k-induction. For `ram_en[4]` stuck at 1 the proof
-  covers the symbol store and its buffer, and the step into the combiner stays an argument, since a miter
-  with the combiner did not close. The other three arguments rest on reading the RTL (runs/proofs-1.rst).
+- Eight mutants survive the bench on the gated RTL (five on release 1.1), each listed in `signoff/pending`
+  with its proof or argument. The weight solver's unreset `output_mask`, the slot timer's history hold path
+  and a symbol store entry gate's test enable stuck at 1 are proved equivalent by k-induction. For `ram_en[4]`
+  stuck at 1 the proof covers the symbol store and its buffer, and the step into the combiner stays an
+  argument. Two more rest on reading the RTL (runs/proofs-1.rst), and the combiner's skid write needs a
+  bench case.
 - The timing models' input arcs are scalars at the edge of the hand-off driving cell, and the models carry
   no power or noise figures.
 - The u_sym_c1a1 SRAM clock leads its earliest capture register by only 0.024 ns (required: ahead).
