@@ -99,6 +99,10 @@ chip's share.
 
 The block takes 63.1 mW on the workload at the typical corner (signoff-6), about 53 mA from ``VDD`` at 1.20 V:
 50.3 mW internal, 12.8 mW switching and 0.02 mW leakage, of which 28.4 mW is in the clock network.
+This is the figure to count on: it belongs to release 1.1, the signed-off database, and run power-1
+measured the same database again at 63.138 mW. The clock-gated design of release 1.2 read 24.2 mW on its
+first routed database (run power-2), but it is not signed off, and its tree and timing will still change,
+so its figure is not yet one the chip can budget with.
 
 Clocks
 ------
