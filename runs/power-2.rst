@@ -8,6 +8,10 @@ inputs to those stages are the same). Sign-off's timing and power groups then ra
 stage=9_final -j 6``, run sig12a), and the project's own checks on its export. The ECO rounds on it were
 still running when this record was written, and no full sign-off, DRC or LVS of the gated design has run.
 
+The routed database after its kept ECO round, Metal2 to Metal5 (``make layout-image BUILD=build/flow12``):
+
+.. image:: power-2.png
+
 What changed
 ------------
 
