@@ -3,10 +3,12 @@ power-2: the clock-gated design
 
 Run power-2 is the first full build of the clock-gated design: ``make eco-gds BUILD=build/flow12
 THREADS=8`` on the RTL and flow of commit cbc1929 (synthesis to placement ran on commit 092ca68, whose
-inputs to those stages are the same). Sign-off's timing and power groups then ran on the routed database
-``9_final`` (``signoff run signoff/churr_demod.toml --only power,timing -D build=build/flow12 -D
-stage=9_final -j 6``, run sig12a), and the project's own checks on its export. The ECO rounds on it were
-still running when this record was written, and no full sign-off, DRC or LVS of the gated design has run.
+inputs to those stages are the same). Its ECO rounds kept round 1 (round 2 read setup TNS worse and was dropped), so ``10_eco`` is round 1's
+database. Sign-off then ran every check but the decks and the mutants on it (``signoff run
+signoff/churr_demod.toml -D build=build/flow12 -D stage=10_eco --only ...``, run sig12b, 25 checks), the
+decks in a run of their own (sig12c), and the project's own checks on its export. The mutants ran on the
+RTL (run sig-mut, below). Sign-off's timing and power groups had also read the routed database before the
+ECO (run sig12a).
 
 The routed database after its kept ECO round, Metal2 to Metal5 (``make layout-image BUILD=build/flow12``):
 
@@ -91,32 +93,32 @@ on release 1.1's placement, cut the tree's share of OpenROAD's typical estimate 
 Power
 -----
 
-Sign-off's power check reads 24.173 mW on the workload at the typical corner, against 63.138 mW in run
-power-1 and the target of 50.5 mW. Both tables are printed by ``python3 scripts/power_breakdown.py
-power-1=FOLDER power-2=FOLDER``.
+Sign-off's power check reads 24.239 mW on the workload at the typical corner (run sig12b), against
+63.138 mW in run power-1 and the target of 50.5 mW; before the ECO it read 24.173 mW. Both tables are
+printed by ``python3 scripts/power_breakdown.py power-1=FOLDER power-2=FOLDER``.
 
 ======================  =======  =======  =======
 class (mW)              power-1  power-2  change 
 ======================  =======  =======  =======
-power_mw                63.138   24.173   -38.964
-clock_power_mw          28.417   10.344   -18.073
-sequential_power_mw     29.463   8.811    -20.651
-combinational_power_mw  3.768    3.715    -0.053 
+power_mw                63.138   24.239   -38.899
+clock_power_mw          28.417   10.405   -18.012
+sequential_power_mw     29.463   8.812    -20.651
+combinational_power_mw  3.768    3.719    -0.049 
 macro_power_mw          1.490    1.303    -0.187 
-internal_power_mw       50.268   17.601   -32.667
-switching_power_mw      12.848   6.549    -6.298 
+internal_power_mw       50.268   17.665   -32.602
+switching_power_mw      12.848   6.551    -6.297 
 leakage_power_mw        0.023    0.023    +0.001 
 ======================  =======  =======  =======
 
 ===========================  =============  ==========  =============  ==========  =======
 unit                         power-1 cells  power-1 mW  power-2 cells  power-2 mW  change 
 ===========================  =============  ==========  =============  ==========  =======
-clock tree                   1,878          28.344      5,011          10.064      -18.280
-u_combiner                   23,978         8.728       23,089         1.924       -6.804 
-u_weight_solver              28,304         7.289       28,553         0.556       -6.733 
-u_cov_estimator              4,738          4.416       4,752          2.979       -1.437 
-top-level logic and buffers  201,186        3.281       200,041        3.220       -0.061 
-u_despreader                 632            2.792       644            1.244       -1.547 
+clock tree                   1,878          28.344      5,018          10.125      -18.219
+u_combiner                   23,978         8.728       23,090         1.924       -6.804 
+u_weight_solver              28,304         7.289       28,556         0.556       -6.733 
+u_cov_estimator              4,738          4.416       4,752          2.979       -1.438 
+top-level logic and buffers  201,186        3.281       200,080        3.224       -0.057 
+u_despreader                 632            2.792       644            1.245       -1.547 
 u_symbol_store               1,236          2.666       1,266          1.073       -1.593 
 u_slot_timer                 178            0.750       186            0.150       -0.600 
 u_smp0                       289            0.671       290            0.534       -0.137 
@@ -137,88 +139,112 @@ u_rx1_reset                  3              0.003       3              0.003    
 u_rclk_reset                 3              0.002       3              0.002       -0.000 
 ===========================  =============  ==========  =============  ==========  =======
 
-The gates took 18.1 mW out of the clock tree and 20.7 mW out of the flip-flops. The tree has 5,011 buffers
-against 1,878, most of them in the gated branches, which stand still while their gate is closed. The
-combiner's and the solver's own cells fell from 8.7 and 7.3 mW to 1.9 and 0.6 mW; their branches of the
-tree, which stop with them, are counted in the tree's line. The estimator keeps 3.0 mW in its own cells,
-which this run does not break down further. Logic power is unchanged at 3.7 mW: the
-multipliers' operands were already held, so operand isolation saved nothing measurable, and the SRAMs saved
-0.19 mW. The power recovery by downsizing on the routed database, which the plan judged at 0.3 mW at most,
-was not run.
+The gates took 18.0 mW out of the clock tree and 20.7 mW out of the flip-flops. The tree has about 5,000
+buffers against 1,878, most of them in the gated branches, which stand still while their gate is closed.
+The combiner's and the solver's own cells fell from 8.7 and 7.3 mW to about 1.9 and 0.6 mW; their branches
+of the tree, which stop with them, are counted in the tree's line. The estimator keeps 3.0 mW in its own
+cells, which this run does not break down further. Logic power is unchanged at 3.7 mW: the multipliers'
+operands were already held, so operand isolation saved nothing measurable, and the SRAMs saved 0.19 mW.
+The power recovery by downsizing on the routed database, which the plan judged at 0.3 mW at most, was not
+run.
 
-Timing and the clock tree
--------------------------
+Timing, the clock tree and the other checks
+-------------------------------------------
 
-=================================  ==============  ==============  ==============================
-figure                             power-1 design  power-2         bar
-=================================  ==============  ==============  ==============================
-setup, ``func``, slow (ns)         0.242           0.092           at least 0.2 (project target)
-hold, worst mode and corner (ns)   0.080           0.013           met
-clock-pin slew at typical (ps)     99.97           165.83 (1 pin)  at most 150
-dclk insertion (ns)                2.175           2.896           at most 2.7
-dclk skew over every sink (ns)     0.500           0.559           at most 0.6
-smallest SRAM clock lead (ns)      0.024           0.200           ahead
-utilization                        53.9%           54.6%           reported
-=================================  ==============  ==============  ==============================
+========================================  ==============  ===============  ==============================
+figure                                    release 1.1     power-2          bar
+========================================  ==============  ===============  ==============================
+setup, ``func``, slow / typical / fast    0.242 / 2.740   0.106 / 2.152    at least 0.2 at slow (project
+(ns)                                      / 3.531         / 3.108          target), else no violation
+hold, ``func``, slow / typical / fast     0.235 / 0.153   0.224 / 0.126    no violation
+(ns)                                      / 0.102         / 0.048
+setup, ``shift``, slow / typical / fast   2.332 / 4.702   2.747 / 5.073    no violation
+(ns), recovery included                   / 6.000         / 6.356
+hold, ``shift``, slow / typical / fast    0.235 / 0.145   0.225 / 0.126    no violation
+(ns)                                      / 0.080         / 0.048
+clock-pin slew at typical (ps)            99.97           58.44            at most 150
+dclk insertion (ns)                       2.175           2.902            at most 2.7
+dclk skew over every sink (ns)            0.500           0.563            at most 0.6
+smallest SRAM clock lead (ns)             0.024           0.197            ahead
+static IR drop, worst rail                0.091%          0.076%           at most 3%
+utilization                               53.9%           54.7%            reported
+========================================  ==============  ===============  ==============================
 
-The power-1 column is signoff-6's. The lane report passes (lane skew at most 0.167 ns, spread at most
-0.035 ns, setup slack at least 4.163 ns and hold at least 4.749 ns), and so do scan shift through all ten
-chains (1,208 flip-flops in six of the seven ``dclk`` chains), the four-state reset run, the solve bound,
-the one-cycle accumulate, the routed SRAM hold and the gate enable check.
+The release 1.1 column is signoff-6's. Sign-off passed all 25 checks that it ran on ``10_eco``, among
+them slack, clocks, electrical, crossings, equiv, rtl, gatesim (24 of 24 runs on the synthesized and the
+final netlist) and goals (``power_mw`` within 50.5). The own checks pass but the clock report: scan shift
+through all ten chains (1,208 flip-flops in six of the seven ``dclk`` chains), the four-state reset run,
+the solve bound, the one-cycle accumulate, utilization, the lane report (lane skew at most 0.167 ns,
+spread at most 0.035 ns, setup slack at least 4.163 ns and hold at least 4.749 ns), the routed SRAM hold
+and the gate enable check. Every SRAM clock now leads its capture registers by 0.197 ns or more; u_sym_c1a1,
+0.024 ns ahead in release 1.1, is 0.244 ns ahead.
 
-Three figures miss. The latest registers are symbol store queue entries at 2.896 ns: the gated branches
-built by the flow are 0.7 to 0.9 ns long, and no tree net early enough lies within 600 um of several gates
-(the solver's back stages among them), so the balancing pulled the whole tree up to the latest branch. The
-worst setup path runs from the estimator's gated product registers to its gated banks, whose branches
-arrive apart. One despreader register's clock pin sees 165.83 ps of slew at the typical corner. The ECO
-rounds' clock step splits such nets. The insertion delay needs another tree: branches that start from the
-tree's upper levels rather than from its leaves, which the tree builder would have to build together with
-the free registers. Utilization rose, not fell, by the gates, their enable registers and the branch
-buffers.
+DECKS_LINE
+
+Two figures miss. The latest registers are symbol store queue entries at 2.902 ns against the plan's 2.7 ns:
+the gated branches built by the flow are 0.7 to 0.9 ns long, and no tree net early enough lies within
+600 um of several gates (the solver's back stages among them), so the balancing pulled the whole tree up
+to the latest branch. Setup in ``func`` at the slow corner is 0.106 ns against the project's 0.2 ns; the
+worst paths run into the weight solver's gated determinant and channel sums, whose launch and capture
+branches arrive apart. Both come from the tree. Three other forms of it were judged at the tree stage on
+the same placement, and none was better (the section above); the next attempt needs gated branches that
+start from the tree's upper levels. Utilization rose, not fell, by the gates, their enable registers and
+the branch buffers.
 
 Sign-off's five worst paths of each mode at the slow and fast corners (``python3 scripts/worst_paths.py
---signoff build/sig12a``):
+--signoff build/sig12b``):
 
 .. code-block:: text
 
    mode   corner           check  slack (ns)  group        unit               startpoint -> endpoint
-   func   slow_1p08V_125C  setup      0.0917  dclk         u_cov_estimator    u_cov_estimator/product_first$_DFF_P_ -> u_cov_estimator/g_bank[5].h1q[14]$_DFF_P_
-   func   slow_1p08V_125C  setup      0.0992  dclk         u_cov_estimator    u_cov_estimator/product_first$_DFF_P_ -> u_cov_estimator/g_bank[10].h1q[14]$_DFF_P_
-   func   slow_1p08V_125C  setup      0.1151  dclk         u_cov_estimator    u_cov_estimator/product_first$_DFF_P_ -> u_cov_estimator/g_bank[4].h1q[14]$_DFF_P_
-   func   slow_1p08V_125C  setup      0.1265  dclk         u_cov_estimator    u_cov_estimator/product_first$_DFF_P_ -> u_cov_estimator/g_bank[6].h1q[14]$_DFF_P_
-   func   slow_1p08V_125C  setup      0.1294  dclk         u_cov_estimator    u_cov_estimator/product_first$_DFF_P_ -> u_cov_estimator/g_bank[0].h1q[14]$_DFF_P_
-   func   slow_1p08V_125C  hold       0.0851  dclk         u_sym_c0a1         u_symbol_store/g_carrier[0].g_entry[1].x1[9]$_DFFE_PP_ -> u_sym_c0a1/u_ram
-   func   slow_1p08V_125C  hold       0.1327  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[11]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[10]$_DFFE_PP_
-   func   slow_1p08V_125C  hold       0.1359  dclk         u_sym_c0a1         u_symbol_store/g_carrier[0].g_entry[1].x1[9]$_DFFE_PP_ -> u_sym_c0a1/u_ram
-   func   slow_1p08V_125C  hold       0.1364  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[9]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[15]$_DFFE_PP_
-   func   slow_1p08V_125C  hold       0.1441  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[6]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[6]$_DFFE_PP_
-   func   fast_1p32V_m40C  setup      3.1085  dclk         u_combiner         out_ready -> u_combiner/skid[102]$_DFFE_PN0P_
-   func   fast_1p32V_m40C  setup      3.1154  dclk         u_combiner         out_ready -> u_combiner/skid[97]$_DFFE_PN0P_
-   func   fast_1p32V_m40C  setup      3.1209  dclk         u_combiner         out_ready -> u_combiner/skid[100]$_DFFE_PN0P_
-   func   fast_1p32V_m40C  setup      3.1213  dclk         u_combiner         out_ready -> u_combiner/skid[98]$_DFFE_PN0P_
-   func   fast_1p32V_m40C  setup      3.1249  dclk         u_combiner         out_ready -> u_combiner/skid[94]$_DFFE_PN0P_
-   func   fast_1p32V_m40C  hold       0.0133  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[0].finger[0]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[2].finger[1]$_DFFE_PP_
-   func   fast_1p32V_m40C  hold       0.0271  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[0]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[2].x1[0]$_DFFE_PP_
-   func   fast_1p32V_m40C  hold       0.0315  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[11]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[10]$_DFFE_PP_
-   func   fast_1p32V_m40C  hold       0.0330  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[9]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[15]$_DFFE_PP_
-   func   fast_1p32V_m40C  hold       0.0340  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[6]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[6]$_DFFE_PP_
-   shift  slow_1p08V_125C  setup      2.7452  path         u_weight_solver    rst_dclk_n -> u_weight_solver/product_load$_DFF_PN0_
-   shift  slow_1p08V_125C  setup      2.7454  path         u_weight_solver    rst_dclk_n -> u_weight_solver/tag_load$_DFF_PN0_
-   shift  slow_1p08V_125C  setup      2.7464  path         u_weight_solver    rst_dclk_n -> u_weight_solver/back_load$_DFF_PN0_
-   shift  slow_1p08V_125C  setup      2.7472  path         u_weight_solver    rst_dclk_n -> u_weight_solver/stage_valid[6]$_DFF_PN0_
-   shift  slow_1p08V_125C  setup      2.7473  path         u_weight_solver    rst_dclk_n -> u_weight_solver/operand_load$_DFF_PN0_
-   shift  slow_1p08V_125C  hold       0.0851  dclk         u_sym_c0a1         u_symbol_store/g_carrier[0].g_entry[1].x1[9]$_DFFE_PP_ -> u_sym_c0a1/u_ram
-   shift  slow_1p08V_125C  hold       0.1328  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[11]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[10]$_DFFE_PP_
-   shift  slow_1p08V_125C  hold       0.1359  dclk         u_sym_c0a1         u_symbol_store/g_carrier[0].g_entry[1].x1[9]$_DFFE_PP_ -> u_sym_c0a1/u_ram
-   shift  slow_1p08V_125C  hold       0.1365  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[9]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[15]$_DFFE_PP_
-   shift  slow_1p08V_125C  hold       0.1442  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[6]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[6]$_DFFE_PP_
-   shift  fast_1p32V_m40C  setup      6.3558  path         u_weight_solver    rst_dclk_n -> u_weight_solver/product_load$_DFF_PN0_
-   shift  fast_1p32V_m40C  setup      6.3560  path         u_weight_solver    rst_dclk_n -> u_weight_solver/tag_load$_DFF_PN0_
-   shift  fast_1p32V_m40C  setup      6.3566  path         u_weight_solver    rst_dclk_n -> u_weight_solver/stage_valid[0]$_DFF_PN0_
-   shift  fast_1p32V_m40C  setup      6.3569  path         u_weight_solver    rst_dclk_n -> u_weight_solver/back_load$_DFF_PN0_
-   shift  fast_1p32V_m40C  setup      6.3577  path         u_weight_solver    rst_dclk_n -> u_weight_solver/stage_valid[6]$_DFF_PN0_
-   shift  fast_1p32V_m40C  hold       0.0133  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[0].finger[0]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[2].finger[1]$_DFFE_PP_
-   shift  fast_1p32V_m40C  hold       0.0271  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[0]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[2].x1[0]$_DFFE_PP_
-   shift  fast_1p32V_m40C  hold       0.0315  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[11]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[10]$_DFFE_PP_
-   shift  fast_1p32V_m40C  hold       0.0330  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[9]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[15]$_DFFE_PP_
-   shift  fast_1p32V_m40C  hold       0.0340  dclk         u_symbol_store     u_symbol_store/g_carrier[1].g_entry[3].x1[6]$_DFFE_PP_ -> u_symbol_store/g_carrier[1].g_entry[1].x1[6]$_DFFE_PP_
+   func   slow_1p08V_125C  setup      0.1056  dclk         u_weight_solver    u_weight_solver/partial_low[0][2]$_DFF_P_ -> u_weight_solver/determinant[30]$_DFF_P_
+   func   slow_1p08V_125C  setup      0.1242  dclk         u_weight_solver    u_weight_solver/partial_low[3][2]$_DFF_P_ -> u_weight_solver/channel_sum[3][32]$_DFF_P_
+   func   slow_1p08V_125C  setup      0.1413  dclk         u_weight_solver    u_weight_solver/partial_low[0][2]$_DFF_P_ -> u_weight_solver/determinant[32]$_DFF_P_
+   func   slow_1p08V_125C  setup      0.1794  dclk         u_weight_solver    u_weight_solver/partial_low[0][2]$_DFF_P_ -> u_weight_solver/determinant[31]$_DFF_P_
+   func   slow_1p08V_125C  setup      0.1955  dclk         u_weight_solver    u_weight_solver/round_bit[1]$_SDFF_PP0_ -> u_weight_solver/total[0][50]$_DFF_P_
+   func   slow_1p08V_125C  hold       0.2245  dclk         u_sym_c1a1         u_symbol_store/g_carrier[1].g_entry[3].x1[15]$_DFFE_PP_ -> u_sym_c1a1/u_ram
+   func   slow_1p08V_125C  hold       0.2275  dclk         u_weight_solver    u_weight_solver/channel_hold[2][9]$_DFF_P_ -> u_weight_solver/channel_late[2][9]$_DFF_P_
+   func   slow_1p08V_125C  hold       0.2302  dclk         u_weight_solver    u_weight_solver/channel_hold[2][4]$_DFF_P_ -> u_weight_solver/channel_late[2][4]$_DFF_P_
+   func   slow_1p08V_125C  hold       0.2317  dclk         u_slot_timer       slot_strobe -> u_slot_timer/strobe$_DFF_PN0_
+   func   slow_1p08V_125C  hold       0.2337  dclk         u_weight_solver    u_weight_solver/channel_hold[3][4]$_DFF_P_ -> u_weight_solver/channel_late[3][4]$_DFF_P_
+   func   fast_1p32V_m40C  setup      3.1079  dclk         u_combiner         out_ready -> u_combiner/skid[102]$_DFFE_PN0P_
+   func   fast_1p32V_m40C  setup      3.1148  dclk         u_combiner         out_ready -> u_combiner/skid[97]$_DFFE_PN0P_
+   func   fast_1p32V_m40C  setup      3.1203  dclk         u_combiner         out_ready -> u_combiner/skid[100]$_DFFE_PN0P_
+   func   fast_1p32V_m40C  setup      3.1208  dclk         u_combiner         out_ready -> u_combiner/skid[98]$_DFFE_PN0P_
+   func   fast_1p32V_m40C  setup      3.1244  dclk         u_combiner         out_ready -> u_combiner/skid[94]$_DFFE_PN0P_
+   func   fast_1p32V_m40C  hold       0.0484  dclk         u_slot_timer       slot_strobe -> u_slot_timer/strobe$_DFF_PN0_
+   func   fast_1p32V_m40C  hold       0.0825  rclk         u_ring_if          ring_in_data[2] -> u_ring_if/in_data[2]$_DFF_PN0_
+   func   fast_1p32V_m40C  hold       0.0939  dclk         u_symbol_store     u_symbol_store/g_carrier[0].g_entry[3].x1[15]$_DFFE_PP_ -> u_symbol_store/g_carrier[0].g_entry[3].x1[13]$_DFFE_PP_
+   func   fast_1p32V_m40C  hold       0.0940  dclk         u_symbol_store     u_symbol_store/g_carrier[2].newest[6]$_DFFE_PN0P_ -> u_symbol_store/g_carrier[2].newest[5]$_DFFE_PN0P_
+   func   fast_1p32V_m40C  hold       0.0942  dclk         u_despreader       u_slot_timer/ref_sample[9]$_DFFE_PN0P_ -> u_despreader/fetch[34]$_DFF_PN0_
+   shift  slow_1p08V_125C  setup      2.7469  path         u_weight_solver    rst_dclk_n -> u_weight_solver/product_load$_DFF_PN0_
+   shift  slow_1p08V_125C  setup      2.7471  path         u_weight_solver    rst_dclk_n -> u_weight_solver/tag_load$_DFF_PN0_
+   shift  slow_1p08V_125C  setup      2.7481  path         u_weight_solver    rst_dclk_n -> u_weight_solver/back_load$_DFF_PN0_
+   shift  slow_1p08V_125C  setup      2.7490  path         u_weight_solver    rst_dclk_n -> u_weight_solver/operand_load$_DFF_PN0_
+   shift  slow_1p08V_125C  setup      2.7490  path         u_weight_solver    rst_dclk_n -> u_weight_solver/stage_valid[6]$_DFF_PN0_
+   shift  slow_1p08V_125C  hold       0.2246  dclk         u_sym_c1a1         u_symbol_store/g_carrier[1].g_entry[3].x1[15]$_DFFE_PP_ -> u_sym_c1a1/u_ram
+   shift  slow_1p08V_125C  hold       0.2276  dclk         u_weight_solver    u_weight_solver/channel_hold[2][9]$_DFF_P_ -> u_weight_solver/channel_late[2][9]$_DFF_P_
+   shift  slow_1p08V_125C  hold       0.2303  dclk         u_weight_solver    u_weight_solver/channel_hold[2][4]$_DFF_P_ -> u_weight_solver/channel_late[2][4]$_DFF_P_
+   shift  slow_1p08V_125C  hold       0.2317  dclk         u_slot_timer       slot_strobe -> u_slot_timer/strobe$_DFF_PN0_
+   shift  slow_1p08V_125C  hold       0.2337  dclk         u_weight_solver    u_weight_solver/channel_hold[3][4]$_DFF_P_ -> u_weight_solver/channel_late[3][4]$_DFF_P_
+   shift  fast_1p32V_m40C  setup      6.3564  path         u_weight_solver    rst_dclk_n -> u_weight_solver/product_load$_DFF_PN0_
+   shift  fast_1p32V_m40C  setup      6.3566  path         u_weight_solver    rst_dclk_n -> u_weight_solver/tag_load$_DFF_PN0_
+   shift  fast_1p32V_m40C  setup      6.3572  path         u_weight_solver    rst_dclk_n -> u_weight_solver/stage_valid[0]$_DFF_PN0_
+   shift  fast_1p32V_m40C  setup      6.3575  path         u_weight_solver    rst_dclk_n -> u_weight_solver/back_load$_DFF_PN0_
+   shift  fast_1p32V_m40C  setup      6.3582  path         u_weight_solver    rst_dclk_n -> u_weight_solver/stage_valid[6]$_DFF_PN0_
+   shift  fast_1p32V_m40C  hold       0.0484  dclk         u_slot_timer       slot_strobe -> u_slot_timer/strobe$_DFF_PN0_
+   shift  fast_1p32V_m40C  hold       0.0825  rclk         u_ring_if          ring_in_data[2] -> u_ring_if/in_data[2]$_DFF_PN0_
+   shift  fast_1p32V_m40C  hold       0.0829  rxclk0       u_rx_lane0         rx0_frame -> u_rx_lane0/frame_rise$_DFF_PN0_
+   shift  fast_1p32V_m40C  hold       0.0865  rxclk0       u_rx_lane0         rx0_data[6] -> u_rx_lane0/i_rise[6]$_DFF_PN0_
+   shift  fast_1p32V_m40C  hold       0.0871  rxclk0       u_rx_lane0         rx0_data[4] -> u_rx_lane0/i_rise[4]$_DFF_PN0_
+
+Mutants
+-------
+
+Sign-off's mutant check on the gated RTL (run sig-mut, ``--only coverage,mutants``) caught 25 of 30 over
+all modules, one under the bar of 26, and 17 of 20 in control logic. Two of the new survivors only cost
+power: a symbol store entry gate's test enable stuck at 1 (sign-off's proof reports it not equivalent at
+frame 0 with clock gates set aside) and the slot timer's history hold path (undecided after 8 frames).
+Proofs symbol_store_entry_gate and slot_timer_history (``make proofs``) show both equivalent at every
+output by k-induction, and the pending list carries the bar as a ``tool:`` row. A third new survivor, in
+the combiner's skid write, needs a bench case, and the bench is locked in this job.
