@@ -179,7 +179,8 @@ spread at most 0.035 ns, setup slack at least 4.163 ns and hold at least 4.749 n
 and the gate enable check. Every SRAM clock now leads its capture registers by 0.197 ns or more; u_sym_c1a1,
 0.024 ns ahead in release 1.1, is 0.244 ns ahead.
 
-DECKS_LINE
+The decks pass as well (run sig12c): DRC with the kit's deck, 3 of 3 items, in 43 minutes, with density
+not checked and the SRAMs as black boxes, and LVS, 11 of 11 items.
 
 Two figures miss. The latest registers are symbol store queue entries at 2.902 ns against the plan's 2.7 ns:
 the gated branches built by the flow are 0.7 to 0.9 ns long, and no tree net early enough lies within

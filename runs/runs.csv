@@ -47,4 +47,4 @@ views-3,52832a3,views and chip,,,,,,,views of signoff-6; 33 model port figures o
 views-4,f776558,views and chip,,,,,,,views of signoff-6 for release 1.1; late and early models of both modes; every port within 0.0005 ns of flat timing; chip-4 passes both modes at both corners
 power-1,2ed762d,power,,,,,,,release 1.1's database rebuilt as flow11 (same sha256); sign-off's power check: 63.138 mW on the workload at typical; clock tree 28.4 mW and flip-flops 29.5
 cts-15,cbc1929,clock tree,-0.070,-0.2,0.072,,,,flow12: gated design; gated branches rebuilt and gates raised; registers 1.91 to 2.71 ns after balancing
-power-2,cbc1929,detailed route,0.092,0,0.013,0,,,flow12 9_final read by sign-off's timing and power groups (sig12a): 24.173 mW; dclk insertion 2.896 ns over 2.7; one clock pin at 165.83 ps; setup below the 0.2 ns target
+power-2,cbc1929,ECO round 1,0.106,0,0.048,0,,1439300,flow12 10_eco (round 1 kept; round 2 dropped on setup TNS) by sign-off (sig12b): 24.239 mW; 25 checks, DRC and LVS pass (sig12b, sig12c); dclk insertion 2.902 ns over 2.7; setup below the 0.2 ns target

@@ -22,12 +22,14 @@ than 0.1 ns better. Run chip-4 took them into a chip floorplan and passes both m
 to at most 50.5 mW, the project's own target, with the same function, outline, pins and timing margins.
 Release 1.1 stays the released design: check out commit 2ed762d to rebuild it (`make eco-gds` rebuilds its
 database to the same sha256, run power-1). The head of the repository holds the clock-gated design:
-73 clock gates with registered enables (55 of them new) put 7,839 of the 9,206 flip-flops behind a gate,
+73 clock gates (55 of them new, and 71 with an enable straight from a register) put 7,839 of the 9,206
+flip-flops behind a gate,
 each changed unit is proved equal to its release 1.1 copy at every output by k-induction, and the flow
-builds the gated branches of the tree itself. Its first routed database (run power-2, commit cbc1929)
-reads 24.173 mW against release 1.1's 63.138 mW (run power-1), but misses the dclk insertion delay (2.896
-ns against 2.7), the project's setup target (0.092 ns against 0.2) and the clock-pin slew on one pin
-(165.83 ps against 150); its ECO rounds, a full sign-off, the views and the chip have not yet run.
+builds the gated branches of the tree itself. Its first routed database (run power-2, commit cbc1929,
+after its ECO round) reads 24.239 mW against release 1.1's 63.138 mW (run power-1), and passes every
+sign-off check that has run on it (25 checks, DRC and LVS), but misses the dclk insertion delay
+(2.902 ns against 2.7) and the project's setup target (0.106 ns against 0.2), and sign-off's mutant draw
+stands one under its bar for a reason listed as a `tool:` row. The views and the chip have not been rerun.
 runs/power-1.rst and runs/power-2.rst give the breakdowns, and the plan's Power section the measures.
 
 ## Targets and results
@@ -67,7 +69,7 @@ release 1.1, the chip floorplan and sign-off's worst paths, and runs/proofs-1.rs
 | static IR drop | 3% | 0.091% worst (1.10 mV; grid fed over all its top straps) | signoff-6 |
 | DRC, LVS and antenna | clean | 0 DRC violations, LVS clean, no antenna net over | signoff-6 |
 | power on the workload, typical corner | (figure) | 63.1 mW | signoff-6 |
-| power on the workload, typical corner (release 1.2) | at most 50.5 mW (project target) | 24.173 mW, not signed off | power-2 |
+| power on the workload, typical corner (release 1.2) | at most 50.5 mW (project target) | 24.239 mW, not signed off | power-2 |
 
 The cell count is far above the 32,000 placed cells first estimated. SG13G2 has no full-adder cell, so the sixteen combiner
 multipliers, the four solver multipliers and the covariance products take several gates per adder bit. The
@@ -133,11 +135,11 @@ compares them with the committed ones.
 
 ## Open items
 
-- Release 1.2 (head of the repository, run power-2): dclk insertion delay 2.896 ns over the plan's 2.7 ns,
-  setup in `func` at the slow corner 0.092 ns under the project's 0.2 ns target, and one clock pin at
-  165.83 ps over 150 ps at the typical corner, on the routed database before its ECO rounds. The gated
-  branches start from the tree's leaves where no earlier net lies within reach, which sets the insertion
-  delay. No full sign-off, DRC, LVS, views or chip run of the gated design has been made.
+- Release 1.2 (head of the repository, run power-2): dclk insertion delay 2.902 ns over the plan's 2.7 ns
+  and setup in `func` at the slow corner 0.106 ns under the project's 0.2 ns target, both listed in
+  `signoff/pending`. The gated branches start from the tree's leaves where no earlier net lies within
+  reach, which sets the insertion delay. The views, the chip, the abstract comparison and `signoff run
+  --release` have not been run on it.
 - Sign-off's mutant draw over all modules stands at 25 of 30 on the gated RTL, one under its bar, and is a
   `tool:` row of `signoff/pending`: sign-off's own proof reports a symbol store entry gate's test enable
   stuck at 1 as not equivalent and leaves a slot timer hold-path mutant undecided, while the project's proofs
