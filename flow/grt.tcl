@@ -82,7 +82,6 @@ repair_timing -hold -hold_margin $hold_margin
 join_lane_groups
 
 # SRAM inputs that logic drives each get a buffer beside the pin
-global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set count 0
 foreach macro $macros {
@@ -106,7 +105,10 @@ foreach macro $macros {
 }
 utl::report "$count SRAM inputs buffered at their pins"
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+# The repairs and these buffers are routed again from scratch. On the gate trunk's first run the incremental
+# route of the dirty nets spent over an hour in congestion rounds (twice, the second time with the gated
+# trees' non-default rule already off), where a full global route of the same design takes about a minute.
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 timing_summary "global route after repair"
 
