@@ -78,16 +78,22 @@ foreach lane {0 1} {
     dict set lanes $lane [list $port_net $rising $inverter]
 }
 
-# tree for every clock, without dummy loads, which would count against the fanout limit; each port's tree,
-# dclk's gate trunk and each gated net are built as roots of their own
+# tree for every clock, without dummy loads, which would count against the fanout limit
 repair_clock_inverters
-set roots [concat dclk rclk rxclk0 rxclk1 [gate_trunk dclk $cts_root_buffer]]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load -obstruction_aware -repair_clock_nets \
-    -clk_nets $roots
+    -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load -obstruction_aware -repair_clock_nets
 report_cts
+
+# gated branches of the tree builder replaced by clusters under the gate
+set gate_span [expr {round($cts_cluster_diameter * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        lassign [rebuild_gated_tree $inst $cts_cluster_size $gate_span $cts_sink_buffer $gate_branch_buffer $cts_root_buffer] removed registers levels
+        utl::report "[$inst getName]: $registers registers, $levels levels in place of $removed buffers"
+    }
+}
 global_connect
 
 # The tree builder hangs up to 32 cluster buffers on the root of a small tree (the lanes, the gated
@@ -196,7 +202,7 @@ foreach net [$block getNets] {
 utl::report "$slew_count buffers on clock nets wider than their slew allows"
 estimate_parasitics -placement
 
-# gates further up the tree where their branch is still late, ahead of the free registers by its delay
+# gates up the tree, ahead of the free registers by their branch's delay
 raise_gates dclk $cts_cluster_size $gate_reach
 estimate_parasitics -placement
 

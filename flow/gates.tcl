@@ -1,11 +1,7 @@
-# Clock gates in the tree. The tree builder, left to itself, clusters each gate with the registers around it,
-# so that a gated branch starts at a leaf and its registers come the branch's delay after the others, and it
-# then delays the free registers to match (0.73 ns of delay buffers at the root on flow12's placement). So
-# each dclk gate is moved to the centre of its registers and hung on a trunk of its own from the port, and the
-# tree builder builds the trunk, every gated net and the free registers' tree as separate roots. On flow12's
-# placement the registers then arrived from 1.87 to 2.41 ns after balancing, against 1.91 to 2.71 ns with
-# gated branches built by the flow at the leaves (runs/power-3.rst). A gate moves onto an earlier tree net
-# within this reach (um) where its branch is still late.
+# Clock gates in the tree: gated branches built by the flow, since the tree builder gives a small branch an
+# H-tree of buf_16 (37 of them for 166 registers), and each gate then moved up the tree. Gated branches take
+# buf_4 clusters, buf_8 groups and one buf_16 beside the gate; a gate moves onto a net within this reach (um).
+set gate_branch_buffer sg13g2_buf_8
 set gate_reach 600
 
 # the registers below a clock net, through buffers, inverters and clock gates
@@ -112,43 +108,60 @@ proc raise_gates {clock room reach} {
     return $moved
 }
 
-# A clock's gates come off its port net onto a trunk driven by a root buffer beside the port, each gate at the
-# centre of its registers, where the tree builder's own tree for the gated net starts. Every gate's output net
-# takes a plain name, since the tree builder reads its list of roots as words. Returns the nets to build.
-proc gate_trunk {clock master} {
+# The tree builder gives a small gated branch an H-tree of its strongest buffer, three or four levels for 48
+# registers, which made the branch 0.6 to 1.0 ns long. Each gate's branch is built again: its registers in
+# clusters of at most count within span under a leaf buffer, the clusters in groups of at most count under
+# branch buffers, until at most count loads remain, which a root buffer beside the gate drives.
+proc rebuild_gated_tree {gate count span leaf branch root} {
     set block [ord::get_db_block]
-    set port [$block findBTerm $clock]
-    set port_net [$port getNet]
-    set roots {}
-    set gates {}
-    foreach inst [$block getInsts] {
-        if {![string match *lgcp* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set gated [[$inst findITerm GCLK] getNet]
-        $gated rename [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_gclk
-        lappend roots [$gated getName]
-        if {[[$inst findITerm CLK] getNet] eq $port_net} {
-            lappend gates $inst
-        }
-    }
-    lassign [$port getFirstPinLocation] found x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_${clock}_gates]
-    set trunk [odb::dbNet_create $block ${clock}_gates]
-    $trunk setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-            $iterm connect [expr {[$iterm isOutputSignal] ? $trunk : $port_net}]
+    set net [[$gate findITerm GCLK] getNet]
+    set registers {}
+    set buffers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set current [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach pin [load_pins $current] {
+            set inst [$pin getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend registers $pin
+            }
         }
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    foreach gate $gates {
-        set clock_pin [$gate findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $trunk
-        $gate setLocation {*}[centroid [registers_below [[$gate findITerm GCLK] getNet]]]
+    foreach pin $registers {
+        $pin disconnect
+        $pin connect $net
     }
-    utl::report "[llength $gates] $clock gates on [$trunk getName], [llength $roots] gated nets"
-    return [concat [$trunk getName] $roots]
+    foreach inst $buffers {
+        set output [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+
+    set loads $registers
+    set master $leaf
+    set level 0
+    while {[llength $loads] > $count} {
+        set inputs {}
+        set index 0
+        foreach group [split_loads $loads $count $span] {
+            set buffer [clock_buffer clkbuf_gate_[$gate getId]_${level}_$index $master $net $group {*}[centroid $group]]
+            lappend inputs [$buffer findITerm A]
+            incr index
+        }
+        set loads $inputs
+        set master $branch
+        set span 1e15
+        incr level
+    }
+    # the gate cell is weak, so it drives one strong buffer beside it
+    if {[llength $loads] > 1} {
+        lassign [$gate getLocation] x y
+        clock_buffer clkbuf_gate_[$gate getId]_root $root $net $loads $x $y
+        incr level
+    }
+    return [list [llength $buffers] [llength $registers] $level]
 }

@@ -19,46 +19,6 @@ if {[llength $chains]} {
     remove_buffers {*}$chains
 }
 
-# The tree builder gives the upper nets of every root that it builds a non-default rule. With each gated
-# net and the gates' trunk built as roots of their own, 176 clock nets carried it (98 on flow12's tree, whose
-# gated branches the flow built without it), and on the first such run the incremental global route after
-# repair spent over an hour in congestion rounds, dropping the rule net by net from gated roots around the
-# symbol store. The gated trees and the trunk so route with the default rule, as flow12's gated branches did;
-# dclk's own tree and the other clocks keep theirs.
-set plain {}
-set nets [list [$block findNet dclk_gates]]
-foreach inst [$block getInsts] {
-    if {[string match *lgcp* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-    }
-}
-while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {$net eq "NULL" || [dict exists $plain [$net getName]]} {
-        continue
-    }
-    dict set plain [$net getName] $net
-    foreach pin [load_pins $net] {
-        set master [[$pin getInst] getMaster]
-        if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
-            foreach output [[$pin getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
-}
-set dropped 0
-dict for {name net} $plain {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr dropped
-    }
-}
-utl::report "non-default rule taken off $dropped of [dict size $plain] gated and trunk clock nets"
-
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -82,6 +42,7 @@ repair_timing -hold -hold_margin $hold_margin
 join_lane_groups
 
 # SRAM inputs that logic drives each get a buffer beside the pin
+global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set count 0
 foreach macro $macros {
@@ -105,10 +66,7 @@ foreach macro $macros {
 }
 utl::report "$count SRAM inputs buffered at their pins"
 detailed_placement
-# The repairs and these buffers are routed again from scratch. On the gate trunk's first run the incremental
-# route of the dirty nets spent over an hour in congestion rounds (twice, the second time with the gated
-# trees' non-default rule already off), where a full global route of the same design takes about a minute.
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 timing_summary "global route after repair"
 
