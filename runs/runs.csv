@@ -48,3 +48,5 @@ views-4,f776558,views and chip,,,,,,,views of signoff-6 for release 1.1; late an
 power-1,2ed762d,power,,,,,,,release 1.1's database rebuilt as flow11 (same sha256); sign-off's power check: 63.138 mW on the workload at typical; clock tree 28.4 mW and flip-flops 29.5
 cts-15,cbc1929,clock tree,-0.070,-0.2,0.072,,,,flow12: gated design; gated branches rebuilt and gates raised; registers 1.91 to 2.71 ns after balancing
 power-2,cbc1929,ECO round 1,0.106,0,0.048,0,,1439300,flow12 10_eco (round 1 kept; round 2 dropped on setup TNS) by sign-off (sig12b): 24.239 mW; 25 checks, DRC and LVS pass (sig12b, sig12c); dclk insertion 2.902 ns over 2.7; setup below the 0.2 ns target
+cts-16,da15a9e,clock tree,0.003,0.0,0.056,,,,flow13: gate trunk (each dclk gate at the centre of its registers; gated nets built by the tree builder); registers 2.061 to 2.407 ns once placed against flow12's 2.146 to 2.707
+grt-3,bfd58f9,global route,-0.841,-184.8,-0.101,656,,,flow13: latest register 2.717 ns on the first global routes against flow12's 3.012; route after repair ends congested (GRT-0116) over u_sym_c2a0 and u_sym_c2a1; flow back to power-2's form at 1625f74

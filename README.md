@@ -31,6 +31,8 @@ sign-off check that has run on it (25 checks, DRC and LVS), but misses the dclk 
 (2.902 ns against 2.7) and the project's setup target (0.106 ns against 0.2), and sign-off's mutant draw
 stands one under its bar for a reason listed as a `tool:` row. The views and the chip have not been rerun.
 runs/power-1.rst and runs/power-2.rst give the breakdowns, and the plan's Power section the measures.
+A second form of the gated tree (runs/power-3.rst) improved both timing figures at the tree stage and on
+the first global routes but did not route, and the head builds run power-2's design again.
 
 ## Targets and results
 
@@ -138,8 +140,11 @@ compares them with the committed ones.
 - Release 1.2 (head of the repository, run power-2): dclk insertion delay 2.902 ns over the plan's 2.7 ns
   and setup in `func` at the slow corner 0.106 ns under the project's 0.2 ns target, both listed in
   `signoff/pending`. The gated branches start from the tree's leaves where no earlier net lies within
-  reach, which sets the insertion delay. The views, the chip, the abstract comparison and `signoff run
-  --release` have not been run on it.
+  reach, which sets the insertion delay. A second form of the tree, each gate at the centre of its
+  registers on a trunk of its own (run power-3), brought the latest register from 2.71 to 2.41 ns at the
+  tree stage and from 3.01 to 2.72 ns on the first global routes, but its global route after repair ended
+  congested over the c2 symbol SRAMs, so the flow went back to run power-2's form. The views, the chip,
+  the abstract comparison and `signoff run --release` have not been run on the gated design.
 - Sign-off's mutant draw over all modules stands at 25 of 30 on the gated RTL, one under its bar, and is a
   `tool:` row of `signoff/pending`: sign-off's own proof reports a symbol store entry gate's test enable
   stuck at 1 as not equivalent and leaves a slot timer hold-path mutant undecided, while the project's proofs
