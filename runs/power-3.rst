@@ -82,9 +82,24 @@ Next
 ----
 
 The trunk's gain is at the tree stage and holds on the first global routes; what it lacks is a route over
-the c2 symbol SRAMs. A probe of the same tree with each gate left where placement put it, beside its enable
-register (probe 2's form), was started on flow12's placement to see whether the gated trees then cross the
-pair less; its result is not in this record. Other forms to judge: gated trees kept to one side of the
-pair (a gate for each side is not possible without changing the netlist, but the trunk can reach a gate
-from the side of most of its registers), clock nets allowed on Metal3 over the macros, and the flow's own
-gated branches hung on the trunk in place of the tree builder's.
+the c2 symbol SRAMs. Two probes ran the tree, balance and global-route stages of commit bfd58f9's flow on
+flow12's placement (eight and six threads, scripts run directly in scratch folders, not
+through make), each with one change:
+
+=============================================  ================  ==============================================
+probe                                          latest register   route after repair
+                                               on global routes
+=============================================  ================  ==============================================
+4: each gate left where placement put it,      2.938 ns          congested (GRT-0116): 4,464 gcells over, 619
+beside its enable register (probe 2's form)                      with clock nets alone, around the c2 pair
+5: clock nets allowed on Metal3 to Metal5      2.818 ns          congested (GRT-0116): 1,218 gcells over, 582
+(gates at the centre of their registers)                         with clock nets alone, around the c2 pair
+=============================================  ================  ==============================================
+
+Neither the gates' place nor a third clock layer clears the route, and both read the latest register later
+than flow13 did (2.717 ns), Metal3's wires being slower. What the three routes share is the tree builder's
+own trees for the gated nets. A likely cause, read from the tree builder's log but not shown by a run, is
+that it places their buffers at the taps of an H-tree drawn over each net's whole register region, the c2
+pair and its channel included, where the SRAM input buffers already sit. The next attempt therefore keeps the trunk and builds the gated branches by the flow's own clustering (run power-2's
+branches, which routed), hung on the trunk from the gates at the centre of their registers; that has not
+been run.

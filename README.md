@@ -145,6 +145,9 @@ compares them with the committed ones.
   tree stage and from 3.01 to 2.72 ns on the first global routes, but its global route after repair ended
   congested over the c2 symbol SRAMs, so the flow went back to run power-2's form. The views, the chip,
   the abstract comparison and `signoff run --release` have not been run on the gated design.
+- The comment on `cts_sink_buffer` in `flow/settings.tcl` still describes an earlier experiment (the buffer as
+  leaf of the whole tree); the flow now uses it only for the leaves of the gated branches. It is left until
+  the next full run, since every stage of the flow reads that file and a change rebuilds the whole design.
 - Sign-off's mutant draw over all modules stands at 25 of 30 on the gated RTL, one under its bar, and is a
   `tool:` row of `signoff/pending`: sign-off's own proof reports a symbol store entry gate's test enable
   stuck at 1 as not equivalent and leaves a slot timer hold-path mutant undecided, while the project's proofs
