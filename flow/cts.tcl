@@ -78,11 +78,15 @@ foreach lane {0 1} {
     dict set lanes $lane [list $port_net $rising $inverter]
 }
 
-# Each dclk gate moves onto its trunk and the flow builds the gated branches below every gate, ahead of the
-# tree builder, which then sees each gate's real branch behind the trunk's root buffer. With the branches left
-# unbuilt, the tree builder read that buffer's delay through the bare gated nets as 6 ns and delayed the free
-# registers' tree to match, with 58 buffers.
-set roots [list dclk rclk rxclk0 rxclk1 [gate_trunk dclk $cts_root_buffer]]
+# tree for every clock, without dummy loads, which would count against the fanout limit
+repair_clock_inverters
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load -obstruction_aware -repair_clock_nets
+report_cts
+
+# gated branches of the tree builder replaced by clusters under the gate
 set gate_span [expr {round($cts_cluster_diameter * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
     if {[string match *lgcp* [[$inst getMaster] getName]]} {
@@ -90,17 +94,6 @@ foreach inst [$block getInsts] {
         utl::report "[$inst getName]: $registers registers, $levels levels in place of $removed buffers"
     }
 }
-
-# tree for every clock, without dummy loads, which would count against the fanout limit; each port's tree
-# and dclk's gate trunk are built as roots of their own
-repair_clock_inverters
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load -obstruction_aware -repair_clock_nets \
-    -clk_nets $roots
-report_cts
-
 global_connect
 
 # The tree builder hangs up to 32 cluster buffers on the root of a small tree (the lanes, the gated

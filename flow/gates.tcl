@@ -1,12 +1,6 @@
-# Clock gates in the tree. The tree builder, left to itself, clusters each gate with the registers around it,
-# so that a gated branch starts at a leaf and its registers come the branch's delay after the others, and it
-# then delays the free registers to match (0.73 ns of delay buffers at the root on flow12's placement). So
-# each dclk gate is moved to the centre of its registers and hung on a trunk of its own from the port, which
-# the tree builder builds as a root of its own beside the free registers' tree. The gated branches below the
-# gates are built by the flow: buf_4 clusters, buf_8 groups and one buf_16 beside the gate, the form that
-# routed in run power-2; the tree builder's own gated trees (H-trees of buf_16 under a non-default rule) left
-# the global route after repair congested over the c2 symbol SRAMs in three runs (runs/power-3.rst). A gate
-# moves onto an earlier tree net within this reach (um) where its branch is still late.
+# Clock gates in the tree: gated branches built by the flow, since the tree builder gives a small branch an
+# H-tree of buf_16 (37 of them for 166 registers), and each gate then moved up the tree. Gated branches take
+# buf_4 clusters, buf_8 groups and one buf_16 beside the gate; a gate moves onto a net within this reach (um).
 set gate_branch_buffer sg13g2_buf_8
 set gate_reach 600
 
@@ -170,37 +164,4 @@ proc rebuild_gated_tree {gate count span leaf branch root} {
         incr level
     }
     return [list [llength $buffers] [llength $registers] $level]
-}
-
-# A clock's gates come off its port net onto a trunk driven by a root buffer beside the port, each gate at the
-# centre of its registers, where its own branch starts. Returns the trunk net, for the tree builder to build.
-proc gate_trunk {clock master} {
-    set block [ord::get_db_block]
-    set port [$block findBTerm $clock]
-    set port_net [$port getNet]
-    set gates {}
-    foreach inst [$block getInsts] {
-        if {[string match *lgcp* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $port_net} {
-            lappend gates $inst
-        }
-    }
-    lassign [$port getFirstPinLocation] found x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_${clock}_gates]
-    set trunk [odb::dbNet_create $block ${clock}_gates]
-    $trunk setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-            $iterm connect [expr {[$iterm isOutputSignal] ? $trunk : $port_net}]
-        }
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    foreach gate $gates {
-        set clock_pin [$gate findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $trunk
-        $gate setLocation {*}[centroid [registers_below [[$gate findITerm GCLK] getNet]]]
-    }
-    utl::report "[llength $gates] $clock gates on [$trunk getName]"
-    return [$trunk getName]
 }
