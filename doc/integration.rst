@@ -3,16 +3,22 @@ churr_demod integration notes
 
 churr_demod is delivered as a hard block for the modem top. These notes give what the top owner needs to place
 it in the chip floorplan, feed its supplies, clock it and time the paths at its boundary. Every figure names
-the run that measured it. The block is signed off in run signoff-6, and release 1.1 hands over the views of
-run views-4 from the same database (the README gives what stays open). Figures that rest on the LEF abstract
-or the timing models, rather than on the block's own layout, are marked as estimates.
+the run that measured it. Release 1.2, the clock-gated design, hands over the views of run views-5 from the
+database of run power-2, which run signoff-7 judged: SIGNOFF OPEN, every sign-off check passing but the
+mutant draw, with the ``dclk`` insertion delay over the plan's 2.7 ns (the README gives what stays open).
+Release 1.1, signed off in run signoff-6, handed over the views of run views-4; its figures are kept below
+where they differ. Figures that rest on the LEF abstract or the timing models, rather than on the block's
+own layout, are marked as estimates.
 
 Views
 -----
 
-``make views`` writes the views of the signed-off database into one folder. The views of release 1.1 are
-those of run views-4, built from signoff-6's database (``build/flow11/10_eco``) with sign-off's own
-extraction of it, and run chip-4 took them into the chip floorplan (runs/views-4.rst).
+``make views`` writes the views of the released database into one folder. The views of release 1.2 are
+those of run views-5, built from run power-2's database (``build/flow12/10_eco``) with sign-off's own
+extraction of it, and run chip-5 took them into the chip floorplan (runs/power-4.rst). Their abstract keeps
+release 1.1's outline and every pin's name, layer and position (``make views-lef-compare``). The views of
+release 1.1 are those of run views-4, from signoff-6's database, taken into the floorplan by run chip-4
+(runs/views-4.rst).
 
 ======================================  ========================================================================
 view                                    contents
@@ -40,7 +46,7 @@ view                                    contents
 ======================================  ========================================================================
 
 ``make chip`` takes these views into a chip floorplan as the top owner does, and fails on an overlap, an
-unreached pin or supply, or a failing budget (run chip-4 below). ``make chip-fault`` shows it failing on an
+unreached pin or supply, or a failing budget (run chip-5 below). ``make chip-fault`` shows it failing on an
 abstract with a pin moved inside the outline and on constraints that name a port the block does not have.
 
 Floorplan
@@ -61,7 +67,7 @@ south   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 The block is placed unrotated (R0). The abstract obstructs Metal1 to TopMetal1 over its whole outline, so the
 chip routes over it on TopMetal2 only. In run chip-1 every port reached a stand-in pin 120 um (west and east)
 or 126 um (north and south) away on Metal2 and Metal3, with 11,746 um of wire and no routing violation. In
-chip-3 and chip-4 the 96 nets routed again with no violation.
+chip-3, chip-4 and chip-5 the 96 nets routed again with no violation.
 
 The abstract carries no antenna values. The chip should therefore put an antenna diode (``sg13g2_antennanp``)
 beside each block input and beside each gate that a block output drives, because long chip wires into the
@@ -80,7 +86,7 @@ block grid  Metal1 rails, Metal5 stripes over the SRAMs, TopMetal1 stripes; sign
 chip        TopMetal2 is left to the chip, which joins the TopMetal1 stripes from TopMetal2 straps
 ==========  ========================================================================================
 
-In runs chip-1, chip-3 and chip-4 TopMetal2 straps 10 um wide at a pitch of 75.6 um per net reached all 71 TopMetal1 stripes
+In runs chip-1, chip-3, chip-4 and chip-5 TopMetal2 straps 10 um wide at a pitch of 75.6 um per net reached all 71 TopMetal1 stripes
 through 1,704 via arrays.
 
 The specification's limit of 3% static IR drop per rail holds for the block and the chip together, since
@@ -89,20 +95,23 @@ their drops add.
 ==============================  ==================  ====================================================
 share of the 3% IR drop         VDD                 VSS
 ==============================  ==================  ====================================================
-used by the block, worst rail    0.091% (1.10 mV)    0.091% (1.10 mV)
-left to the chip                2.909%              2.909%
+used by the block, worst rail    0.076% (0.91 mV)    0.076% (0.91 mV)
+left to the chip                2.924%              2.924%
 ==============================  ==================  ====================================================
 
-The block's drop was measured in signoff-6, as the worst of the two rails, with the grid fed over all its TopMetal1 stripes, from those
+The block's drop was measured in signoff-7 (release 1.2; 0.091% in signoff-6 for release 1.1), as the worst
+of the two rails, with the grid fed over all its TopMetal1 stripes, from those
 stripes to the cells. The drop along the TopMetal1 stripes between the chip's vias therefore belongs to the
 chip's share.
 
-The block takes 63.1 mW on the workload at the typical corner (signoff-6), about 53 mA from ``VDD`` at 1.20 V:
-50.3 mW internal, 12.8 mW switching and 0.02 mW leakage, of which 28.4 mW is in the clock network.
-This is the figure to count on: it belongs to release 1.1, the signed-off database, and run power-1
-measured the same database again at 63.138 mW. The clock-gated design of release 1.2 read 24.2 mW on its
-first routed database (run power-2), but it is not signed off, and its tree and timing will still change,
-so its figure is not yet one the chip can budget with.
+The block takes 24.2 mW on the workload at the typical corner (release 1.2, signoff-7: 24.239 mW), about
+20 mA from ``VDD`` at 1.20 V: 17.7 mW internal, 6.6 mW switching and 0.02 mW leakage, of which 10.4 mW is
+in the clock network, 8.8 mW in the flip-flops, 3.7 mW in logic and 1.3 mW in the SRAMs. This is the figure
+that the top may count on with release 1.2. It is sign-off's power check on the workload run, with activity
+from a run without cell delays, so glitch power is left out. It holds only while the block idles as the
+workload does: the clock gates close the estimator outside the pilot chips, the solver outside its solves
+and the combiner's banks outside their passes, so a use that keeps the units busier draws more. Release 1.1
+took 63.1 mW on the same workload (signoff-6; run power-1 measured it again at 63.138 mW).
 
 Clocks
 ------
@@ -118,28 +127,35 @@ clock       period          top owner's part
 
 All four are asynchronous to each other. In the shift mode all four run at 40 ns on their own pins.
 
-The block's ``dclk`` tree must reach every sink, SRAM clock pins included, within 2.7 ns of the pin. Measured
-in signoff-6 on sign-off's extraction of the routed block:
+The plan asks the block's ``dclk`` tree to reach every sink, SRAM clock pins included, within 2.7 ns of the
+pin. Release 1.2 misses that by 0.2 ns (the README's open items). Measured on sign-off's extraction of the
+routed block, in signoff-7 for release 1.2 and signoff-6 for release 1.1:
 
 ====================================================  ======================  ======================
 figure                                                slow corner             fast corner
 ====================================================  ======================  ======================
-latest ``dclk`` sink                                  2.175 ns (limit 2.7)
-``dclk`` skew over all sinks                          0.500 ns (limit 0.6)
-mean ``dclk`` arrival at the registers                1.887 ns                0.856 ns
-mean ``rclk`` arrival at the registers                1.103 ns                0.480 ns
-mean ``rxclk0`` / ``rxclk1`` arrival                  0.531 / 0.491 ns        0.234 / 0.215 ns
+latest ``dclk`` sink, release 1.2                     2.902 ns (plan: 2.7)
+``dclk`` skew over all sinks, release 1.2             0.563 ns (limit 0.6)
+mean ``dclk`` arrival at the registers, release 1.2   2.481 ns                1.065 ns
+mean ``rclk`` arrival at the registers, release 1.2   1.133 ns                0.488 ns
+mean ``rxclk0`` / ``rxclk1`` arrival, release 1.2     0.526 / 0.503 ns        0.231 / 0.227 ns
+latest ``dclk`` sink, release 1.1                     2.175 ns
+``dclk`` skew over all sinks, release 1.1             0.500 ns
+mean ``dclk`` arrival at the registers, release 1.1   1.887 ns                0.856 ns
 ====================================================  ======================  ======================
 
-The port budgets count from the mean arrival, so the chip tree is balanced when the block's ``dclk`` pin
-is reached 1.887 ns (slow) and 0.856 ns (fast) ahead of the searcher's and decoder's registers.
+The port budgets count from the mean arrival, so with release 1.2 the chip tree is balanced when the
+block's ``dclk`` pin is reached 2.481 ns (slow) and 1.065 ns (fast) ahead of the searcher's and decoder's
+registers; release 1.1 needed 1.887 and 0.856 ns. The hand-off constraints of each release carry its own
+figures.
 
 The lane window is 5.0 ns before to 5.0 ns after each edge of the lane clock at the block's pins, for every
 data and frame bit. Of the half period of 16.954 ns, the pad ring, the board and the transceiver therefore
-take 6.954 ns for skew, jitter and the transitions. Measured in signoff-6, the block's own paths leave a setup
-slack of at least 4.164 ns and a hold slack of at least 4.771 ns against that window (that is, the block
-needs the data from 0.836 ns before to 0.229 ns after each edge). Lane clock skew is 0.236 ns (lane 0) and
-0.145 ns (lane 1), data spread 0.018 and 0.032 ns, against the specification's 0.5 ns.
+take 6.954 ns for skew, jitter and the transitions. Measured in signoff-7 (release 1.2), the block's own
+paths leave a setup slack of at least 4.163 ns and a hold slack of at least 4.749 ns against that window
+(that is, the block needs the data from 0.837 ns before to 0.251 ns after each edge). Lane clock skew is
+0.147 ns (lane 0) and 0.167 ns (lane 1), data spread 0.018 and 0.035 ns, against the specification's
+0.5 ns. Release 1.1 (signoff-6) left 4.164 and 4.771 ns.
 
 Port budgets
 ------------
@@ -167,16 +183,21 @@ ports                                       functional mode (ns)                
                                             no hold check
 ==========================================  ==================================  ================================
 
-Run chip-4 timed the chip-level paths, from stand-in pins through the chip's routed wires to the block's
-timing models of views-4, under the hand-off constraints. Each mode and corner had one session with the
-models of that mode. These figures are estimates, since they rest on the abstract and the models.
+Run chip-5 timed the chip-level paths, from stand-in pins through the chip's routed wires to the block's
+timing models of views-5 (release 1.2), under the hand-off constraints. Each mode and corner had one session
+with the models of that mode. These figures are estimates, since they rest on the abstract and the models.
+Run chip-4 gives release 1.1's.
 
-=================  ==============================  ==============================
-worst slack (ns)   functional, setup / hold        shift, setup / hold
-=================  ==============================  ==============================
-slow corner        1.216 / 0.440                   2.281 / 0.224
-fast corner        3.427 / 0.089                   5.961 / 0.067
-=================  ==============================  ==============================
+=================  ==============================  ==============================  ==============================
+worst slack (ns)   functional, setup / hold        shift, setup / hold             release 1.1 (chip-4), functional
+=================  ==============================  ==============================  ==============================
+slow corner        0.331 / 0.169                   2.699 / 0.169                   1.216 / 0.440
+fast corner        3.023 / 0.010                   6.326 / 0.010                   3.427 / 0.089
+=================  ==============================  ==============================  ==============================
+
+With release 1.2 the least functional setup slack is at ``out_ready`` (slow corner) and the least hold
+slack at ``slot_strobe`` (fast corner), 0.010 ns: the chip should drive ``slot_strobe`` no earlier than its
+budget's minimum, with no hold margin taken from it.
 
 Timing models
 -------------
@@ -187,9 +208,9 @@ clock, and a hold arc early data against the late clock, with the 5% derates of 
 output tables of the late model hold the longest path and those of the early model the shortest, at eight
 loads from 0.001 to 0.6 pF. They are divided by the derate that the hand-off constraints put on cell delays
 (1.05 late, 0.95 early), so the top must set that derate on the block as well, and no ``-cell_check``
-derate. Input arcs are scalars at the edge of the hand-off driving cell (``sg13g2_buf_4``). In views-4 every
-port's setup and hold slack under the models is within 0.0005 ns of flat timing, in both modes at both
-corners, and no margin is added to any arc.
+derate. Input arcs are scalars at the edge of the hand-off driving cell (``sg13g2_buf_4``). In views-5 every
+port's setup and hold slack under the models is within 0.001 ns of flat timing (0.0005 ns in views-4), in
+both modes at both corners, and no margin is added to any arc.
 
 Resets
 ------
@@ -230,16 +251,17 @@ Scan
 =======  ==========  ==========  ===================================================
 chain    clock       flip-flops  note
 =======  ==========  ==========  ===================================================
-0 to 5   ``dclk``    1,199 each
-6        ``dclk``    1,193
+0 to 5   ``dclk``    1,208 each
+6        ``dclk``    1,204
 7        ``rxclk0``  173         8 falling-edge flip-flops first
 8        ``rxclk1``  173         8 falling-edge flip-flops first
 9        ``rclk``    408
 =======  ==========  ==========  ===================================================
 
-The counts are traced from ``scan_in`` to ``scan_out`` in the netlist of signoff-6's database
-(``make scan-shift``), 9,141 flip-flops in all.
+The counts are traced from ``scan_in`` to ``scan_out`` in the netlist of signoff-7's database (release 1.2;
+``make scan-shift``), 9,206 flip-flops in all; release 1.1 had 1,199 in chains 0 to 5 and 1,193 in chain 6,
+9,141 in all.
 
 In the shift mode ``scan_en`` and ``test_mode`` are held at 1 and all four clocks run at 25 MHz on their own
 pins. In the functional mode both are held at 0. The clock gates take their test enable from ``scan_en``. In
-signoff-6 all ten chains shifted through on the routed netlist.
+signoff-6 and signoff-7 all ten chains shifted through on the routed netlist.

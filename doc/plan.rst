@@ -278,23 +278,23 @@ weak. Each gate then moves up the tree onto the latest net within 600 um that ha
 limit and leads the free registers by the branch's own delay, and the balancing that follows delays
 whatever comes early. A closed gate so stops its whole branch.
 
-====================  =====  =========  ==========================================================
-unit                  gates  registers  banks behind a gate (enable register)
-====================  =====  =========  ==========================================================
-``u_combiner``        18     1,630      twelve weight banks (``w_enable``), operands, held samples,
-                                        products, pass sums, accumulator, skid buffer
-``u_weight_solver``   9      1,981      operands, products, tags, divider, back stages, and the four
-                                        gates of release 1.0 (fingers, hold, high part, output)
-``u_cov_estimator``   14     2,346      twelve accumulator banks (``bank_enable``), partial products
-                                        (``pil_valid``), products (``partial_valid``)
-``u_symbol_store``    12     576        each carrier's four queue entries (``tail_select``)
-``u_sym_*``           6      384        read data capture registers (``accessed``)
-``u_smp0``, ``u_smp1``  2      64         read data capture registers (``accessed``)
-``u_despreader``      6      352        timelines, zero counts, half-slot counts, samples, pilot
-                                        and symbol outputs
-``u_slot_timer``      4      173        tick counts, PN history, PN index and window, PN target
-``u_ring_if``         2      333        configuration snapshot (``rclk``) and shadows
-====================  =====  =========  ==========================================================
+========================  =====  =========  ==========================================================
+unit                      gates  registers  banks behind a gate (enable register)
+========================  =====  =========  ==========================================================
+``u_combiner``            18     1,630      twelve weight banks (``w_enable``), operands, held samples,
+                                            products, pass sums, accumulator, skid buffer
+``u_weight_solver``       9      1,981      operands, products, tags, divider, back stages, and the four
+                                            gates of release 1.0 (fingers, hold, high part, output)
+``u_cov_estimator``       14     2,346      twelve accumulator banks (``bank_enable``), partial products
+                                            (``pil_valid``), products (``partial_valid``)
+``u_symbol_store``        12     576        each carrier's four queue entries (``tail_select``)
+``u_sym_*``               6      384        read data capture registers (``accessed``)
+``u_smp0``, ``u_smp1``    2      64         read data capture registers (``accessed``)
+``u_despreader``          6      352        timelines, zero counts, half-slot counts, samples, pilot
+                                            and symbol outputs
+``u_slot_timer``          4      173        tick counts, PN history, PN index and window, PN target
+``u_ring_if``             2      333        configuration snapshot (``rclk``) and shadows
+========================  =====  =========  ==========================================================
 
 Of the 9,206 flip-flops, 7,839 sit behind the 73 gates. Only the ring interface's two gates of release 1.0
 take an enable through one gate of logic (an ``xor2`` and a ``nand2``); ``make gate-enables`` checks the
@@ -396,3 +396,8 @@ The gates and their enable registers cost about 0.3 mW, so about 26 mW is expect
 target. The gated branches lengthen the tree, and the budget of 2.7 ns of insertion delay binds them:
 with ``sg13g2_buf_4`` leaves everywhere the ungated tree came 0.33 ns later on release 1.1's placement, so
 the tree builder keeps its own leaves for the free registers.
+
+Release 1.2 measured 24.2 mW on its routed database (runs power-2 and signoff-7), against the 26 mW
+expected. The budget of insertion delay did bind: the gated tree reached 2.902 ns, and three forms of it
+(runs power-2, power-3 and power-4) found no tree that was both faster and routable on this placement, so
+release 1.2 lists the miss.

@@ -25,24 +25,24 @@ place, so a gate only stops loads that would not change the register. The sample
 now loads only in the tick cycle, and the symbol buffers' write pins show the entry written last while the
 queue is empty, so the SRAMs' data and mask pins stay still between accesses.
 
-=====================  =====  =========  ==========  ===============================================
-unit                   gates  registers  clocked in  banks behind a gate
-=====================  =====  =========  ==========  ===============================================
-``u_cov_estimator``    14     2,346      0.23%       twelve accumulator banks (release gates, enable
-                                                     now a register), partial products, products
-``u_weight_solver``    9      1,981      0.06%       operands, products, tags, divider, back stages,
-                                                     and the four release gates
-``u_combiner``         18     1,630      1.82%       twelve weight banks, operands, held samples,
-                                                     products, pass sums, accumulator, skid buffer
-``u_symbol_store``     12     576        25.00%      each carrier's four queue entries
-``u_sym_*``            6      384        3.65%       read data capture registers
-``u_despreader``       6      352        2.08%       timelines, zero counts, half-slot counts,
-                                                     samples, pilot and symbol outputs
-``u_ring_if``          2      333        15.24%      the two release gates
-``u_slot_timer``       4      173        7.50%       tick counts, PN history, PN index and window,
-                                                     PN target
-``u_smp0``, ``u_smp1``   2      64         10.33%      read data capture registers
-=====================  =====  =========  ==========  ===============================================
+========================  =====  =========  ==========  ===============================================
+unit                      gates  registers  clocked in  banks behind a gate
+========================  =====  =========  ==========  ===============================================
+``u_cov_estimator``       14     2,346      0.23%       twelve accumulator banks (release gates, enable
+                                                        now a register), partial products, products
+``u_weight_solver``       9      1,981      0.06%       operands, products, tags, divider, back stages,
+                                                        and the four release gates
+``u_combiner``            18     1,630      1.82%       twelve weight banks, operands, held samples,
+                                                        products, pass sums, accumulator, skid buffer
+``u_symbol_store``        12     576        25.00%      each carrier's four queue entries
+``u_sym_*``               6      384        3.65%       read data capture registers
+``u_despreader``          6      352        2.08%       timelines, zero counts, half-slot counts,
+                                                        samples, pilot and symbol outputs
+``u_ring_if``             2      333        15.24%      the two release gates
+``u_slot_timer``          4      173        7.50%       tick counts, PN history, PN index and window,
+                                                        PN target
+``u_smp0``, ``u_smp1``    2      64         10.33%      read data capture registers
+========================  =====  =========  ==========  ===============================================
 
 The share of cycles in which a unit's gated registers are clocked is weighted by each gate's registers.
 Of the 9,206 flip-flops, 7,839 sit behind the 73 gates and about 7,540 of them are stopped in an average

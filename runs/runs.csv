@@ -51,3 +51,6 @@ power-2,cbc1929,ECO round 1,0.106,0,0.048,0,,1439300,flow12 10_eco (round 1 kept
 cts-16,da15a9e,clock tree,0.003,0.0,0.056,,,,flow13: gate trunk (each dclk gate at the centre of its registers; gated nets built by the tree builder); registers 2.061 to 2.407 ns once placed against flow12's 2.146 to 2.707
 grt-3,bfd58f9,global route,-0.841,-184.8,-0.101,656,,,flow13: latest register 2.717 ns on the first global routes against flow12's 3.012; route after repair ends congested (GRT-0116) over u_sym_c2a0 and u_sym_c2a1; flow back to power-2's form at 1625f74
 cts-17,e567f90,clock tree,,,,,,,tree stage on flow12's placement (probe c): gated branches built by the flow on the gate trunk; latest register 3.187 ns before balancing against flow12's 2.711 (the solver's tag gate); with span-bounded branch groups (probe d) 2.680; setup -1.164 ns before repair
+signoff-7,e139550,whole sign-off,0.106,0,0.048,0,0,1439315,release 1.2 = power-2's database (cbc1929): SIGNOFF OPEN: 27 passed; mutants open (tool: row); own checks pass but the clock report (dclk insertion 2.902 ns over 2.7); 24.239 mW; figures recorded
+release-1.2,e139550,release bars,0.106,0,0.048,0,0,1439315,signoff run --release on signoff-7's database: SIGNOFF FAIL: 28 passed; failed: mutants only (a release admits no open item)
+views-5,e139550,views and chip,,,,,,,views of signoff-7 for release 1.2; every port within 0.001 ns of flat timing; LEF outline and all 98 pins equal to release 1.1's; chip-5 passes both modes at both corners (least hold 0.010 ns at slot_strobe, fast)

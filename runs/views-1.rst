@@ -32,18 +32,18 @@ every dclk port's slack then differed from the committed files' by 0.113 ns at t
 reference register's late arrival for a ``-max`` delay and its early arrival for a ``-min`` delay, derates
 included, so the files now carry both figures of each clock at each corner:
 
-======  =====  ===========  ==========  =============================================
-corner  clock  early (ns)   late (ns)   register
-======  =====  ===========  ==========  =============================================
-slow    dclk   1.701        1.928       ``u_combiner/weight[678]$_DFFE_PN0P_``
-slow    rclk   1.048        1.192       ``u_ring_if/load[0]$_DFFE_PN0P_``
-slow    rxclk0 0.486        0.561       ``u_rx_lane0/entry_word[113]$_DFFE_PN0P_``
-slow    rxclk1 0.450        0.519       ``u_rx_lane1/entry_word[111]$_DFFE_PN0P_``
-fast    dclk   0.763        0.879       ``u_combiner/weight[30]$_DFFE_PN0P_``
-fast    rclk   0.453        0.523       ``u_ring_if/load[0]$_DFFE_PN0P_``
-fast    rxclk0 0.207        0.243       ``u_rx_lane0/entry_word[79]$_DFFE_PN0P_``
-fast    rxclk1 0.194        0.228       ``u_rx_lane1/entry_word[18]$_DFFE_PN0P_``
-======  =====  ===========  ==========  =============================================
+======  ======  ===========  ==========  =============================================
+corner  clock   early (ns)   late (ns)   register
+======  ======  ===========  ==========  =============================================
+slow    dclk    1.701        1.928       ``u_combiner/weight[678]$_DFFE_PN0P_``
+slow    rclk    1.048        1.192       ``u_ring_if/load[0]$_DFFE_PN0P_``
+slow    rxclk0  0.486        0.561       ``u_rx_lane0/entry_word[113]$_DFFE_PN0P_``
+slow    rxclk1  0.450        0.519       ``u_rx_lane1/entry_word[111]$_DFFE_PN0P_``
+fast    dclk    0.763        0.879       ``u_combiner/weight[30]$_DFFE_PN0P_``
+fast    rclk    0.453        0.523       ``u_ring_if/load[0]$_DFFE_PN0P_``
+fast    rxclk0  0.207        0.243       ``u_rx_lane0/entry_word[79]$_DFFE_PN0P_``
+fast    rxclk1  0.194        0.228       ``u_rx_lane1/entry_word[18]$_DFFE_PN0P_``
+======  ======  ===========  ==========  =============================================
 
 The mean arrivals are 1.815 ns for dclk at the slow corner and 0.821 ns at the fast one, as sign-off's own
 figures give them (1.816 and 0.822). With these figures the flat database under the standalone files reads
