@@ -50,6 +50,10 @@ within four times the span of the level below                          free regi
 e: as d, the trunk's buffer off the port while  2.984                  the gates reached the trunk at 1.53 to
 the tree builder runs                                                  1.60 ns, later than in d, and none of
                                                                        40 gates found an earlier net
+f: run power-2's tree (no trunk) with d's       2.794                  90 slew-split buffers; free registers
+span-bounded branch groups                                             to 2.512 ns once 33 gates were
+                                                                       raised; the despreader's pilot gate,
+                                                                       left at a leaf at 2.03 ns, came last
 ==============================================  =====================  ======================================
 
 Form c is the one committed as e567f90. Its gates reached the trunk at 0.80 to 1.46 ns and its branches
@@ -64,11 +68,15 @@ come 0.78 to 0.95 ns after the gate, the gate reaches the trunk at 1.48 ns, and 
 is early enough to raise it. Form e tried to save the two buffers that the tree builder puts ahead of the
 trunk's buffer, and made the trunk later instead.
 
-Form d's latest register, 2.680 ns, is 0.03 ns ahead of run power-2's at the same stage. Run power-2's
-latest register went from 2.707 ns at the tree stage to 3.012 ns on the first global routes and to
-2.902 ns at sign-off, so a gain of that size does not reach the plan's 2.7 ns, and the form was not built
-further. Commit 8aed112 took the tree back to run power-2's form; forms d and e were scratch copies and
-are not in the repository.
+Form f put d's branch groups into run power-2's own tree, to see whether the shorter branches alone
+let the gates hang lower: they did not, since the gates that set run power-2's figure sit at the leaves
+where no earlier net is within reach, and the latest register came 0.08 ns later than run power-2's.
+
+Form d's latest register, 2.680 ns, is 0.03 ns ahead of run power-2's at the same stage. Run power-2's latest
+register went from 2.707 ns at the tree stage to 3.012 ns on the first global routes and to 2.902 ns at sign-
+off, so a gain of that size does not reach the plan's 2.7 ns, and the form was not built further. Commit
+8aed112 took the tree back to run power-2's form; forms d, e and f were scratch copies and are not in the
+repository.
 
 What limits the two figures
 ---------------------------
