@@ -75,7 +75,7 @@ where no earlier net is within reach, and the latest register came 0.08 ns later
 Form d's latest register, 2.680 ns, is 0.03 ns ahead of run power-2's at the same stage. Run power-2's latest
 register went from 2.707 ns at the tree stage to 3.012 ns on the first global routes and to 2.902 ns at
 sign-off, so a gain of that size does not reach the plan's 2.7 ns, and the form was not built further. Commit
-8aed112 took the tree back to run power-2's form; forms d, e and f were scratch copies and are not in the
+20eaa81 took the tree back to run power-2's form; forms d, e and f were scratch copies and are not in the
 repository.
 
 What limits the two figures
