@@ -36,6 +36,13 @@ reason = "scan chains are swapped in and stitched by the flow's own script after
 [power]
 workload = "test=workload"
 
+# short out_ready stalls on the workload's first half-slot, so that results reach the skid buffer while it drains
+[[extra_bench]]
+top = "skid_drain_tb"
+files = ["tests/skid_drain_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+stalls=sweep"]
+
 # every crossing of the four asynchronous clocks, and every reset pin
 [[crossing]]
 scheme = "synchroniser"
