@@ -77,8 +77,9 @@ reset alone        effect
 ``rst_rx1_n``      As ``rst_rx0_n`` for lane 1 and antenna 1.
 ``rst_rclk_n``     Returns the register file to its defaults and stops the ring port: bytes are ignored
                    and ``ring_out_valid`` is low. The dclk side of the configuration crossing is held in
-                   reset, its shadows keep their values, and the first transfer after the release loads
-                   the defaults. The PN phase in use, the status and the counters are kept.
+                   reset, its shadows keep their values, and the first transfer after the release, within
+                   20 ``rclk`` cycles of it, loads the defaults. The PN phase in use, the status and the
+                   counters are kept.
 =================  ====================================================================================
 
 ``slot_strobe`` and ``out_ready`` are ignored while the dclk logic is in reset, lane samples while their
@@ -105,8 +106,9 @@ is 8,192 reference samples (1,024 chips). Reference chip *m* of a half-slot cove
 The core keeps a half-slot count *h* that advances by one at every reference half-slot start, strobe or
 not, and runs on across strobes and PN phase loads. A strobe that comes while the code is locked but off the
 half-slot grid, that is anywhere but at the natural end of a half-slot, restarts every finger as a lock
-does: the half-slots in flight are dropped and send no bursts, and the code steps on once per reference
-chip.
+does. The half-slots in flight are dropped and send no bursts, bursts already requested still run, and the
+code steps on once per reference chip, so chip 0 of the new half-slot has the index after that of the last
+chip begun before it.
 
 Lanes
 -----
@@ -143,11 +145,12 @@ aligned    otherwise                             take head
 =========  ====================================  ================================================
 
 The decision is registered at the end of the tick cycle, and the taken sample or the zero is written in
-cycle 1 of the tick. A zero sample is I = Q = 0. A lane therefore writes zero in exactly those ticks in
-which it takes no entry: every tick of a search but the one that aligns it, and the tick in which an
-aligned lane finds no entry (an underrun), a count of 8 (an overflow) or a frame mismatch. A lane whose
-FIFO read side is in reset is searching with no entry. Flush discards every visible entry and keeps those
-that are written but not yet visible. A flushed lane searches from its next tick.
+cycle 1 of the tick. The tick in which a lane reset is asserted writes that lane's sample or zero. A zero
+sample is I = Q = 0. A lane therefore writes zero in exactly those ticks in which it takes no entry: every
+tick of a search but the one that aligns it, and the tick in which an aligned lane finds no entry (an
+underrun), a count of 8 (an overflow) or a frame mismatch. A lane whose FIFO read side is in reset is
+searching with no entry. Flush discards every visible entry and keeps those that are written but not yet
+visible. A flushed lane searches from its next tick.
 
 A lane thus aligns at the first carrier 0 tick at which its frame sample is at the head and the sample
 after it is visible as well. That is the shortest delay that the rule allows, so a realignment restores the
@@ -212,8 +215,9 @@ Writing ``PN_PHASE`` with *P* stops despreading at once. The core then steps its
 after that strobe uses index (*P* + *m*) mod 32,768 and the code steps on by one per reference chip from
 then on. A value written at least 33,000 ``dclk`` cycles before a strobe is in use from that strobe.
 ``STATUS.pn_locked`` shows the lock. After ``rst_dclk_n`` the code stays unlocked until the next write.
-A ``PN_PHASE`` write that is taken while the dclk logic is in reset, or within 4 ``rclk`` cycles of its
-release, is kept in the register file but starts no load, so software writes the phase after that.
+A ``PN_PHASE`` write that is taken while the dclk logic is in reset starts no load, and one taken within 4
+``rclk`` cycles of its release may start none. The register file keeps the value either way, so software
+writes the phase after that.
 
 Fingers
 -------
@@ -243,8 +247,9 @@ new half-slot lie in the past. They are skipped and their data chips are written
 larger, the finger waits for its new chip 0. A finger that is disabled for a half-slot writes nothing and
 takes no part in its solve or combining.
 
-Despreading starts with the first reference half-slot after the PN lock. Each finger's first half-slot is
-the one whose chip 0 falls at or after that start.
+Despreading starts with the reference half-slot that the locking strobe starts. Each finger's first
+half-slot is the one whose chip 0 falls at or after that start. A lock starts every finger from offset 0,
+so each latches its offset and enables at reference sample 0 of its carrier.
 
 Arithmetic
 ----------
@@ -296,9 +301,11 @@ Output stream and drain bursts
 
 The combiner sends two drain bursts per half-slot. Burst 1 carries data chips 0 to 399 and starts in the
 cycle that begins with the edge of the half-slot's last weight write. Burst 2 carries data chips 400 to
-799 and starts once every enabled finger's last data chip of the half-slot is in the buffers. A burst
-sends, for each carrier 0, 1, 2 that has an enabled finger in the half-slot, its chips in order of *d*.
-``out_carrier`` gives the carrier, and ``out_first`` is high on the burst's first chip only.
+799 and starts once every enabled finger's last data chip of the half-slot is in the buffers. When no other
+burst runs or waits, it starts within 16 cycles of the sample store's write of the latest enabled finger's
+last data sample. A burst sends, for each carrier 0, 1, 2 that has an enabled finger in the half-slot, its
+chips in order of *d*. ``out_carrier`` gives the carrier, and ``out_first`` is high on the burst's first
+chip only.
 
 The burst's first buffer read is in its start cycle, and its first chip is on ``out_valid`` seven cycles
 later. With ``out_ready`` high and the default four multipliers a chip leaves every second cycle. A burst
@@ -319,16 +326,17 @@ weight write.
 Overrun
 -------
 
-Each carrier's buffers hold 512 data chips, addressed as (800\ *h* + *d*) mod 512, so the next
-half-slot's chip *d* overwrites this one's chip *d* + 112 of burst 2 and chip *d* - 512 of burst 1. Before
-each buffer read of chip *d* the combiner checks that the carrier's chip 512 further on has not yet been
-written by any finger. If it has, the read's data is not used: the rest of that carrier's chips in the
-burst are sent as zero, the later carriers of the burst are dropped, and ``STATUS.overrun`` is set. A burst
-still reading when the solver writes the first weight of the next half-slot is cut in the same way at that
-write, and chips whose products are not complete by then are also sent as zero, because they would mix
-two half-slots' weights. A burst still waiting at that write sends its first carrier as zeros, drops the
-later ones and sets ``STATUS.overrun``. The next burst starts with ``out_first`` as usual. When the core
-sets ``STATUS.overrun`` in the cycle that a clear arrives, the bit stays set.
+Each carrier's buffers hold 512 data chips, addressed as (800\ *h* + *d*) mod 512, so a half-slot's chip
+*d* + 512 overwrites its chip *d*, and the next half-slot's chip *d* overwrites this one's chip *d* + 288.
+Before each buffer read of chip *d* the combiner checks that the word of chip *d* has not been written again
+since, by chip *d* + 512 or, where the carrier wrote nothing in a half-slot, a later chip. If it has, the
+read's data is not used: the rest of that carrier's chips in the burst are sent as zero, the later carriers
+of the burst are dropped, and ``STATUS.overrun`` is set. A burst still reading when the solver writes the
+first weight of the next half-slot is cut in the same way at that write, and chips whose products are not
+complete by then are also sent as zero, because they would mix two half-slots' weights. A burst still
+waiting at that write sends its first carrier as zeros, drops the later ones and sets ``STATUS.overrun``.
+The next burst starts with ``out_first`` as usual. When the core sets ``STATUS.overrun`` in the cycle that a
+clear arrives, the bit stays set.
 
 For burst 2 of a three-carrier half-slot with ``out_ready`` low from its first chip, and a spread of *D*
 chips between the earliest and latest finger offsets, the earliest finger writes chip 112 of the next
@@ -351,16 +359,16 @@ byte  contents
 3     data bits 7 to 0
 ====  ======================================================
 
-Every byte comes out on ``ring_out_valid`` and ``ring_out_data`` exactly two ``rclk`` cycles after it
-came in. A frame for another node passes unchanged. A read frame for this node leaves with bytes 2 and 3
-replaced by the register's value as it was when byte 1 came in. A write frame for this node is taken at
-the edge that samples byte 3 and passes unchanged. A written value reaches the core within 20 ``rclk``
-cycles of that edge.
+Every byte comes out on ``ring_out_valid`` and ``ring_out_data`` exactly two ``rclk`` cycles after it came
+in. A frame for another node passes unchanged. A read frame for this node leaves with bytes 2 and 3 replaced
+by the register's value as it was when byte 1 came in. Byte 2 is replaced also when the frame is cut short
+after it. A write frame for this node is taken at the edge that samples byte 3 and passes unchanged. A
+written value reaches the core within 20 ``rclk`` cycles of that edge.
 
 Registers
 ---------
 
-All registers are 16 bits. Unlisted addresses read as zero and ignore writes.
+All registers are 16 bits. Unlisted addresses and bits read as zero and ignore writes.
 
 =========  ==============  =====  =======  =======================================================
 address    name            bits   reset    function
@@ -376,13 +384,14 @@ address    name            bits   reset    function
                            3      0        lane 1 aligned, read only
 0x06       ``FRAME_ERR``   7:0    0        lane 0 frame errors; any write clears both counts
                            15:8   0        lane 1 frame errors
-0x10-0x1B  ``OFFSET0-11``  9:0    0        finger offset, signed; below 0 reads as 0 in use and
-                                           above 335 as 335
+0x10-0x1B  ``OFFSET0-11``  9:0    0        finger offset, signed, read back as written. Below 0
+                                           it is used as 0 and above 335 as 335.
 =========  ==============  =====  =======  =======================================================
 
 Status bits and counts reach the register file within 20 ``rclk`` cycles of changing in the core.
 ``STATUS`` and ``FRAME_ERR`` read as zero while the configuration crossing is in reset, that is during a
-dclk reset and for up to 4 ``rclk`` cycles after the release of either reset.
+dclk reset and for up to 4 ``rclk`` cycles after the release of either reset, and show the core's values
+again within 20 ``rclk`` cycles of the release.
 
 Where requests meet
 -------------------
