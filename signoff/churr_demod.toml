@@ -46,8 +46,8 @@ plusargs = ["+stalls=sweep"]
 # every crossing of the four asynchronous clocks, and every reset pin
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_if.acknowledge", "u_ring_if.request", "u_rx_lane0.wr_ptr_gray", "u_rx_lane1.wr_ptr_gray", "u_sample_store.g_lane[*].rd_gray", "u_sample_store.g_lane[*].rd_ptr"]
-reason = "Gray FIFO pointers of both lanes (the read pointer's top bit is its Gray code's top bit, so synthesis keeps one register for both) and the request and acknowledge of the configuration handshake, each through a two-flop sync_cell"
+from = ["u_ring_if.acknowledge", "u_ring_if.request", "u_rx_lane0.wr_ptr_gray", "u_rx_lane1.wr_ptr_gray", "u_sample_store.g_lane[*].rd_gray", "u_sample_store.g_lane[*].rd_ptr[3]"]
+reason = "Gray FIFO pointers of both lanes (the read pointer's top bit rd_ptr[3] is its Gray code's top bit, so synthesis keeps one register for both and the binary bits rd_ptr[2:0] stay in the core) and the request and acknowledge of the configuration handshake, each through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "reset"
