@@ -54,3 +54,4 @@ cts-17,e567f90,clock tree,,,,,,,tree stage on flow12's placement (probe c): gate
 signoff-7,e139550,whole sign-off,0.106,0,0.048,0,0,1439315,release 1.2 = power-2's database (cbc1929): SIGNOFF OPEN: 27 passed; mutants open (tool: row); own checks pass but the clock report (dclk insertion 2.902 ns over 2.7); 24.239 mW; figures recorded
 release-1.2,e139550,release bars,0.106,0,0.048,0,0,1439315,signoff run --release on signoff-7's database: SIGNOFF FAIL: 28 passed; failed: mutants only (a release admits no open item)
 views-5,e139550,views and chip,,,,,,,views of signoff-7 for release 1.2; every port within 0.001 ns of flat timing; LEF outline and all 98 pins equal to release 1.1's; chip-5 passes both modes at both corners (least hold 0.010 ns at slot_strobe, fast)
+crossings-1,9266b4d,crossings only,,,,,,,"lane FIFO synchroniser entry narrowed to rd_ptr[3]; crossings pass 11 of 11 on the placed database of release 1.2's design (build/base)"
