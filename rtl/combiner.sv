@@ -14,8 +14,9 @@ module combiner #(
   input  logic [11:0]  solve_en,
   input  logic         data_stored,
   input  logic [3:0]   data_stored_hs,
-  input  logic [41:0]  written_chip,
-  input  logic [2:0]   written_valid,
+  input  logic [23:0]  record_hs,
+  input  logic [59:0]  record_newest,
+  input  logic [5:0]   record_valid,
   // used only with eight multipliers
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]   write_waiting,
@@ -42,6 +43,7 @@ module combiner #(
   localparam int SKID = SLOTS - 1;
 
   typedef struct packed {
+    logic [3:0]  hs;
     logic [13:0] limit;
     logic        second;
     logic [11:0] fingers;
@@ -86,6 +88,8 @@ module combiner #(
   logic [8:0]  count;
   logic [13:0] limit;
   logic [13:0] start_limit;
+  logic [3:0]  burst_hs;
+  logic        burst_second;
   logic        cut;
   logic        first;
   logic        issue;
@@ -97,8 +101,15 @@ module combiner #(
   logic [3:0]  outstanding;
   logic        take;
 
-  logic [13:0] newest;
-  logic [14:0] behind;
+  logic [7:0]  carrier_hs;
+  logic [19:0] carrier_newest;
+  logic [1:0]  carrier_valid;
+  logic [3:0]  current_base;
+  logic [8:0]  current_place;
+  logic        own_current;
+  logic        own_previous;
+  logic        later_current;
+  logic        overwritten;
   logic        overrun;
   logic        cut_now;
   logic        affected;
@@ -183,10 +194,12 @@ module combiner #(
   assign second_limit = 15'(base_chip) + 15'd912;
 
   always_comb begin
+    first_entry.hs = solve_hs;
     first_entry.limit = (first_limit >= 15'd12800) ? 14'(first_limit - 15'd12800) : first_limit[13:0];
     first_entry.second = 1'b0;
     first_entry.fingers = solve_en;
     first_entry.stale = 1'b0;
+    second_entry.hs = last_hs;
     second_entry.limit = last_limit;
     second_entry.second = 1'b1;
     second_entry.fingers = last_fingers;
@@ -300,19 +313,48 @@ module combiner #(
   assign read_carrier = carrier;
   assign read_address = limit[8:0];
 
-  // overrun check: has the chip 512 further on been written. The read itself
-  // is still made and its data discarded, which keeps this compare off the
-  // macro pins.
+  // Overrun check on the carrier's records of the two half-slots it wrote last. Chip d of this half-slot
+  // is overwritten by its own chip d + 512, and by chip (d - 288k) mod 512 of a half-slot k later, which
+  // sits (w - 288(h + k)) mod 512 words into that half-slot with w the read word. A half-slot older than
+  // both records counts as overwritten. The read itself is still made and its data discarded, which
+  // keeps this check off the macro pins.
   always_comb begin
     case (carrier)
-      2'd1: newest = written_chip[27:14];
-      2'd2: newest = written_chip[41:28];
-      default: newest = written_chip[13:0];
+      2'd1: begin
+        carrier_hs = record_hs[15:8];
+        carrier_newest = record_newest[39:20];
+        carrier_valid = record_valid[3:2];
+      end
+      2'd2: begin
+        carrier_hs = record_hs[23:16];
+        carrier_newest = record_newest[59:40];
+        carrier_valid = record_valid[5:4];
+      end
+      default: begin
+        carrier_hs = record_hs[7:0];
+        carrier_newest = record_newest[19:0];
+        carrier_valid = record_valid[1:0];
+      end
     endcase
   end
 
-  assign behind = {1'b0, newest} - {1'b0, limit};
-  assign overrun = read_valid && written_valid[carrier] && (behind < 15'd6400 || (behind[14] && behind <= 15'd26367));
+  assign own_current = !burst_second && carrier_newest[9] && count <= carrier_newest[8:0];
+  assign own_previous = !burst_second && carrier_newest[19] && count <= carrier_newest[18:10];
+  assign current_base = carrier_hs[3:0] + {carrier_hs[0], 3'd0};
+  assign current_place = {limit[8:5] - current_base, limit[4:0]};
+  assign later_current = {1'b0, current_place} <= carrier_newest[9:0];
+
+  always_comb begin
+    if (carrier_valid[0] && carrier_hs[3:0] == burst_hs) begin
+      overwritten = own_current;
+    end else if (carrier_valid[1] && carrier_hs[7:4] == burst_hs) begin
+      overwritten = own_previous || later_current;
+    end else begin
+      overwritten = 1'b1;
+    end
+  end
+
+  assign overrun = read_valid && overwritten;
   assign cut_now = overrun || (wfirst && busy && !cut);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -324,6 +366,8 @@ module combiner #(
       count <= '0;
       limit <= '0;
       start_limit <= '0;
+      burst_hs <= '0;
+      burst_second <= 1'b0;
       cut <= 1'b0;
       first <= 1'b0;
     end else if (start) begin
@@ -340,6 +384,8 @@ module combiner #(
       count <= '0;
       limit <= list[0].limit;
       start_limit <= list[0].limit;
+      burst_hs <= list[0].hs;
+      burst_second <= list[0].second;
       cut <= list[0].stale;
       first <= 1'b1;
     end else begin

@@ -11,12 +11,14 @@ module symbol_store (
   input  logic [15:0]  sym_x1,
   input  logic         data_done,
   input  logic [3:0]   data_hs,
+  input  logic [3:0]   half_count,
   input  logic         read_valid,
   input  logic [1:0]   read_carrier,
   input  logic [8:0]   read_address,
   output logic [127:0] read_data,
-  output logic [41:0]  written_chip,
-  output logic [2:0]   written_valid,
+  output logic [23:0]  record_hs,
+  output logic [59:0]  record_newest,
+  output logic [5:0]   record_valid,
   output logic [2:0]   write_waiting,
   output logic         data_stored,
   output logic [3:0]   data_stored_hs,
@@ -33,13 +35,29 @@ module symbol_store (
   localparam int DEPTH = 4;
 
   logic [13:0] sym_chip;
+  logic [3:0]  sym_base;
+  logic [3:0]  half_seen;
+  logic        half_step;
   logic [2:0]  finished;
   logic        done_wait;
   logic [1:0]  read_carrier_d1;
   logic [1:0]  read_carrier_d2;
 
-  // total chip index 800h + d, below 12,800
-  assign sym_chip = 14'(sym_hs) * 14'd800 + 14'(sym_d);
+  // Chip d of half-slot h sits at word (288h + d) mod 512, and 288h mod 512 is 32 times (9h mod 16). An
+  // entry keeps the word, h and the top bit of d, from which the record logic gets d back.
+  assign sym_base = sym_hs + {sym_hs[0], 3'd0};
+  assign sym_chip = {sym_d[9], sym_hs, sym_d[8:5] + sym_base, sym_d[4:0]};
+
+  // half-slot starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_seen <= '0;
+    end else begin
+      half_seen <= half_count;
+    end
+  end
+
+  assign half_step = (half_count != half_seen);
 
   for (genvar c = 0; c < 3; c++) begin : g_carrier
     logic [1:0]  entry_finger [DEPTH];
@@ -59,10 +77,19 @@ module symbol_store (
     logic        reading;
     logic [13:0] head_chip;
     logic [1:0]  head_finger;
-    logic [13:0] newest;
-    logic        newest_valid;
-    logic [14:0] ahead;
-    logic        later;
+    logic [3:0]  head_hs;
+    logic [3:0]  head_base;
+    logic [9:0]  head_d;
+    logic [3:0]  current_hs;
+    logic [9:0]  current_newest;
+    logic [1:0]  current_age;
+    logic        current_valid;
+    logic [3:0]  previous_hs;
+    logic [9:0]  previous_newest;
+    logic [1:0]  previous_age;
+    logic        previous_valid;
+    logic        join_current;
+    logic        join_previous;
     logic [63:0] lane_mask;
 
     assign push = sym_valid & (sym_carrier == 2'(c));
@@ -152,17 +179,52 @@ module symbol_store (
       end
     end
 
-    // newest written chip, compared within half of the 12,800 index range
-    assign ahead = {1'b0, head_chip} - {1'b0, newest};
-    assign later = (ahead != 15'd0 && ahead < 15'd6400) || (ahead[14] && ahead <= 15'd26367);
+    // Records of the two half-slots written last, each with its newest chip. A record takes only writes
+    // of its own count, and only until three half-slot starts have passed without one, so that a
+    // half-slot 16 later, which has the same count, starts a new record.
+    assign head_hs = head_chip[12:9];
+    assign head_base = head_hs + {head_hs[0], 3'd0};
+    assign head_d = {head_chip[13], head_chip[8:5] - head_base, head_chip[4:0]};
+    assign join_current = current_valid && current_hs == head_hs && current_age != 2'd3;
+    assign join_previous = previous_valid && previous_hs == head_hs && previous_age != 2'd3;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        newest <= '0;
-        newest_valid <= 1'b0;
-      end else if (pop && (later || !newest_valid)) begin
-        newest <= head_chip;
-        newest_valid <= 1'b1;
+        current_hs <= '0;
+        current_newest <= '0;
+        current_age <= '0;
+        current_valid <= 1'b0;
+        previous_hs <= '0;
+        previous_newest <= '0;
+        previous_age <= '0;
+        previous_valid <= 1'b0;
+      end else begin
+        if (half_step && current_age != 2'd3) begin
+          current_age <= current_age + 2'd1;
+        end
+        if (half_step && previous_age != 2'd3) begin
+          previous_age <= previous_age + 2'd1;
+        end
+        if (pop && join_current) begin
+          current_age <= '0;
+          if (head_d > current_newest) begin
+            current_newest <= head_d;
+          end
+        end else if (pop && join_previous) begin
+          previous_age <= '0;
+          if (head_d > previous_newest) begin
+            previous_newest <= head_d;
+          end
+        end else if (pop) begin
+          current_hs <= head_hs;
+          current_newest <= head_d;
+          current_age <= '0;
+          current_valid <= 1'b1;
+          previous_hs <= current_hs;
+          previous_newest <= current_newest;
+          previous_age <= (half_step && current_age != 2'd3) ? current_age + 2'd1 : current_age;
+          previous_valid <= current_valid;
+        end
       end
     end
 
@@ -180,8 +242,9 @@ module symbol_store (
 
     assign ram_wdata[64*(2*c) +: 64] = {4{entry_x0[pin_entry]}};
     assign ram_wdata[64*(2*c+1) +: 64] = {4{entry_x1[pin_entry]}};
-    assign written_chip[14*c +: 14] = newest;
-    assign written_valid[c] = newest_valid;
+    assign record_hs[8*c +: 8] = {previous_hs, current_hs};
+    assign record_newest[20*c +: 20] = {previous_newest, current_newest};
+    assign record_valid[2*c +: 2] = {previous_valid, current_valid};
     assign write_waiting[c] = (count != 3'd0);
     assign finished[c] = (pending == 3'd0);
   end
