@@ -101,15 +101,7 @@ module combiner #(
   logic [3:0]  outstanding;
   logic        take;
 
-  logic [7:0]  carrier_hs;
-  logic [19:0] carrier_newest;
-  logic [1:0]  carrier_valid;
-  logic [3:0]  current_base;
-  logic [8:0]  current_place;
-  logic        own_current;
-  logic        own_previous;
-  logic        later_current;
-  logic        overwritten;
+  logic [2:0]  overwritten;
   logic        overrun;
   logic        cut_now;
   logic        affected;
@@ -313,48 +305,44 @@ module combiner #(
   assign read_carrier = carrier;
   assign read_address = limit[8:0];
 
-  // Overrun check on the carrier's records of the two half-slots it wrote last. Chip d of this half-slot
-  // is overwritten by its own chip d + 512, and by chip (d - 288k) mod 512 of a half-slot k later, which
-  // sits (w - 288(h + k)) mod 512 words into that half-slot with w the read word. A half-slot older than
-  // both records counts as overwritten. The read itself is still made and its data discarded, which
-  // keeps this check off the macro pins.
-  always_comb begin
-    case (carrier)
-      2'd1: begin
-        carrier_hs = record_hs[15:8];
-        carrier_newest = record_newest[39:20];
-        carrier_valid = record_valid[3:2];
-      end
-      2'd2: begin
-        carrier_hs = record_hs[23:16];
-        carrier_newest = record_newest[59:40];
-        carrier_valid = record_valid[5:4];
-      end
-      default: begin
-        carrier_hs = record_hs[7:0];
-        carrier_newest = record_newest[19:0];
-        carrier_valid = record_valid[1:0];
-      end
-    endcase
-  end
+  // Overrun check on each carrier's records of the two half-slots it wrote last, worked out for all three
+  // carriers at once so that the carrier select comes last. Chip d of this half-slot is overwritten by its
+  // own chip d + 512, and by chip (w - 288h') mod 512 of a later half-slot h', with w the read word. A
+  // half-slot older than both records counts as overwritten. The read itself is still made and its data
+  // discarded, which keeps this check off the macro pins.
+  for (genvar c = 0; c < 3; c++) begin : g_check
+    logic [3:0] current_hs;
+    logic [3:0] previous_hs;
+    logic [9:0] current_newest;
+    logic [9:0] previous_newest;
+    logic [3:0] current_base;
+    logic [8:0] current_place;
+    logic       own_current;
+    logic       own_previous;
+    logic       later_current;
 
-  assign own_current = !burst_second && carrier_newest[9] && count <= carrier_newest[8:0];
-  assign own_previous = !burst_second && carrier_newest[19] && count <= carrier_newest[18:10];
-  assign current_base = carrier_hs[3:0] + {carrier_hs[0], 3'd0};
-  assign current_place = {limit[8:5] - current_base, limit[4:0]};
-  assign later_current = {1'b0, current_place} <= carrier_newest[9:0];
+    assign current_hs = record_hs[8*c +: 4];
+    assign previous_hs = record_hs[8*c+4 +: 4];
+    assign current_newest = record_newest[20*c +: 10];
+    assign previous_newest = record_newest[20*c+10 +: 10];
+    assign own_current = !burst_second && current_newest[9] && count <= current_newest[8:0];
+    assign own_previous = !burst_second && previous_newest[9] && count <= previous_newest[8:0];
+    assign current_base = current_hs + {current_hs[0], 3'd0};
+    assign current_place = {limit[8:5] - current_base, limit[4:0]};
+    assign later_current = {1'b0, current_place} <= current_newest;
 
-  always_comb begin
-    if (carrier_valid[0] && carrier_hs[3:0] == burst_hs) begin
-      overwritten = own_current;
-    end else if (carrier_valid[1] && carrier_hs[7:4] == burst_hs) begin
-      overwritten = own_previous || later_current;
-    end else begin
-      overwritten = 1'b1;
+    always_comb begin
+      if (record_valid[2*c] && current_hs == burst_hs) begin
+        overwritten[c] = own_current;
+      end else if (record_valid[2*c+1] && previous_hs == burst_hs) begin
+        overwritten[c] = own_previous || later_current;
+      end else begin
+        overwritten[c] = 1'b1;
+      end
     end
   end
 
-  assign overrun = read_valid && overwritten;
+  assign overrun = read_valid && overwritten[carrier];
   assign cut_now = overrun || (wfirst && busy && !cut);
 
   always_ff @(posedge clk or negedge rst_n) begin
