@@ -142,7 +142,7 @@ signal              width  meaning
 ==================  =====  ===========================================================================
 
 The symbol store writes chip *d* of half-slot *h* at word (288\ *h* + *d*) mod 512 of buffers (*c*, 0)
-and (*c*, 1) with the finger's 16-bit mask, and keeps each carrier's newest written chip for the
+and (*c*, 1) with the finger's 16-bit mask, and keeps records of each carrier's written half-slots for the
 combiner's overrun check. ``symbol_ram``: ``en``, ``we``, ``addr[8:0]``, ``wdata[63:0]``,
 ``wmask[63:0]``, ``rdata[63:0]``.
 
@@ -193,6 +193,50 @@ seven-cycle pipeline, and two bursts are about 4,810 cycles against the bound of
 the other cycles: a carrier gets at most four finger writes per chip, that is 96 cycles, so the queues
 never fill. With 8 multipliers a pending write takes a read cycle, and with 2 a half-slot takes about
 9,600 cycles and misses the bound, so the usable settings are 4 and 8.
+
+Overrun check
+-------------
+
+Each carrier's queue hands its writes to the buffers in order, and the symbol store keeps a record of
+each of the two half-slots that the carrier wrote last: the half-slot count *h* and the newest chip
+written, 0 to 799. A write of the count of a record joins it, and any other write opens a new record,
+which pushes out the older one. A record stops taking writes once three half-slot starts (changes of the
+slot timer's count) have passed without one. Writes of one half-slot come within two starts of each
+other, while a half-slot with the same 4-bit count comes at least 14 starts later, so after 16 or more
+half-slots without a write of the carrier the next half-slot gets a record of its own.
+
+Before each read of chip *d* of half-slot *h* from word *w* the combiner cuts the carrier when one of
+these holds:
+
+=========================================  ==================================================================
+record of *h*                              word overwritten when
+=========================================  ==================================================================
+the newer record                           burst 1, and *h* has written chip *d* + 512
+the older record                           burst 1 and *h* has written chip *d* + 512, or the newer record,
+                                           of count *h'*, has written chip (*w* - 288\ *h'*) mod 512
+none (*h* is older than both)              always
+=========================================  ==================================================================
+
+Every finger writes the chips of a half-slot from chip 0 on, so the newest chip tells which words a
+half-slot has written, and chip (*w* - 288\ *h'*) mod 512 is its first chip on word *w*. The records take
+34 registers per carrier, and the combiner keeps the count of each waiting burst and the count and burst
+number of the running one. The check is a 4-bit match, a 4-bit subtraction and a 10-bit comparison, made for
+all three carriers at once with the carrier select last, and it drives only ``cut_now``.
+
+The check follows the specification's Overrun rule except in these cases:
+
+- A burst whose half-slot is older than both records is cut. This needs two later half-slots of the carrier
+  to write while the burst still reads or waits, which only a strobe off the grid or a PN load before the
+  later half-slot's first weight write allows, since that write cuts the burst.
+- The record of *h* is found by its 4-bit count. A burst that still reads or waits 14 or more half-slots
+  (about 11.7 ms) after its own half-slot started, while the carrier writes in a half-slot 16 later, is
+  checked against that half-slot's record as its own, and its overwritten words can go out uncut.
+- A finger whose offset moves down writes its first data chip and then the skipped chips as zero, one per
+  tick, in the first 2,000 cycles or so of the half-slot. Until then the newest chip counts the skipped
+  chips as written, so a read of the words of those chips may be cut up to that much early.
+- Three half-slot starts within the few cycles that the queues and the despreader take to drain after a
+  restart can leave a late write of the dropped half-slot outside its record. It then opens a record of
+  its own.
 
 Size
 ----
