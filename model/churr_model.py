@@ -493,6 +493,9 @@ class HalfSlot:
     def __init__(self, index, start):
         self.index = index
         self.start = start
+        self.count = index
+        self.period = 0
+        self.write_stop = None
         self.offsets = {}
         self.enabled = {}
         self.skips = {}
@@ -503,6 +506,7 @@ class HalfSlot:
         self.load = None
         self.dropped = False
         self.killed = False
+        self.truncated = False
 
 
 def sample_cycle(start, chip, offset, carrier):
@@ -513,13 +517,15 @@ def finger_chip_number(data_chip):
     return data_chip if data_chip < DATA_SPLIT else data_chip - DATA_SPLIT + DATA_SECOND_START
 
 
-def run_epoch(config, samples, lock_cycle, phase, stop, end_cycle, killed=False):
+def run_epoch(config, samples, lock_cycle, phase, stop, end_cycle, killed=False, stopped=False, first_count=0):
     """Half-slots despread from a lock until despreading stops.
 
     samples(antenna, cycle) gives (i, q) or UNKNOWN; stop is the (earliest, latest) cycle at which
     despreading stops. A half-slot whose solve has not finished by then is dropped, and kept in the list
     with dropped set for the overwrite check. With killed (a dclk reset) the half-slot in flight keeps
-    only its first 400 data chips.
+    only its first 400 data chips. With stopped (a PN_PHASE write or a strobe off the grid) a half-slot
+    that has requested burst 1 but not yet burst 2 sends burst 1 alone. first_count is the half-slot
+    count of the lock's half-slot.
     """
     half_slots = []
     previous = {}
@@ -528,6 +534,9 @@ def run_epoch(config, samples, lock_cycle, phase, stop, end_cycle, killed=False)
         if start >= min(stop[0], end_cycle):
             break
         half = HalfSlot(index, start)
+        half.count = first_count + index
+        if killed or stopped:
+            half.write_stop = stop
         for finger in range(12):
             carrier = finger // 4
             if finger in previous:
@@ -557,6 +566,8 @@ def run_epoch(config, samples, lock_cycle, phase, stop, end_cycle, killed=False)
             raise ScheduleError("despreading stops near the solve of the half-slot at cycle %d" % start)
         if killed and stop[0] < half.data_edge + 32:
             half.killed = True
+        elif stopped and stop[1] < half.data_edge - 16:
+            half.truncated = True
         elif stop[0] < half.data_edge + 32 or half.data_edge + 32 > end_cycle:
             raise ScheduleError("despreading or the run stops between the solve and the last data chip of "
                                 "the half-slot starting at cycle %d" % start)
@@ -582,7 +593,7 @@ def run_epoch(config, samples, lock_cycle, phase, stop, end_cycle, killed=False)
                 sums.check_widths()
                 half.weights[finger] = solve(sums, half.load)
             chips = []
-            for data_chip in range(DATA_SPLIT if half.killed else 800):
+            for data_chip in range(DATA_SPLIT if half.killed or half.truncated else 800):
                 chip = finger_chip_number(data_chip)
                 if chip < half.skips[finger]:
                     chips.append(((0, 0), (0, 0)))
@@ -623,7 +634,7 @@ def bursts_of(half):
         return []
     result = []
     for number, chips in ((1, range(0, DATA_SPLIT)), (2, range(DATA_SPLIT, 800))):
-        if number == 2 and half.killed:
+        if number == 2 and (half.killed or half.truncated):
             break
         burst = Burst(half, number, carriers)
         for carrier in carriers:
@@ -634,17 +645,33 @@ def bursts_of(half):
     return result
 
 
-def overwrite_cycle(half_slots, half, carrier, data_chip):
-    """earliest sample write of the chip 512 further on in the carrier's running count"""
-    target = data_chip + 512
-    position = half_slots.index(half)
-    if target >= 800:
-        target -= 800
-        position += 1
-    if position >= len(half_slots):
-        return None
-    later = half_slots[position]
-    chip = finger_chip_number(target)
-    cycles = [sample_cycle(later.start, chip, later.offsets[finger], carrier) + 2
-              for finger in range(4 * carrier, 4 * carrier + 4) if later.enabled[finger]]
-    return min(cycles) if cycles else None
+def buffer_word(half, data_chip):
+    return (800 * half.count + data_chip) % 512
+
+
+def chip_write(half, finger, data_chip):
+    return sample_cycle(half.start, finger_chip_number(data_chip), half.offsets[finger], finger // 4) + 2
+
+
+def overwrite_window(half_slots, half, carrier, data_chip):
+    """earliest cycle at which a later write of the carrier may land on the buffer word of the chip, and
+    the earliest at which one surely has; None where there is none"""
+    word = buffer_word(half, data_chip)
+    earliest = None
+    surely = None
+    for later in half_slots:
+        if later.period != half.period or later.start < half.start:
+            continue
+        first = (word - 800 * later.count) % 512
+        for chip in (first, first + 512):
+            if chip >= 800 or (later is half and chip <= data_chip):
+                continue
+            for finger in range(4 * carrier, 4 * carrier + 4):
+                if not later.enabled[finger]:
+                    continue
+                cycle = chip_write(later, finger, chip)
+                if later.write_stop is None or cycle < later.write_stop[1]:
+                    earliest = cycle if earliest is None else min(earliest, cycle)
+                if later.write_stop is None or cycle < later.write_stop[0]:
+                    surely = cycle if surely is None else min(surely, cycle)
+    return earliest, surely

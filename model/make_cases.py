@@ -372,7 +372,8 @@ class Evaluation:
         return next(iter(values))
 
     def epochs(self):
-        """locks of the PN code: (lock cycle, phase, stop (earliest, latest), killed by dclk reset)"""
+        """locks of the PN code: (lock cycle, phase, stop (earliest, latest), killed by dclk reset, stopped by
+        a PN_PHASE write or a strobe off the grid)"""
         run = self.run
         events = [(edge, "strobe", None) for edge in run.strobes]
         events += [(start, "write", (start, end, value)) for start, end, value in self.pn_writes]
@@ -387,7 +388,7 @@ class Evaluation:
                 start, end, value = data
                 if current is not None:
                     lock_cycle, phase = current
-                    epochs.append((lock_cycle, phase, (start, end), False))
+                    epochs.append((lock_cycle, phase, (start, end), False, True))
                     index_now = phase + (start - lock_cycle) // CHIP_CYCLES
                     minimum = min(value, (value - index_now) % model.PN_LENGTH)
                     current = None
@@ -398,7 +399,7 @@ class Evaluation:
             elif kind == "reset":
                 if current is not None:
                     lock_cycle, phase = current
-                    epochs.append((lock_cycle, phase, (cycle, cycle), True))
+                    epochs.append((lock_cycle, phase, (cycle, cycle), True, False))
                     current = None
                 pending = None
                 self.pn_locked.change(cycle * UNITS, cycle * UNITS, 0)
@@ -415,23 +416,53 @@ class Evaluation:
                 else:
                     raise ScheduleError("strobe at edge %d: lock undecided" % cycle)
             elif kind == "strobe" and current is not None:
-                lock_cycle, _ = current
-                if (cycle + 1 - lock_cycle) % HALF_SLOT_CYCLES:
-                    raise ScheduleError("strobe at edge %d moves a locked half-slot" % cycle)
+                lock_cycle, phase = current
+                restart = cycle + 1
+                if (restart - lock_cycle) % HALF_SLOT_CYCLES:
+                    # the fingers restart as at a lock, and the code goes on from the chip after the last one
+                    # begun, so a strobe near the start of a reference chip leaves the index undecided
+                    within = (restart - lock_cycle) % CHIP_CYCLES
+                    if within < 12 or within > CHIP_CYCLES - 12:
+                        raise ScheduleError("strobe at edge %d: PN index after it undecided" % cycle)
+                    epochs.append((lock_cycle, phase, (restart, restart), False, True))
+                    chips = -(-(restart - lock_cycle) // CHIP_CYCLES)
+                    current = (restart, (phase + chips) % model.PN_LENGTH)
         if current is not None:
-            epochs.append((current[0], current[1], (run.end_cycle, run.end_cycle), False))
+            epochs.append((current[0], current[1], (run.end_cycle, run.end_cycle), False, False))
         return epochs
+
+    def half_slot_count(self, cycle):
+        """dclk reset period and half-slot count of the reference half-slot that starts at cycle, counted from
+        the first strobe after the reset"""
+        run = self.run
+        resets = run.resets["dclk"]
+        period = sum(1 for assert_time, _ in resets if assert_time < cycle * UNITS)
+        starts = []
+        for edge in sorted(run.strobes):
+            ignored = any(assert_time < edge * UNITS and edge < ceil(release / UNITS) + 2
+                          for assert_time, release in resets)
+            in_period = sum(1 for assert_time, _ in resets if assert_time < (edge + 1) * UNITS) == period
+            if not ignored and in_period and edge + 1 <= cycle:
+                starts.append(edge + 1)
+        count = 0
+        for previous, following in zip(starts, starts[1:]):
+            count += -(-(following - previous) // HALF_SLOT_CYCLES)
+        remainder = cycle - starts[-1]
+        if remainder % HALF_SLOT_CYCLES:
+            raise ScheduleError("no reference half-slot starts at cycle %d" % cycle)
+        return period, count + remainder // HALF_SLOT_CYCLES
 
     def core(self):
         run = self.run
         self.half_slots = []
         bursts = []
-        for lock_cycle, phase, stop, killed in self.epochs():
+        for lock_cycle, phase, stop, killed, stopped in self.epochs():
+            period, count = self.half_slot_count(lock_cycle)
             halves = model.run_epoch(self.config, self.sample, lock_cycle, phase, stop, run.end_cycle,
-                                     killed)
+                                     killed, stopped, count)
             for half in halves:
+                half.period = period
                 for burst in model.bursts_of(half):
-                    burst.epoch_halves = halves
                     burst.kill = stop[0] if killed else None
                     bursts.append(burst)
             self.half_slots.extend(halves)
@@ -494,11 +525,11 @@ class Evaluation:
 
     def next_weights(self, burst):
         """earliest and latest cycle of the first weight write of the half-slot after the burst's"""
-        halves = burst.epoch_halves
-        for later in halves[halves.index(burst.half_slot) + 1:]:
+        half = burst.half_slot
+        for later in self.half_slots:
+            if later.period != half.period or later.start <= half.start or later.dropped:
+                continue
             enabled = [finger for finger in range(12) if later.enabled[finger]]
-            if later.dropped:
-                return None
             if enabled:
                 first = min(model.sample_cycle(later.start, model.PILOT_LAST, later.offsets[finger], finger // 4)
                             for finger in enabled)
@@ -510,7 +541,6 @@ class Evaluation:
         weight write while it still reads, or at that write while it waits; gives the range of chip
         positions at which the cut may first show"""
         half = burst.half_slot
-        halves = burst.epoch_halves
         sure = []
         possible = []
         weights = self.next_weights(burst)
@@ -532,12 +562,11 @@ class Evaluation:
                     read_latest += stall.length + 16
                 if 2 * position > stall.delay + 24:
                     read_earliest += stall.length
-            overwrite = model.overwrite_cycle(halves, half, carrier, data_chip)
-            if overwrite is not None:
-                if read_earliest > overwrite + 100:
-                    sure.append((position, "overwrite of chip %d" % position))
-                elif read_latest > overwrite - 40:
-                    possible.append((position, "chip %d may be overwritten before it is read" % position))
+            overwrite, surely = model.overwrite_window(self.half_slots, half, carrier, data_chip)
+            if surely is not None and read_earliest > surely + 100:
+                sure.append((position, "overwrite of chip %d" % position))
+            elif overwrite is not None and read_latest > overwrite - 40:
+                possible.append((position, "chip %d may be overwritten before it is read" % position))
             if weights is not None and burst.mode != 2:
                 if read_earliest > weights[1] + 40:
                     sure.append((position, "reading at the next half-slot's first weight write"))
@@ -553,6 +582,12 @@ class Evaluation:
             self.overrun.change(burst.start_earliest * UNITS, (burst.end_latest + 200) * UNITS, 1)
             self.run.notes.append("burst %d stalled %d cycles: cut by %s, first zero chip at %d to %d" %
                                   (burst.index, stall.length, sure[0][1], burst.cut_range[0], burst.cut_range[1]))
+        elif sure and stall is None and burst.mode != 2:
+            burst.mode = 1
+            burst.cut_range = (min(position for position, _ in possible + sure), sure[0][0])
+            self.overrun.change(burst.start_earliest * UNITS, (burst.end_latest + 200) * UNITS, 1)
+            self.run.notes.append("burst %d cut by %s, first zero chip at %d to %d" %
+                                  (burst.index, sure[0][1], burst.cut_range[0], burst.cut_range[1]))
         elif sure or possible:
             if burst.mode != 2:
                 raise ScheduleError("burst %d: %s" % (burst.index, (sure + possible)[0][1]))
@@ -560,7 +595,7 @@ class Evaluation:
             margins = []
             for position, (carrier, _) in enumerate(burst.chips):
                 data_chip = (position % 400) + (0 if burst.number == 1 else 400)
-                overwrite = model.overwrite_cycle(halves, half, carrier, data_chip)
+                overwrite, _ = model.overwrite_window(self.half_slots, half, carrier, data_chip)
                 if overwrite is not None and position * 2 > stall.delay:
                     margins.append(overwrite - burst.start_latest - stall.length - 2 * position)
             if margins:
