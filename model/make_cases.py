@@ -162,6 +162,20 @@ class Run:
     def stall(self, burst, delay, length, outcome):
         self.stalls.append(Stall(burst, delay, length, outcome))
 
+    def extend_lanes(self, margin=20000):
+        """lane edges on past the sample files to margin cycles after the end, at the lane rate and frame
+        phase, carrying the bench's generated samples; lane 1's sequence starts seven samples later, so
+        that the two antennas differ"""
+        slots = int((self.end_cycle + margin) * UNITS // 256)
+        for lane, schedule in enumerate(self.lanes):
+            firsts = [SLOTS] + ([SLOTS + 7] if lane else [])
+            lasts = firsts[1:] + [slots]
+            for first, following in zip(firsts, lasts):
+                sequence = (first - schedule.frame_phase) % 3
+                schedule.fast.append((first, following - 1, schedule.slot_time(first), 256, following - first,
+                                      sequence))
+            schedule.slots = slots
+
 
 def common_startup(run, settings, lanes_first=False):
     run.resets["dclk"].append((0, 20 * UNITS + 19))

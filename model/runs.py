@@ -360,5 +360,52 @@ def write_queue():
     return run
 
 
+def idle_resume():
+    # carrier 1 (CTRL) and then carriers 0 and 2 (FINGER_EN) write nothing for eight half-slots each, with no
+    # enabled finger at all in half-slots 2 to 8, and every burst after they resume is sent whole
+    run = Run("idle_resume", 11, ready_low=0)
+    common_startup(run, default_settings())
+    run.extend_lanes()
+    run.write(CTRL, 0x5, half_slot_cycle(0) + 6000)
+    run.write(FINGER_EN, 0x000, half_slot_cycle(1) + 6000)
+    status_reads(run, half_slot_cycle(4), half_slot_cycle(5), 50000)
+    run.write(CTRL, 0x7, half_slot_cycle(8) + 6000)
+    run.write(FINGER_EN, 0x0F0)
+    status_reads(run, half_slot_cycle(9, 700), half_slot_cycle(9, 800), 5000)
+    run.write(FINGER_EN, 0xFFF, half_slot_cycle(9) + 6000)
+    status_reads(run, half_slot_cycle(10, 700), half_slot_cycle(10, 800), 5000)
+    return run
+
+
+def regrid_overrun():
+    # a strobe on a carrier 0 tick but off the half-slot grid while burst 1 of half-slot 0 runs: half-slot 1
+    # starts there and its chip 0 lands on the word of chip 288, so burst 1 is cut from chip 288 and not before
+    run = Run("regrid_overrun", 2, ready_low=0)
+    common_startup(run, default_settings(offsets=[0] * 12))
+    status_reads(run, half_slot_cycle(0, 300), half_slot_cycle(0, 400), 5000)
+    run.tick_strobe(half_slot_cycle(0) + 54000)
+    run.read(STATUS, half_slot_cycle(0, 600))
+    run.write(STATUS, 0x0001)
+    run.read(STATUS, half_slot_cycle(0, 700))
+    status_reads(run, half_slot_cycle(1, 100), half_slot_cycle(1, 200), 5000)
+    return run
+
+
+def empty_stall():
+    # half-slot 1 has no enabled finger, and burst 2 of half-slot 0 stalls until half-slot 2 has written its
+    # first chips: chip d of burst 2 is next written by chip d - 64 or d - 576 of half-slot 2, so only chips
+    # 576 and on are cut
+    run = Run("empty_stall", 2, ready_low=0)
+    common_startup(run, default_settings())
+    run.write(CTRL, 0x0, half_slot_cycle(0) + 7200)
+    status_reads(run, half_slot_cycle(0, 300), half_slot_cycle(0, 400), 5000)
+    run.stall(1, 0, 100000, "cut")
+    run.write(CTRL, 0x7, half_slot_cycle(1) + 7200)
+    run.write(FINGER_EN, 0xFFF)
+    run.read(STATUS, half_slot_cycle(2) + 9000)
+    run.end_cycle += 3000
+    return run
+
+
 RUNS = [workload, one_offset, offset_range, stall, drain_rules, burst_queue, config_change, reset_dclk, reset_lanes,
-        ring, lane_faults, write_queue]
+        ring, lane_faults, write_queue, idle_resume, regrid_overrun, empty_stall]
