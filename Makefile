@@ -157,7 +157,7 @@ CHECKS ?= build/checks
 DATABASE ?= $(BUILD)/5_place.odb
 
 .PHONY: scan-shift scan-shift-fault reset-x reset-x-fault solve-bound solve-bound-fault \
-	accumulate-check accumulate-check-fault
+	accumulate-check accumulate-check-fault cases-extra cases-extra-fault
 
 # chains traced from scan_in to scan_out in the database's netlist and shifted one clock at a time
 scan-shift:
@@ -206,6 +206,19 @@ solve-bound-fault:
 	! $(PYTHON) scripts/solve_bound.py --build $(CHECKS)/bench --threads $(THREADS) --cases $(CHECKS)/missing \
 		> $(CHECKS)/solve_bound_missing.log 2>&1
 	grep "SOLVE BOUND FAIL: run workload did not end with BENCH PASS" $(CHECKS)/solve_bound_missing.log
+
+# overrun cases beside the sign-off bench's twelve runs, on the same bench build
+EXTRA_CASES = idle_resume regrid_overrun empty_stall
+
+cases-extra:
+	$(PYTHON) scripts/bench_cases.py --build $(CHECKS)/bench --threads $(THREADS) $(EXTRA_CASES)
+
+# runs without their case files must fail
+cases-extra-fault:
+	@mkdir -p $(CHECKS)
+	! $(PYTHON) scripts/bench_cases.py --build $(CHECKS)/bench --threads $(THREADS) --cases $(CHECKS)/missing \
+		$(EXTRA_CASES) > $(CHECKS)/cases_extra_missing.log 2>&1
+	grep "^BENCH CASES FAIL: .* did not end with BENCH PASS" $(CHECKS)/cases_extra_missing.log
 
 # every covariance accumulator bit of the synthesized netlist loops back to itself through logic alone
 accumulate-check:

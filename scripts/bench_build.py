@@ -49,7 +49,10 @@ def bench_binary(tag, folder, threads):
     for source in sources:
         if not source.is_file():
             fail(tag, f"no bench file {source}")
+    timescale = design["bench"].get("timescale")
+    options = ["--timescale", timescale] if timescale else []
     digest = hashlib.sha256()
+    digest.update(" ".join(options).encode())
     for source in sources:
         digest.update(str(source).encode())
         digest.update(source.read_bytes())
@@ -60,7 +63,7 @@ def bench_binary(tag, folder, threads):
         return binary
 
     folder.mkdir(parents=True, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(threads),
+    command = ["verilator", "--binary", "--timing", *options, "-Wno-fatal", "-j", str(threads),
                "--top-module", design["bench"]["top"], "+define+FUNCTIONAL",
                *map(str, sources), "-Mdir", str(folder / "obj"), "-o", "bench"]
     log = folder / "build.log"
