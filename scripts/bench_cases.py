@@ -43,9 +43,12 @@ for run in arguments.runs:
     lines = [line.strip() for line in output.splitlines() if line.strip()]
     verdicts = [line for line in lines if line.startswith("BENCH")]
 
-    # the sign-off bench's rule: BENCH PASS as the last line, with no failure, error or crash
+    # the sign-off bench's rule: BENCH PASS as the bench's last line (verilator's own $finish line follows it),
+    # with no failure, error or crash
+    bench_lines = [line for line in lines if not line.startswith("- ")]
     errors = [line for line in lines if line.startswith("%Error") or "Assertion failed" in line]
-    passed = result.returncode == 0 and verdicts == ["BENCH PASS"] and lines[-1] == "BENCH PASS" and not errors
+    passed = (result.returncode == 0 and verdicts == ["BENCH PASS"] and bench_lines[-1:] == ["BENCH PASS"]
+              and not errors)
     print(f"{run}: {'BENCH PASS' if passed else 'failed'} in {seconds:.1f} s")
     for line in (verdicts + errors)[:6]:
         if line != "BENCH PASS":
