@@ -539,11 +539,8 @@ def run_epoch(config, samples, lock_cycle, phase, stop, end_cycle, killed=False,
             half.write_stop = stop
         for finger in range(12):
             carrier = finger // 4
-            if finger in previous:
-                boundary = sample_cycle(start, 0, previous[finger], carrier)
-            else:
-                offset, _ = finger_state(config, finger, start)
-                boundary = sample_cycle(start, 0, offset, carrier)
+            # a lock starts every finger from offset 0
+            boundary = sample_cycle(start, 0, previous.get(finger, 0), carrier)
             offset, enable = finger_state(config, finger, boundary)
             skip = 0
             if finger in previous and offset < previous[finger]:
