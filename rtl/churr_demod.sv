@@ -490,6 +490,7 @@ module churr_demod (
     .solve_en          (solve_en),
     .data_stored       (data_stored),
     .data_stored_hs    (data_stored_hs),
+    .half_count        (half_count),
     .record_hs         (record_hs),
     .record_newest     (record_newest),
     .record_valid      (record_valid),

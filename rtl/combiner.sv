@@ -14,6 +14,7 @@ module combiner #(
   input  logic [11:0]  solve_en,
   input  logic         data_stored,
   input  logic [3:0]   data_stored_hs,
+  input  logic [3:0]   half_count,
   input  logic [23:0]  record_hs,
   input  logic [59:0]  record_newest,
   input  logic [5:0]   record_valid,
@@ -48,6 +49,7 @@ module combiner #(
     logic        second;
     logic [11:0] fingers;
     logic        stale;
+    logic        old;
   } request_t;
 
   typedef struct packed {
@@ -66,6 +68,8 @@ module combiner #(
   logic [3:0]  last_hs;
   logic [13:0] last_limit;
   logic [11:0] last_fingers;
+  logic        last_old;
+  logic [3:0]  half_next;
   logic [13:0] base_chip;
   logic [14:0] first_limit;
   logic [14:0] second_limit;
@@ -90,6 +94,7 @@ module combiner #(
   logic [13:0] start_limit;
   logic [3:0]  burst_hs;
   logic        burst_second;
+  logic        burst_old;
   logic        cut;
   logic        first;
   logic        issue;
@@ -185,17 +190,23 @@ module combiner #(
   assign first_limit = 15'(base_chip) + 15'd512;
   assign second_limit = 15'(base_chip) + 15'd912;
 
+  // A half-slot 16 later has the same count, so its record would pass for the burst's own. A burst is
+  // marked old once the count reaches its half-slot plus 15, before any such write, and is then cut.
+  assign half_next = half_count + 4'd1;
+
   always_comb begin
     first_entry.hs = solve_hs;
     first_entry.limit = (first_limit >= 15'd12800) ? 14'(first_limit - 15'd12800) : first_limit[13:0];
     first_entry.second = 1'b0;
     first_entry.fingers = solve_en;
     first_entry.stale = 1'b0;
+    first_entry.old = (solve_hs == half_next);
     second_entry.hs = last_hs;
     second_entry.limit = last_limit;
     second_entry.second = 1'b1;
     second_entry.fingers = last_fingers;
     second_entry.stale = wfirst;
+    second_entry.old = last_old || last_hs == half_next;
   end
 
   assign request_first = w_valid & solve_done & (solve_en != 12'd0);
@@ -207,13 +218,18 @@ module combiner #(
       last_hs <= '0;
       last_limit <= '0;
       last_fingers <= '0;
+      last_old <= 1'b0;
     end else if (request_first) begin
       last_valid <= 1'b1;
       last_hs <= solve_hs;
       last_limit <= (second_limit >= 15'd12800) ? 14'(second_limit - 15'd12800) : second_limit[13:0];
       last_fingers <= solve_en;
-    end else if (request_second) begin
-      last_valid <= 1'b0;
+      last_old <= first_entry.old;
+    end else begin
+      if (request_second) begin
+        last_valid <= 1'b0;
+      end
+      last_old <= second_entry.old;
     end
   end
 
@@ -224,6 +240,8 @@ module combiner #(
     list[1] = queue[1];
     list[0].stale = queue[0].stale | wfirst;
     list[1].stale = queue[1].stale | wfirst;
+    list[0].old = queue[0].old | (queue[0].hs == half_next);
+    list[1].old = queue[1].old | (queue[1].hs == half_next);
     list_count = 3'(queue_count);
     if (request_second) begin
       list[list_count[1:0]] = second_entry;
@@ -308,8 +326,8 @@ module combiner #(
   // Overrun check on each carrier's records of the two half-slots it wrote last, worked out for all three
   // carriers at once so that the carrier select comes last. Chip d of this half-slot is overwritten by its
   // own chip d + 512, and by chip (w - 288h') mod 512 of a later half-slot h', with w the read word. A
-  // half-slot older than both records counts as overwritten. The read itself is still made and its data
-  // discarded, which keeps this check off the macro pins.
+  // half-slot older than both records counts as overwritten, and so does an old burst. The read itself is
+  // still made and its data discarded, which keeps this check off the macro pins.
   for (genvar c = 0; c < 3; c++) begin : g_check
     logic [3:0] current_hs;
     logic [3:0] previous_hs;
@@ -332,7 +350,9 @@ module combiner #(
     assign later_current = {1'b0, current_place} <= current_newest;
 
     always_comb begin
-      if (record_valid[2*c] && current_hs == burst_hs) begin
+      if (burst_old) begin
+        overwritten[c] = 1'b1;
+      end else if (record_valid[2*c] && current_hs == burst_hs) begin
         overwritten[c] = own_current;
       end else if (record_valid[2*c+1] && previous_hs == burst_hs) begin
         overwritten[c] = own_previous || later_current;
@@ -356,6 +376,7 @@ module combiner #(
       start_limit <= '0;
       burst_hs <= '0;
       burst_second <= 1'b0;
+      burst_old <= 1'b0;
       cut <= 1'b0;
       first <= 1'b0;
     end else if (start) begin
@@ -374,6 +395,7 @@ module combiner #(
       start_limit <= list[0].limit;
       burst_hs <= list[0].hs;
       burst_second <= list[0].second;
+      burst_old <= list[0].old;
       cut <= list[0].stale;
       first <= 1'b1;
     end else begin
@@ -382,6 +404,9 @@ module combiner #(
       end
       if (cut_now) begin
         cut <= 1'b1;
+      end
+      if (burst_hs == half_next) begin
+        burst_old <= 1'b1;
       end
       if (issue) begin
         first <= 1'b0;
