@@ -215,6 +215,7 @@ the newer record                           burst 1, and *h* has written chip *d*
 the older record                           burst 1 and *h* has written chip *d* + 512, or the newer record,
                                            of count *h'*, has written chip (*w* - 288\ *h'*) mod 512
 none (*h* is older than both)              always
+any, once the count has reached *h* + 15   always
 =========================================  ==================================================================
 
 Every finger writes the chips of a half-slot from chip 0 on, so the newest chip tells which words a
@@ -223,14 +224,22 @@ half-slot has written, and chip (*w* - 288\ *h'*) mod 512 is its first chip on w
 number of the running one. The check is a 4-bit match, a 4-bit subtraction and a 10-bit comparison, made for
 all three carriers at once with the carrier select last, and it drives only ``cut_now``.
 
+The half-slot 16 after *h* has the same count, so its record would pass for the record of *h*. The combiner
+therefore takes the slot timer's count and gives each waiting burst, the running burst and the burst 2 that
+it expects next a flag, set in the cycle after the count equals *h* + 15 and kept until the burst ends. A
+burst with its flag set is cut like one older than both records. Until then the record of count *h* is the
+burst's own. The half-slot 16 earlier took its last write at least 14 starts before *h* wrote, so its record
+had stopped taking writes, and the fingers take the count of a new half-slot at its start, so no write of
+*h* + 16 comes before the count reaches *h* + 16. The flag is a register, and the check's depth is that of
+the record comparison.
+
 The check follows the specification's Overrun rule except in these cases:
 
 - A burst whose half-slot is older than both records is cut. This needs two later half-slots of the carrier
   to write while the burst still reads or waits, which only a strobe off the grid or a PN load before the
   later half-slot's first weight write allows, since that write cuts the burst.
-- The record of *h* is found by its 4-bit count. A burst that still reads or waits 14 or more half-slots
-  (about 11.7 ms) after its own half-slot started, while the carrier writes in a half-slot 16 later, is
-  checked against that half-slot's record as its own, and its overwritten words can go out uncut.
+- A burst that still reads or waits when the count reaches *h* + 15 (12.5 ms after its own half-slot
+  started, or sooner with strobes off the grid) is cut even when none of its words has been written again.
 - A finger whose offset moves down writes its first data chip and then the skipped chips as zero, one per
   tick, in the first 2,000 cycles or so of the half-slot. Until then the newest chip counts the skipped
   chips as written, so a read of the words of those chips may be cut up to that much early.
