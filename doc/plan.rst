@@ -24,6 +24,47 @@ four clocks at 40 ns. The Q half of each lane is captured on the locally inverte
 clocks are mutually asynchronous and every crossing is a two-flop synchronizer (``sync_cell``), a Gray
 pointer, a FIFO word or a held value qualified by a synchronized handshake.
 
+Resets
+------
+
+Each reset pin is asserted asynchronously and released through a ``reset_sync`` in its own domain. A reset
+also holds the sides of its crossings that lie in another domain. A dclk reset clears every dclk register
+at once, and through a ``reset_sync`` in each other clock it clears both lane FIFO write sides and the rclk
+side of the configuration crossing.
+
+A lane or rclk reset leaves registers in dclk that must keep their state: the frame error counts and the
+sample registers of the sample store, the configuration shadows and ``cfg_valid``, and the core registers
+that take the configuration pulses. These must never load in a cycle in which the reset is clearing
+their inputs. The dclk side of the crossing therefore takes the lane or rclk reset as data, through a
+``reset_sync`` with ``CLOCKED_ASSERTION`` set, and so enters reset at a dclk edge, two or three cycles after
+the assertion. The other domain's registers clear only after that edge, because they are held by the OR of
+their own reset and the dclk side's reset. Their release still follows their own reset, since the dclk side
+releases later.
+
+===============  =====================  =============================  ===============================  ============================
+reset            cleared at assertion   cleared at the dclk edge       cleared after the dclk edge      kept
+===============  =====================  =============================  ===============================  ============================
+``rst_rx0_n``,   nothing                lane FIFO read side (aligned,  lane capture, FIFO write side    frame error count, sample
+``rst_rx1_n``                           read pointer, pointer          and entries                      register
+                                        synchronizers)
+``rst_rclk_n``   ``ring_out_valid``,    dclk side of the crossing      ring port, register file, rclk   shadows, ``cfg_valid``, PN
+                 ``ring_out_data``      (request synchronizer,         side of the crossing             phase in use, status bits,
+                                        configuration pulses,          (snapshot, request, pending      counters
+                                        acknowledge, status copy)      events)
+===============  =====================  =============================  ===============================  ============================
+
+At that dclk edge the kept registers load their last inputs, which are still steady. From the next cycle
+the read side is searching with no entry, so the lane writes zero and counts no error, and the dclk side of
+the configuration crossing makes no transfer and no pulse. The FIFO entries, the write pointer, the
+snapshot and the request are cleared after that, while nothing in dclk reads them. Only the two ring
+outputs clear at the assertion, and no register reads them.
+
+The order holds because a lane reset stays asserted for at least one lane clock period (33.9 ns) and an
+rclk reset for one rclk period (40 ns) after the pin falls, while the dclk side enters reset within three
+dclk periods (25.4 ns). The other domain's clear therefore lasts at least 8.5 ns on a lane and 14.6 ns on the
+ring, less the delay of the crossing path from the dclk side's reset. The dclk reset needs no such order,
+because no dclk register survives it.
+
 Units
 -----
 
@@ -74,8 +115,7 @@ drives port B of both at one address.
 
 Lane FIFO between ``rx_lane`` (rxclk) and ``sample_store`` (dclk): ``fifo_words[135:0]`` (eight 17-bit
 entries ``{frame, I, Q}``, rxclk flip-flops), ``wr_ptr_gray[3:0]`` (rxclk), ``rd_ptr_gray[3:0]`` (dclk),
-each synchronized in the receiving domain by ``sync_cell``. Each side is held in reset while its own reset
-or the synchronized reset of the other side is asserted.
+each synchronized in the receiving domain by ``sync_cell``. Resets gives how each side is held in reset.
 
 Configuration shadows from ``ring_if`` (dclk side of the crossing):
 

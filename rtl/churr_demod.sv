@@ -36,7 +36,11 @@ module churr_demod (
   logic         dclk_rst_n;
   logic         rx0_rst_n;
   logic         rx1_rst_n;
+  // the dclk side of the ring crossing samples it as data, to take its assertion at a dclk edge
+  /* verilator lint_off SYNCASYNCNET */
   logic         rclk_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic [1:0]   read_lane_rst_n;
 
   logic [135:0] fifo_words0;
   logic [3:0]   wr_ptr_gray0;
@@ -173,27 +177,29 @@ module churr_demod (
 
   // lanes
   rx_lane u_rx_lane0 (
-    .rxclk       (rxclk0),
-    .rst_n       (rx0_rst_n),
-    .core_rst_n  (dclk_rst_n),
-    .test_mode   (test_mode),
-    .rx_data     (rx0_data),
-    .rx_frame    (rx0_frame),
-    .rd_ptr_gray (rd_ptr_gray0),
-    .fifo_words  (fifo_words0),
-    .wr_ptr_gray (wr_ptr_gray0)
+    .rxclk           (rxclk0),
+    .rst_n           (rx0_rst_n),
+    .core_rst_n      (dclk_rst_n),
+    .read_lane_rst_n (read_lane_rst_n[0]),
+    .test_mode       (test_mode),
+    .rx_data         (rx0_data),
+    .rx_frame        (rx0_frame),
+    .rd_ptr_gray     (rd_ptr_gray0),
+    .fifo_words      (fifo_words0),
+    .wr_ptr_gray     (wr_ptr_gray0)
   );
 
   rx_lane u_rx_lane1 (
-    .rxclk       (rxclk1),
-    .rst_n       (rx1_rst_n),
-    .core_rst_n  (dclk_rst_n),
-    .test_mode   (test_mode),
-    .rx_data     (rx1_data),
-    .rx_frame    (rx1_frame),
-    .rd_ptr_gray (rd_ptr_gray1),
-    .fifo_words  (fifo_words1),
-    .wr_ptr_gray (wr_ptr_gray1)
+    .rxclk           (rxclk1),
+    .rst_n           (rx1_rst_n),
+    .core_rst_n      (dclk_rst_n),
+    .read_lane_rst_n (read_lane_rst_n[1]),
+    .test_mode       (test_mode),
+    .rx_data         (rx1_data),
+    .rx_frame        (rx1_frame),
+    .rd_ptr_gray     (rd_ptr_gray1),
+    .fifo_words      (fifo_words1),
+    .wr_ptr_gray     (wr_ptr_gray1)
   );
 
   sample_store u_sample_store (
@@ -201,6 +207,7 @@ module churr_demod (
     .rst_n               (dclk_rst_n),
     .test_mode           (test_mode),
     .lane_rst_n          ({rx1_rst_n, rx0_rst_n}),
+    .read_lane_rst_n     (read_lane_rst_n),
     .tick_phase          (tick_phase),
     .tick_carrier        (tick_carrier),
     .tick_sample         (tick_sample),

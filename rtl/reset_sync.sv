@@ -1,4 +1,6 @@
-module reset_sync (
+module reset_sync #(
+  parameter bit CLOCKED_ASSERTION = 1'b0
+) (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
@@ -7,10 +9,12 @@ module reset_sync (
 
   logic synced_n;
 
+  // With CLOCKED_ASSERTION the reset is sampled as data, so that its assertion also
+  // comes at a clock edge. Registers that survive this reset can then read the ones it clears.
   sync_cell u_sync (
     .clk   (clk),
-    .rst_n (rst_in_n),
-    .d     (1'b1),
+    .rst_n (CLOCKED_ASSERTION ? 1'b1 : rst_in_n),
+    .d     (CLOCKED_ASSERTION ? rst_in_n : 1'b1),
     .q     (synced_n)
   );
 

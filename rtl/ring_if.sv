@@ -53,6 +53,7 @@ module ring_if (
 
   logic         dclk_synced_n;
   logic         rclk_side_rst_n;
+  logic         register_rst_n;
   logic         request;
   logic         acknowledge_synced;
   logic         idle;
@@ -74,8 +75,14 @@ module ring_if (
   assign substitute_high = in_valid & (in_index == 2'd2) & node_hit & ~frame_write;
   assign substitute_low = in_valid & (in_index == 2'd3) & node_hit & ~frame_write;
 
-  always_ff @(posedge rclk or negedge rclk_rst_n) begin
-    if (!rclk_rst_n) begin
+  // An rclk reset clears the ring outputs at once, and everything else in rclk only after the
+  // dclk side has taken the reset at a dclk edge. The snapshot and the request so stay still until
+  // the dclk side has stopped, and no rclk register reads one that is being cleared. The release
+  // still follows rclk_rst_n alone.
+  assign register_rst_n = rclk_rst_n | rclk_synced_n;
+
+  always_ff @(posedge rclk or negedge register_rst_n) begin
+    if (!register_rst_n) begin
       in_valid <= 1'b0;
       in_data <= 8'd0;
       in_index <= 2'd0;
@@ -83,8 +90,6 @@ module ring_if (
       frame_address <= 7'd0;
       node_hit <= 1'b0;
       read_value <= 16'd0;
-      ring_out_valid <= 1'b0;
-      ring_out_data <= 8'd0;
     end else begin
       in_valid <= ring_in_valid;
       in_data <= ring_in_data;
@@ -97,6 +102,14 @@ module ring_if (
       if (in_valid && in_index == 2'd1) begin
         node_hit <= (in_data == NODE);
       end
+    end
+  end
+
+  always_ff @(posedge rclk or negedge rclk_rst_n) begin
+    if (!rclk_rst_n) begin
+      ring_out_valid <= 1'b0;
+      ring_out_data <= 8'd0;
+    end else begin
       ring_out_valid <= in_valid;
       if (substitute_high) begin
         ring_out_data <= read_value[15:8];
@@ -133,8 +146,8 @@ module ring_if (
     endcase
   end
 
-  always_ff @(posedge rclk or negedge rclk_rst_n) begin
-    if (!rclk_rst_n) begin
+  always_ff @(posedge rclk or negedge register_rst_n) begin
+    if (!register_rst_n) begin
       carrier_en <= 3'd0;
       finger_en <= 12'd0;
       load <= LOAD_DEFAULT;
@@ -178,7 +191,7 @@ module ring_if (
     .rst_out_n (dclk_synced_n)
   );
 
-  assign rclk_side_rst_n = rclk_rst_n & dclk_synced_n;
+  assign rclk_side_rst_n = register_rst_n & dclk_synced_n;
 
   sync_cell u_acknowledge_sync (
     .clk   (rclk),
@@ -215,8 +228,11 @@ module ring_if (
     end
   end
 
-  // dclk side of the crossing
-  reset_sync u_rclk_reset (
+  // dclk side of the crossing, which takes an rclk reset at a dclk edge, so that the shadows and the
+  // core never see a configuration pulse or the shadow gate's enable clear mid-cycle
+  reset_sync #(
+    .CLOCKED_ASSERTION (1'b1)
+  ) u_rclk_reset (
     .clk       (dclk),
     .rst_in_n  (rclk_rst_n),
     .test_mode (test_mode),

@@ -2,6 +2,7 @@ module rx_lane (
   input  logic         rxclk,
   input  logic         rst_n,
   input  logic         core_rst_n,
+  input  logic         read_lane_rst_n,
   input  logic         test_mode,
   input  logic [7:0]   rx_data,
   input  logic         rx_frame,
@@ -32,7 +33,10 @@ module rx_lane (
     .rst_out_n (core_synced_n)
   );
 
-  assign lane_rst_n = rst_n & core_synced_n;
+  // A lane reset clears this side only once the read side has taken it at a dclk edge, so that
+  // the read side never sees the entries or the write pointer clear under it. The release still
+  // follows rst_n alone, since the read side releases later.
+  assign lane_rst_n = (rst_n | read_lane_rst_n) & core_synced_n;
 
   // ddr capture
   always_ff @(posedge rxclk or negedge lane_rst_n) begin

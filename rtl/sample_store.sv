@@ -3,6 +3,7 @@ module sample_store (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic [1:0]   lane_rst_n,
+  output logic [1:0]   read_lane_rst_n,
   input  logic [1:0]   tick_phase,
   input  logic [1:0]   tick_carrier,
   input  logic [9:0]   tick_sample,
@@ -63,8 +64,11 @@ module sample_store (
     logic        flush;
     logic        error;
 
-    // read side held while the core or the lane is in reset
-    reset_sync u_lane_reset (
+    // Read side held while the core or the lane is in reset. The lane reset is taken at a dclk
+    // edge, so that errors and value, which survive it, never see the read side clear mid-cycle.
+    reset_sync #(
+      .CLOCKED_ASSERTION (1'b1)
+    ) u_lane_reset (
       .clk       (clk),
       .rst_in_n  (lane_rst_n[lane]),
       .test_mode (test_mode),
@@ -72,6 +76,7 @@ module sample_store (
     );
 
     assign read_rst_n = rst_n & lane_synced_n;
+    assign read_lane_rst_n[lane] = lane_synced_n;
 
     for (genvar i = 0; i < 4; i++) begin : g_wr_sync
       sync_cell u_sync (
