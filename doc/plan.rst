@@ -59,11 +59,13 @@ the configuration crossing makes no transfer and no pulse. The FIFO entries, the
 snapshot and the request are cleared after that, while nothing in dclk reads them. Only the two ring
 outputs clear at the assertion, and no register reads them.
 
-The order holds because a lane reset stays asserted for at least one lane clock period (33.9 ns) and an
-rclk reset for one rclk period (40 ns) after the pin falls, while the dclk side enters reset within three
-dclk periods (25.4 ns). The other domain's clear therefore lasts at least 8.5 ns on a lane and 14.6 ns on the
-ring, less the delay of the crossing path from the dclk side's reset. The dclk reset needs no such order,
-because no dclk register survives it.
+The order needs the dclk side's reset to reach the other domain while that domain's own reset is still
+asserted. A lane reset stays asserted for at least one lane clock period (33.9 ns) after it reaches its
+flip-flops, and an rclk reset for one rclk period (40 ns). The dclk side enters reset at most three dclk
+periods (25.4 ns) after the reset reaches its synchronizer. The path from the domain's reset into that
+synchronizer and the path from it back to the domain's flip-flops must therefore take less than 8.5 ns
+together on a lane and 14.6 ns on the ring. The dclk reset needs no such order, because no dclk register
+survives it.
 
 Units
 -----

@@ -9,8 +9,8 @@ module reset_sync #(
 
   logic synced_n;
 
-  // With CLOCKED_ASSERTION the reset is sampled as data, so that its assertion also
-  // comes at a clock edge. Registers that survive this reset can then read the ones it clears.
+  // with CLOCKED_ASSERTION the reset is sampled as data, so its assertion also comes at a clock
+  // edge and registers that survive it can still read the ones it clears
   sync_cell u_sync (
     .clk   (clk),
     .rst_n (CLOCKED_ASSERTION ? 1'b1 : rst_in_n),

@@ -75,10 +75,9 @@ module ring_if (
   assign substitute_high = in_valid & (in_index == 2'd2) & node_hit & ~frame_write;
   assign substitute_low = in_valid & (in_index == 2'd3) & node_hit & ~frame_write;
 
-  // An rclk reset clears the ring outputs at once, and everything else in rclk only after the
-  // dclk side has taken the reset at a dclk edge. The snapshot and the request so stay still until
-  // the dclk side has stopped, and no rclk register reads one that is being cleared. The release
-  // still follows rclk_rst_n alone.
+  // an rclk reset clears the ring outputs at once and the rest of rclk only once the dclk side has
+  // taken it at a dclk edge, so the snapshot and request stay still while the dclk side may read
+  // them, and the release still follows rclk_rst_n alone
   assign register_rst_n = rclk_rst_n | rclk_synced_n;
 
   always_ff @(posedge rclk or negedge register_rst_n) begin
@@ -228,7 +227,7 @@ module ring_if (
     end
   end
 
-  // dclk side of the crossing, which takes an rclk reset at a dclk edge, so that the shadows and the
+  // dclk side of the crossing, which takes an rclk reset at a dclk edge so that the shadows and the
   // core never see a configuration pulse or the shadow gate's enable clear mid-cycle
   reset_sync #(
     .CLOCKED_ASSERTION (1'b1)

@@ -33,9 +33,9 @@ module rx_lane (
     .rst_out_n (core_synced_n)
   );
 
-  // A lane reset clears this side only once the read side has taken it at a dclk edge, so that
-  // the read side never sees the entries or the write pointer clear under it. The release still
-  // follows rst_n alone, since the read side releases later.
+  // a lane reset clears this side only once the read side has taken it at a dclk edge, so the read
+  // side never sees the entries or the write pointer clear under it, and the release still follows
+  // rst_n alone, since the read side releases later
   assign lane_rst_n = (rst_n | read_lane_rst_n) & core_synced_n;
 
   // ddr capture

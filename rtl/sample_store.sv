@@ -64,8 +64,8 @@ module sample_store (
     logic        flush;
     logic        error;
 
-    // Read side held while the core or the lane is in reset. The lane reset is taken at a dclk
-    // edge, so that errors and value, which survive it, never see the read side clear mid-cycle.
+    // read side held while the core or the lane is in reset, with the lane reset taken at a dclk
+    // edge so that errors and value, which survive it, never see the read side clear mid-cycle
     reset_sync #(
       .CLOCKED_ASSERTION (1'b1)
     ) u_lane_reset (
