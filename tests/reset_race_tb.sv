@@ -1,0 +1,551 @@
+module reset_race_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real DCLK_NS = 8.477;
+  localparam real RXCLK_NS = 33.908;
+  localparam real RCLK_NS = 40.0;
+
+  logic dclk = 1'b0;
+  logic rst_dclk_n = 1'b0;
+  logic slot_strobe = 1'b0;
+  logic rxclk0 = 1'b0;
+  logic rst_rx0_n = 1'b0;
+  logic [7:0] rx0_data = 8'h00;
+  logic rx0_frame = 1'b0;
+  logic rxclk1 = 1'b0;
+  logic rst_rx1_n = 1'b0;
+  logic [7:0] rx1_data = 8'h00;
+  logic rx1_frame = 1'b0;
+  logic rclk = 1'b0;
+  logic rst_rclk_n = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = 8'h00;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+  wire out_valid;
+  logic out_ready = 1'b1;
+  wire [11:0] out_i;
+  wire [11:0] out_q;
+  wire [1:0] out_carrier;
+  wire out_first;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [9:0] scan_in = 10'h000;
+  wire [9:0] scan_out;
+
+  churr_demod dut (
+    .dclk(dclk),
+    .rst_dclk_n(rst_dclk_n),
+    .slot_strobe(slot_strobe),
+    .rxclk0(rxclk0),
+    .rst_rx0_n(rst_rx0_n),
+    .rx0_data(rx0_data),
+    .rx0_frame(rx0_frame),
+    .rxclk1(rxclk1),
+    .rst_rx1_n(rst_rx1_n),
+    .rx1_data(rx1_data),
+    .rx1_frame(rx1_frame),
+    .rclk(rclk),
+    .rst_rclk_n(rst_rclk_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_i(out_i),
+    .out_q(out_q),
+    .out_carrier(out_carrier),
+    .out_first(out_first),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // each trial forces one reset net low a few ns ahead of the pin, so that one clear of the reset arrives
+  // before the other; the names are those of the RTL as yosys writes it out
+`ifndef FIFO_CLEAR
+  `define FIFO_CLEAR dut.u_rx_lane0.lane_rst_n
+`endif
+`ifndef READ_CLEAR
+  `define READ_CLEAR dut.u_sample_store.\g_lane[0].read_rst_n
+`endif
+`ifndef RCLK_SIDE_CLEAR
+  `define RCLK_SIDE_CLEAR dut.u_ring_if.rclk_side_rst_n
+`endif
+`ifndef DCLK_SIDE_CLEAR
+  `define DCLK_SIDE_CLEAR dut.u_ring_if.dclk_side_rst_n
+`endif
+`ifndef SHADOW_ENABLE
+  `define SHADOW_ENABLE dut.u_ring_if.transfer
+`endif
+
+  string part;
+  int unsigned errors = 0;
+  int unsigned trials = 0;
+  int unsigned failed_trials = 0;
+  int unsigned part_trials = 0;
+  int unsigned part_failed = 0;
+  bit trial_failed = 1'b0;
+  string trial_name = "setup";
+
+  function automatic void fail(input string reason);
+    errors++;
+    trial_failed = 1'b1;
+    if (errors <= 200) begin
+      $display("miss: %s: %s", trial_name, reason);
+    end
+  endfunction
+
+  // dclk at exactly a quarter of the lane clock, so that the lanes keep their phase
+  initial begin
+    #1.3;
+    forever begin
+      #4.238 dclk = 1'b1;
+      #4.239 dclk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.0;
+    forever begin
+      #(RXCLK_NS / 2) rxclk0 = ~rxclk0;
+    end
+  end
+
+  initial begin
+    #11.0;
+    forever begin
+      #(RXCLK_NS / 2) rxclk1 = ~rxclk1;
+    end
+  end
+
+  initial begin
+    #7.9;
+    forever begin
+      #(RCLK_NS / 2) rclk = ~rclk;
+    end
+  end
+
+  realtime last_rise = 0.0;
+  int unsigned dclk_cycle = 0;
+
+  always @(posedge dclk) begin
+    last_rise = $realtime;
+    dclk_cycle++;
+  end
+
+  task automatic wait_dclk(input int unsigned count);
+    repeat (count) @(posedge dclk);
+    #1.0;
+  endtask
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  // lane samples: sample n carries I = 37n + 11, Q = 53n + 5 and the frame bit on every third sample
+  int unsigned lane_count [2] = '{0, 0};
+  int unsigned frame_drops = 0;
+  int unsigned since_drop = 0;
+
+  function automatic logic [7:0] sample_i(input int unsigned n);
+    return 8'(n * 37 + 11);
+  endfunction
+
+  function automatic logic [7:0] sample_q(input int unsigned n);
+    return 8'(n * 53 + 5);
+  endfunction
+
+  // I and frame bit taken at the rising edge, Q at the falling edge, each driven half a period ahead
+  always @(negedge rxclk0) begin
+    #(RXCLK_NS / 4);
+    rx0_data = sample_i(lane_count[0]);
+    rx0_frame = (lane_count[0] % 3) == 0;
+    since_drop++;
+    if (rx0_frame && frame_drops > 0 && since_drop > 60) begin
+      rx0_frame = 1'b0;
+      frame_drops--;
+      since_drop = 0;
+    end
+  end
+
+  always @(posedge rxclk0) begin
+    #(RXCLK_NS / 4);
+    rx0_data = sample_q(lane_count[0]);
+    lane_count[0]++;
+  end
+
+  always @(negedge rxclk1) begin
+    #(RXCLK_NS / 4);
+    rx1_data = sample_i(lane_count[1]) ^ 8'h5A;
+    rx1_frame = (lane_count[1] % 3) == 0;
+  end
+
+  always @(posedge rxclk1) begin
+    #(RXCLK_NS / 4);
+    rx1_data = sample_q(lane_count[1]) ^ 8'hA5;
+    lane_count[1]++;
+  end
+
+  // antenna 0 writes zero, or the lane sample that lies a fixed number of ticks back
+  int unsigned write_count = 0;
+  int unsigned nonzero_writes = 0;
+  bit delay_known = 1'b0;
+  logic [7:0] lane_delay;
+
+  always @(posedge dclk) begin
+    logic [15:0] value;
+    logic [7:0] index;
+    if (dut.smp_wr_en === 1'b1) begin
+      value = dut.smp0_wr_data[15:0];
+      if ($isunknown(value)) begin
+        fail($sformatf("antenna 0 sample %h unknown", value));
+      end else if (value != 16'h0000) begin
+        nonzero_writes++;
+        index = 8'((value[15:8] - 8'd11) * 8'd173);
+        if (value[7:0] != sample_q(index)) begin
+          fail($sformatf("antenna 0 sample %h is no lane sample (I of sample %0d, Q not)", value, index));
+        end else if (!delay_known) begin
+          lane_delay = 8'(index - write_count);
+          delay_known = 1'b1;
+        end else if (8'(index - write_count) != lane_delay) begin
+          fail($sformatf("antenna 0 sample %h of lane sample %0d at write %0d, out of its place", value, index,
+                         write_count));
+        end
+      end
+      write_count++;
+    end
+  end
+
+  // ring frames, driven after the falling edge; returning bytes collected between edges
+  logic [7:0] ring_bytes [$];
+
+  always @(negedge rclk) begin
+    if (ring_out_valid === 1'b1) begin
+      ring_bytes.push_back(ring_out_data);
+    end
+  end
+
+  task automatic ring_frame(input logic [7:0] command, input logic [15:0] value);
+    logic [7:0] bytes [4];
+    bytes[0] = command;
+    bytes[1] = 8'h21;
+    bytes[2] = value[15:8];
+    bytes[3] = value[7:0];
+    for (int index = 0; index < 4; index++) begin
+      @(negedge rclk);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[index];
+    end
+    @(negedge rclk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+  endtask
+
+  task automatic ring_write(input logic [6:0] address, input logic [15:0] value);
+    ring_frame({1'b1, address}, value);
+  endtask
+
+  task automatic ring_read(input logic [6:0] address, output logic [15:0] value);
+    ring_bytes.delete();
+    ring_frame({1'b0, address}, 16'h0000);
+    repeat (3) @(negedge rclk);
+    if (ring_bytes.size() != 4) begin
+      fail($sformatf("read of 0x%02x came back as %0d bytes", address, ring_bytes.size()));
+      value = 16'hxxxx;
+    end else begin
+      value = {ring_bytes[2], ring_bytes[3]};
+    end
+  endtask
+
+  // configuration and the shadows that must carry it
+  logic [2:0] set_carrier_en;
+  logic [11:0] set_finger_en;
+  logic [14:0] set_load;
+  logic [14:0] set_pn_phase;
+  logic [9:0] set_offset0;
+
+  task automatic configure(input int unsigned seed);
+    set_carrier_en = 3'(seed * 3 + 5);
+    set_finger_en = 12'(seed * 1187 + 2650);
+    set_load = 15'(seed * 911 + 4660);
+    set_pn_phase = 15'(seed * 4099 + 291);
+    set_offset0 = 10'(seed * 37 + 171);
+    ring_write(7'h01, {13'd0, set_carrier_en});
+    ring_write(7'h02, {4'd0, set_finger_en});
+    ring_write(7'h03, {1'b0, set_load});
+    ring_write(7'h10, {6'd0, set_offset0});
+    ring_write(7'h04, {1'b0, set_pn_phase});
+    repeat (24) @(negedge rclk);
+  endtask
+
+  function automatic string shadow_miss();
+    string text = "";
+    if (dut.cfg_carrier_en !== set_carrier_en) begin
+      text = {text, $sformatf(" carrier_en %h not %h", dut.cfg_carrier_en, set_carrier_en)};
+    end
+    if (dut.cfg_finger_en !== set_finger_en) begin
+      text = {text, $sformatf(" finger_en %h not %h", dut.cfg_finger_en, set_finger_en)};
+    end
+    if (dut.cfg_load !== set_load) begin
+      text = {text, $sformatf(" load %h not %h", dut.cfg_load, set_load)};
+    end
+    if (dut.cfg_pn_phase !== set_pn_phase) begin
+      text = {text, $sformatf(" pn_phase %h not %h", dut.cfg_pn_phase, set_pn_phase)};
+    end
+    if (dut.cfg_offset[9:0] !== set_offset0) begin
+      text = {text, $sformatf(" offset0 %h not %h", dut.cfg_offset[9:0], set_offset0)};
+    end
+    return text;
+  endfunction
+
+  // shadows under a ring reset
+  bit shadow_watch = 1'b0;
+  bit shadow_reported = 1'b0;
+
+  always @(negedge dclk) begin
+    string text;
+    if (shadow_watch && !shadow_reported) begin
+      text = shadow_miss();
+      if (text != "") begin
+        fail({"shadows changed under the ring reset:", text});
+        shadow_reported = 1'b1;
+      end
+    end
+  end
+
+  // the pulses and the shadow enable come from dclk registers and may change only at a dclk edge; a change
+  // between edges comes from an asynchronous clear, which can meet the next edge of a register that keeps
+  // its state over the reset
+  bit pulse_watch = 1'b0;
+
+  task automatic pulse_change(input string name, input logic level);
+    if (pulse_watch && $realtime != last_rise) begin
+      fail($sformatf("%s went %b %.3f ns after a dclk edge", name, level, $realtime - last_rise));
+    end
+  endtask
+
+  always @(dut.cfg_pn_load) pulse_change("cfg_pn_load", dut.cfg_pn_load);
+  always @(dut.cfg_overrun_clear) pulse_change("cfg_overrun_clear", dut.cfg_overrun_clear);
+  always @(dut.cfg_frame_err_clear) pulse_change("cfg_frame_err_clear", dut.cfg_frame_err_clear);
+  always @(`SHADOW_ENABLE ) pulse_change("the shadow enable", `SHADOW_ENABLE );
+
+  // state seen over the ring: STATUS and FRAME_ERR
+  logic [15:0] status_before;
+  logic [15:0] frame_err_before;
+  logic [15:0] status_after;
+  logic [15:0] frame_err_after;
+
+  task automatic read_state(output logic [15:0] status, output logic [15:0] frame_err);
+    ring_read(7'h05, status);
+    ring_read(7'h06, frame_err);
+  endtask
+
+  task automatic finish_trial();
+    trials++;
+    part_trials++;
+    if (trial_failed) begin
+      failed_trials++;
+      part_failed++;
+    end
+    trial_failed = 1'b0;
+  endtask
+
+  // lane 0 reset, one clear lead ns before the edge that ends a carrier 0 tick cycle, the other gap ns later
+  task automatic lane_trial(input bit storage_first, input real lead, input real gap);
+    realtime tick_edge;
+    trial_name = $sformatf("lane 0 reset, %s cleared first, %.1f ns before a carrier 0 tick edge, the other %.1f ns later",
+                           storage_first ? "FIFO storage" : "read side", lead, gap);
+    read_state(status_before, frame_err_before);
+    if (status_before[2] !== 1'b1) begin
+      fail($sformatf("lane 0 not aligned before the reset (STATUS %h)", status_before));
+    end
+
+    do begin
+      @(posedge dclk);
+      #0.5;
+    end while (!(dut.tick_phase == 2'd0 && dut.tick_carrier == 2'd0));
+    tick_edge = last_rise + DCLK_NS;
+    wait_until(tick_edge - lead);
+    if (storage_first) begin
+      force `FIFO_CLEAR = 1'b0;
+    end else begin
+      force `READ_CLEAR = 1'b0;
+    end
+    #(gap);
+    rst_rx0_n = 1'b0;
+    wait_dclk(24);
+    release `FIFO_CLEAR ;
+    release `READ_CLEAR ;
+    wait_dclk(4);
+    rst_rx0_n = 1'b1;
+
+    wait_dclk(200);
+    read_state(status_after, frame_err_after);
+    if (frame_err_after !== frame_err_before) begin
+      fail($sformatf("FRAME_ERR %h after the reset, %h before", frame_err_after, frame_err_before));
+    end
+    if (status_after !== status_before) begin
+      fail($sformatf("STATUS %h after the reset, %h before", status_after, status_before));
+    end
+    finish_trial();
+  endtask
+
+  // ring reset, one side of the crossing cleared offset ns into a shadow transfer or a pulse, the other gap
+  // ns later
+  task automatic ring_trial(input bit rclk_first, input int unsigned event_kind, input real offset, input real gap,
+                            input int unsigned seed);
+    realtime start;
+    logic [15:0] frame_err_now;
+    string event_name;
+    event_name = event_kind == 0 ? "a shadow transfer" : event_kind == 1 ? "a PN_PHASE load pulse" :
+                 event_kind == 2 ? "an overrun clear pulse" : "a FRAME_ERR clear pulse";
+    trial_name = $sformatf("ring reset, %s side cleared first, %.1f ns into %s, the other %.1f ns later",
+                           rclk_first ? "rclk" : "dclk", offset, event_name, gap);
+    configure(seed);
+    if (event_kind == 3) begin
+      frame_drops = 3;
+      wait_dclk(1200);
+    end
+    read_state(status_before, frame_err_before);
+    if (shadow_miss() != "") begin
+      fail({"configuration not in use before the reset:", shadow_miss()});
+    end
+
+    pulse_watch = 1'b1;
+    fork
+      begin
+        case (event_kind)
+          1: begin
+            set_pn_phase = 15'(set_pn_phase + 15'd1000);
+            ring_write(7'h04, {1'b0, set_pn_phase});
+          end
+          2: ring_write(7'h05, 16'h0001);
+          3: ring_write(7'h06, 16'h0000);
+          default: ;
+        endcase
+      end
+      begin
+        if (event_kind == 0) begin
+          @(posedge `SHADOW_ENABLE );
+        end else if (event_kind == 1) begin
+          @(posedge dut.cfg_pn_load);
+        end else if (event_kind == 2) begin
+          @(posedge dut.cfg_overrun_clear);
+        end else begin
+          @(posedge dut.cfg_frame_err_clear);
+        end
+        start = last_rise;
+      end
+    join
+    wait_until(start + offset);
+    shadow_watch = 1'b1;
+    if (rclk_first) begin
+      force `RCLK_SIDE_CLEAR = 1'b0;
+    end else begin
+      force `DCLK_SIDE_CLEAR = 1'b0;
+    end
+    #(gap);
+    rst_rclk_n = 1'b0;
+    wait_dclk(30);
+    release `RCLK_SIDE_CLEAR ;
+    release `DCLK_SIDE_CLEAR ;
+    wait_dclk(4);
+    shadow_watch = 1'b0;
+    shadow_reported = 1'b0;
+    pulse_watch = 1'b0;
+    rst_rclk_n = 1'b1;
+
+    repeat (30) @(negedge rclk);
+    read_state(status_after, frame_err_after);
+    if (status_after !== status_before) begin
+      fail($sformatf("STATUS %h after the reset, %h before", status_after, status_before));
+    end
+    if (event_kind == 3) begin
+      if (frame_err_after !== frame_err_before && frame_err_after !== 16'h0000) begin
+        fail($sformatf("FRAME_ERR %h after the reset and a clear, %h before", frame_err_after, frame_err_before));
+      end
+      if (frame_err_before[7:0] == 8'd0) begin
+        fail("no frame errors to clear");
+      end
+    end else if (frame_err_after !== frame_err_before) begin
+      fail($sformatf("FRAME_ERR %h after the reset, %h before", frame_err_after, frame_err_before));
+    end
+    finish_trial();
+  endtask
+
+  real leads [5] = '{7.5, 5.5, 3.5, 1.5, 0.5};
+  real gaps [5] = '{1.0, 3.0, 5.0, 7.0, 8.0};
+  real offsets [4] = '{0.5, 2.5, 4.5, 6.5};
+  real ring_gaps [3] = '{1.0, 4.0, 8.0};
+
+  initial begin
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "both";
+    end
+
+    wait_dclk(10);
+    rst_rclk_n = 1'b1;
+    wait_dclk(12);
+    rst_dclk_n = 1'b1;
+    wait_dclk(12);
+    rst_rx0_n = 1'b1;
+    rst_rx1_n = 1'b1;
+    wait_dclk(200);
+
+    // a few frame errors first
+    configure(0);
+    frame_drops = 5;
+    wait_dclk(2000);
+    read_state(status_before, frame_err_before);
+    $display("before the trials: STATUS %h, FRAME_ERR %h, %0d antenna 0 samples written", status_before,
+             frame_err_before, nonzero_writes);
+    if (frame_err_before[7:0] == 8'd0 || status_before[3:2] != 2'b11) begin
+      fail("the lanes did not align, or no frame errors were counted");
+    end
+    finish_trial();
+
+    if (part == "both" || part == "lane") begin
+      part_trials = 0;
+      part_failed = 0;
+      for (int order = 0; order < 2; order++) begin
+        foreach (leads[lead]) begin
+          foreach (gaps[gap]) begin
+            lane_trial(order == 0, leads[lead], gaps[gap]);
+          end
+        end
+      end
+      $display("lane trials: %0d of %0d failed", part_failed, part_trials);
+    end
+
+    if (part == "both" || part == "ring") begin
+      part_trials = 0;
+      part_failed = 0;
+      for (int order = 0; order < 2; order++) begin
+        for (int event_kind = 0; event_kind < 4; event_kind++) begin
+          foreach (offsets[offset]) begin
+            foreach (ring_gaps[gap]) begin
+              ring_trial(order == 0, event_kind, offsets[offset], ring_gaps[gap], trials);
+            end
+          end
+        end
+      end
+      $display("ring trials: %0d of %0d failed", part_failed, part_trials);
+    end
+
+    $display("%0d trials over %0d dclk cycles, %0d antenna 0 samples written", trials, dclk_cycle, nonzero_writes);
+    if (errors == 0) begin
+      $display("RESET RACE PASS");
+    end else begin
+      $display("RESET RACE FAIL: %0d of %0d trials, %0d misses", failed_trials, trials, errors);
+    end
+    $finish;
+  end
+
+endmodule
