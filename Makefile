@@ -156,7 +156,7 @@ check-floorplan-fault: place
 CHECKS ?= build/checks
 DATABASE ?= $(BUILD)/5_place.odb
 
-.PHONY: scan-shift scan-shift-fault reset-x reset-x-fault solve-bound solve-bound-fault \
+.PHONY: scan-shift scan-shift-fault reset-x reset-x-fault reset-race reset-race-fault solve-bound solve-bound-fault \
 	accumulate-check accumulate-check-fault cases-extra cases-extra-fault
 
 # chains traced from scan_in to scan_out in the database's netlist and shifted one clock at a time
@@ -192,6 +192,34 @@ reset-x-fault:
 	! $(PYTHON) scripts/reset_x.py --build $(CHECKS)/reset_x_fault --bench tests/missing_tb.sv \
 		> $(CHECKS)/reset_x_missing.log 2>&1
 	grep "RESET X FAIL: no file tests/missing_tb.sv" $(CHECKS)/reset_x_missing.log
+
+# lane and ring resets whose two clears arrive a fraction of a cycle apart, in either order: frame error
+# counts, antenna 0 samples, configuration shadows and pulses must stay undisturbed
+reset-race:
+	$(PYTHON) scripts/reset_race.py --build $(CHECKS)/reset_race
+
+# the RTL before the reset mend must fail on a counted frame error, on cleared shadows and on a load pulse cut
+# between edges, and a bench that is not there must fail
+RESET_RACE_BEFORE ?= 42c69fa
+RESET_RACE_OLD = $(CHECKS)/reset_race_before
+reset-race-fault:
+	@rm -rf $(RESET_RACE_OLD)
+	@mkdir -p $(RESET_RACE_OLD)/rtl
+	git show $(RESET_RACE_BEFORE):design.json > $(RESET_RACE_OLD)/design.json
+	for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(RESET_RACE_OLD)/design.json"))["files"]))'); do \
+		git show $(RESET_RACE_BEFORE):$$file > $(RESET_RACE_OLD)/$$file || exit 1; \
+	done
+	! $(PYTHON) scripts/reset_race.py --root $(RESET_RACE_OLD) --build $(CHECKS)/reset_race_fault \
+		> $(CHECKS)/reset_race_fault.log 2>&1
+	grep -m1 -E "^miss: lane 0 reset, FIFO storage cleared first, .*: FRAME_ERR [0-9a-f]{4} after the reset" \
+		$(CHECKS)/reset_race_fault.log
+	grep -m1 -E "^miss: ring reset, rclk side cleared first, .*: shadows changed under the ring reset" \
+		$(CHECKS)/reset_race_fault.log
+	grep -m1 -E "^miss: ring reset, dclk side cleared first, .*: cfg_pn_load went 0" $(CHECKS)/reset_race_fault.log
+	grep "RESET RACE FAIL" $(CHECKS)/reset_race_fault.log
+	! $(PYTHON) scripts/reset_race.py --build $(CHECKS)/reset_race_fault --bench tests/missing_tb.sv \
+		> $(CHECKS)/reset_race_missing.log 2>&1
+	grep "RESET RACE FAIL: no file tests/missing_tb.sv" $(CHECKS)/reset_race_missing.log
 
 # solve_cycles of the workload and one-offset runs of the sign-off bench held to the solve bound
 solve-bound:
@@ -320,8 +348,8 @@ gate-enables-fault:
 
 # every own check, and every fault run; make -k runs them all past a failure
 .PHONY: own-checks own-checks-fault
-own-checks: scan-shift reset-x solve-bound accumulate-check utilization clock-report lane-report sram-hold gate-enables
-own-checks-fault: scan-shift-fault reset-x-fault solve-bound-fault accumulate-check-fault utilization-fault \
+own-checks: scan-shift reset-x reset-race solve-bound accumulate-check utilization clock-report lane-report sram-hold gate-enables
+own-checks-fault: scan-shift-fault reset-x-fault reset-race-fault solve-bound-fault accumulate-check-fault utilization-fault \
 	clock-report-fault lane-report-fault sram-hold-fault gate-enables-fault
 
 # picture of the signed-off layout for the repository's front page
