@@ -199,7 +199,7 @@ reset-race:
 	$(PYTHON) scripts/reset_race.py --build $(CHECKS)/reset_race
 
 # the RTL before the reset mend must fail on a counted frame error, on cleared shadows and on a load pulse cut
-# between edges, and a bench that is not there must fail
+# just before an edge, and a bench that is not there must fail
 RESET_RACE_BEFORE ?= 42c69fa
 RESET_RACE_OLD = $(CHECKS)/reset_race_before
 reset-race-fault:
@@ -211,11 +211,11 @@ reset-race-fault:
 	done
 	! $(PYTHON) scripts/reset_race.py --root $(RESET_RACE_OLD) --build $(CHECKS)/reset_race_fault \
 		> $(CHECKS)/reset_race_fault.log 2>&1
-	grep -m1 -E "^miss: lane 0 reset, FIFO storage cleared first, .*: FRAME_ERR [0-9a-f]{4} after the reset" \
+	grep -m1 -E "^miss: lane 0 reset .*, FIFO storage cleared .*: FRAME_ERR [0-9a-f]{4} after the reset" \
 		$(CHECKS)/reset_race_fault.log
-	grep -m1 -E "^miss: ring reset, rclk side cleared first, .*: shadows changed under the ring reset" \
+	grep -m1 -E "^miss: ring reset .*, rclk side cleared .*: shadows changed under the ring reset" \
 		$(CHECKS)/reset_race_fault.log
-	grep -m1 -E "^miss: ring reset, dclk side cleared first, .*: cfg_pn_load went 0" $(CHECKS)/reset_race_fault.log
+	grep -m1 -E "^miss: ring reset .*: cfg_pn_load went 0 [0-9.]+ ns before a dclk edge" $(CHECKS)/reset_race_fault.log
 	grep "RESET RACE FAIL" $(CHECKS)/reset_race_fault.log
 	! $(PYTHON) scripts/reset_race.py --build $(CHECKS)/reset_race_fault --bench tests/missing_tb.sv \
 		> $(CHECKS)/reset_race_missing.log 2>&1

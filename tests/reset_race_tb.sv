@@ -65,8 +65,9 @@ module reset_race_tb;
     .scan_out(scan_out)
   );
 
-  // each trial forces one reset net low a few ns ahead of the pin, so that one clear of the reset arrives
-  // before the other; the names are those of the RTL as yosys writes it out
+  // each trial holds one clear of a reset back for a few ns after the other has fallen; both clears come
+  // from one source, the pin before the mend and a dclk edge after it, and the names are those of the RTL
+  // as yosys writes it out
 `ifndef FIFO_CLEAR
   `define FIFO_CLEAR dut.u_rx_lane0.lane_rst_n
 `endif
@@ -81,6 +82,9 @@ module reset_race_tb;
 `endif
 `ifndef SHADOW_ENABLE
   `define SHADOW_ENABLE dut.u_ring_if.transfer
+`endif
+`ifndef REQUEST
+  `define REQUEST dut.u_ring_if.request
 `endif
 
   string part;
@@ -264,11 +268,13 @@ module reset_race_tb;
     end
   endtask
 
-  // configuration and the shadows that must carry it
+  // configuration and the shadows that must carry it; a PN_PHASE write cut by the reset leaves the earlier
+  // phase
   logic [2:0] set_carrier_en;
   logic [11:0] set_finger_en;
   logic [14:0] set_load;
   logic [14:0] set_pn_phase;
+  logic [14:0] earlier_pn_phase;
   logic [9:0] set_offset0;
 
   task automatic configure(input int unsigned seed);
@@ -276,6 +282,7 @@ module reset_race_tb;
     set_finger_en = 12'(seed * 1187 + 2650);
     set_load = 15'(seed * 911 + 4660);
     set_pn_phase = 15'(seed * 4099 + 291);
+    earlier_pn_phase = set_pn_phase;
     set_offset0 = 10'(seed * 37 + 171);
     ring_write(7'h01, {13'd0, set_carrier_en});
     ring_write(7'h02, {4'd0, set_finger_en});
@@ -296,7 +303,7 @@ module reset_race_tb;
     if (dut.cfg_load !== set_load) begin
       text = {text, $sformatf(" load %h not %h", dut.cfg_load, set_load)};
     end
-    if (dut.cfg_pn_phase !== set_pn_phase) begin
+    if (dut.cfg_pn_phase !== set_pn_phase && dut.cfg_pn_phase !== earlier_pn_phase) begin
       text = {text, $sformatf(" pn_phase %h not %h", dut.cfg_pn_phase, set_pn_phase)};
     end
     if (dut.cfg_offset[9:0] !== set_offset0) begin
@@ -320,14 +327,17 @@ module reset_race_tb;
     end
   end
 
-  // the pulses and the shadow enable come from dclk registers and may change only at a dclk edge; a change
-  // between edges comes from an asynchronous clear, which can meet the next edge of a register that keeps
-  // its state over the reset
+  // the pulses and the shadow enable come from dclk registers; a change between edges comes from an
+  // asynchronous clear, and one within a setup window of the next edge can be taken in part by a register
+  // that keeps its state over the reset
+  localparam real SETUP_WINDOW_NS = 1.0;
   bit pulse_watch = 1'b0;
 
   task automatic pulse_change(input string name, input logic level);
-    if (pulse_watch && $realtime != last_rise) begin
-      fail($sformatf("%s went %b %.3f ns after a dclk edge", name, level, $realtime - last_rise));
+    realtime before_edge;
+    before_edge = last_rise + DCLK_NS - $realtime;
+    if (pulse_watch && $realtime != last_rise && before_edge < SETUP_WINDOW_NS) begin
+      fail($sformatf("%s went %b %.3f ns before a dclk edge", name, level, before_edge));
     end
   endtask
 
@@ -357,11 +367,56 @@ module reset_race_tb;
     trial_failed = 1'b0;
   endtask
 
-  // lane 0 reset, one clear lead ns before the edge that ends a carrier 0 tick cycle, the other gap ns later
-  task automatic lane_trial(input bit storage_first, input real lead, input real gap);
+  // when each clear last fell
+  realtime fifo_fell = -1.0;
+  realtime read_fell = -1.0;
+  realtime rclk_side_fell = -1.0;
+  realtime dclk_side_fell = -1.0;
+
+  always @(negedge `FIFO_CLEAR ) fifo_fell = $realtime;
+  always @(negedge `READ_CLEAR ) read_fell = $realtime;
+  always @(negedge `RCLK_SIDE_CLEAR ) rclk_side_fell = $realtime;
+  always @(negedge `DCLK_SIDE_CLEAR ) dclk_side_fell = $realtime;
+
+  // waits up to 40 dclk cycles for a clear to fall after a moment
+  localparam int FIFO = 0;
+  localparam int READ = 1;
+  localparam int RCLK_SIDE = 2;
+  localparam int DCLK_SIDE = 3;
+
+  task automatic wait_fall(input int clear, input realtime since, output bit fell);
+    fork
+      begin
+        case (clear)
+          FIFO: wait (fifo_fell >= since);
+          READ: wait (read_fell >= since);
+          RCLK_SIDE: wait (rclk_side_fell >= since);
+          default: wait (dclk_side_fell >= since);
+        endcase
+      end
+      begin
+        repeat (40) @(posedge dclk);
+      end
+    join_any
+    disable fork;
+    case (clear)
+      FIFO: fell = fifo_fell >= since;
+      READ: fell = read_fell >= since;
+      RCLK_SIDE: fell = rclk_side_fell >= since;
+      default: fell = dclk_side_fell >= since;
+    endcase
+  endtask
+
+  // lane 0 reset: the pin falls ahead ns before the edge that ends the next carrier 0 tick cycle but one, and
+  // the clear of one side follows the other's by gap ns
+  task automatic lane_trial(input bit storage_first, input real ahead, input real gap);
     realtime tick_edge;
-    trial_name = $sformatf("lane 0 reset, %s cleared first, %.1f ns before a carrier 0 tick edge, the other %.1f ns later",
-                           storage_first ? "FIFO storage" : "read side", lead, gap);
+    realtime pin_fell;
+    bit fell;
+    string side;
+    side = storage_first ? "FIFO storage" : "read side";
+    trial_name = $sformatf("lane 0 reset %.1f ns before a carrier 0 tick edge, %s cleared %.1f ns ahead", ahead,
+                           side, gap);
     read_state(status_before, frame_err_before);
     if (status_before[2] !== 1'b1) begin
       fail($sformatf("lane 0 not aligned before the reset (STATUS %h)", status_before));
@@ -371,19 +426,23 @@ module reset_race_tb;
       @(posedge dclk);
       #0.5;
     end while (!(dut.tick_phase == 2'd0 && dut.tick_carrier == 2'd0));
-    tick_edge = last_rise + DCLK_NS;
-    wait_until(tick_edge - lead);
+    tick_edge = last_rise + 13 * DCLK_NS;
+    wait_until(tick_edge - ahead);
     if (storage_first) begin
-      force `FIFO_CLEAR = 1'b0;
+      force `READ_CLEAR = 1'b1;
     end else begin
-      force `READ_CLEAR = 1'b0;
+      force `FIFO_CLEAR = 1'b1;
+    end
+    pin_fell = $realtime;
+    rst_rx0_n = 1'b0;
+    wait_fall(storage_first ? FIFO : READ, pin_fell, fell);
+    if (!fell) begin
+      fail($sformatf("the %s clear never fell", side));
     end
     #(gap);
-    rst_rx0_n = 1'b0;
-    wait_dclk(24);
     release `FIFO_CLEAR ;
     release `READ_CLEAR ;
-    wait_dclk(4);
+    wait_dclk(24);
     rst_rx0_n = 1'b1;
 
     wait_dclk(200);
@@ -397,66 +456,65 @@ module reset_race_tb;
     finish_trial();
   endtask
 
-  // ring reset, one side of the crossing cleared offset ns into a shadow transfer or a pulse, the other gap
-  // ns later
+  // ring reset: the pin falls offset ns after the rclk edge that takes a snapshot, of a write of PN_PHASE,
+  // STATUS or FRAME_ERR or of the configuration alone, and the clear of one side of the crossing follows
+  // the other's by gap ns
   task automatic ring_trial(input bit rclk_first, input int unsigned event_kind, input real offset, input real gap,
                             input int unsigned seed);
-    realtime start;
-    logic [15:0] frame_err_now;
+    realtime snapshot_edge;
+    realtime pin_fell;
+    bit fell;
+    string side;
     string event_name;
-    event_name = event_kind == 0 ? "a shadow transfer" : event_kind == 1 ? "a PN_PHASE load pulse" :
-                 event_kind == 2 ? "an overrun clear pulse" : "a FRAME_ERR clear pulse";
-    trial_name = $sformatf("ring reset, %s side cleared first, %.1f ns into %s, the other %.1f ns later",
-                           rclk_first ? "rclk" : "dclk", offset, event_name, gap);
+    case (event_kind)
+      0: event_name = "the configuration";
+      1: event_name = "a PN_PHASE write";
+      2: event_name = "a STATUS overrun clear";
+      default: event_name = "a FRAME_ERR clear";
+    endcase
+    side = rclk_first ? "rclk" : "dclk";
+    trial_name = $sformatf("ring reset %.1f ns after the snapshot of %s, %s side cleared %.1f ns ahead", offset,
+                           event_name, side, gap);
     configure(seed);
-    if (event_kind == 3) begin
+    read_state(status_before, frame_err_before);
+    if (event_kind == 3 && frame_err_before[7:0] == 8'd0) begin
       frame_drops = 3;
       wait_dclk(1200);
+      read_state(status_before, frame_err_before);
     end
-    read_state(status_before, frame_err_before);
     if (shadow_miss() != "") begin
       fail({"configuration not in use before the reset:", shadow_miss()});
     end
 
     pulse_watch = 1'b1;
-    fork
-      begin
-        case (event_kind)
-          1: begin
-            set_pn_phase = 15'(set_pn_phase + 15'd1000);
-            ring_write(7'h04, {1'b0, set_pn_phase});
-          end
-          2: ring_write(7'h05, 16'h0001);
-          3: ring_write(7'h06, 16'h0000);
-          default: ;
-        endcase
+    case (event_kind)
+      1: begin
+        set_pn_phase = 15'(set_pn_phase + 15'd1000);
+        ring_write(7'h04, {1'b0, set_pn_phase});
       end
-      begin
-        if (event_kind == 0) begin
-          @(posedge `SHADOW_ENABLE );
-        end else if (event_kind == 1) begin
-          @(posedge dut.cfg_pn_load);
-        end else if (event_kind == 2) begin
-          @(posedge dut.cfg_overrun_clear);
-        end else begin
-          @(posedge dut.cfg_frame_err_clear);
-        end
-        start = last_rise;
-      end
-    join
-    wait_until(start + offset);
-    shadow_watch = 1'b1;
+      2: ring_write(7'h05, 16'h0001);
+      3: ring_write(7'h06, 16'h0000);
+      default: ;
+    endcase
+    @(`REQUEST );
+    snapshot_edge = $realtime;
+    wait_until(snapshot_edge + offset);
     if (rclk_first) begin
-      force `RCLK_SIDE_CLEAR = 1'b0;
+      force `DCLK_SIDE_CLEAR = 1'b1;
     end else begin
-      force `DCLK_SIDE_CLEAR = 1'b0;
+      force `RCLK_SIDE_CLEAR = 1'b1;
+    end
+    pin_fell = $realtime;
+    rst_rclk_n = 1'b0;
+    shadow_watch = 1'b1;
+    wait_fall(rclk_first ? RCLK_SIDE : DCLK_SIDE, pin_fell, fell);
+    if (!fell) begin
+      fail($sformatf("the %s side clear never fell", side));
     end
     #(gap);
-    rst_rclk_n = 1'b0;
-    wait_dclk(30);
     release `RCLK_SIDE_CLEAR ;
     release `DCLK_SIDE_CLEAR ;
-    wait_dclk(4);
+    wait_dclk(30);
     shadow_watch = 1'b0;
     shadow_reported = 1'b0;
     pulse_watch = 1'b0;
@@ -480,10 +538,9 @@ module reset_race_tb;
     finish_trial();
   endtask
 
-  real leads [5] = '{7.5, 5.5, 3.5, 1.5, 0.5};
+  real aheads [5] = '{7.5, 5.5, 3.5, 1.5, 0.5};
   real gaps [5] = '{1.0, 3.0, 5.0, 7.0, 8.0};
-  real offsets [4] = '{0.5, 2.5, 4.5, 6.5};
-  real ring_gaps [3] = '{1.0, 4.0, 8.0};
+  real ring_gaps [2] = '{1.0, 7.0};
 
   initial begin
     if (!$value$plusargs("part=%s", part)) begin
@@ -515,9 +572,11 @@ module reset_race_tb;
       part_trials = 0;
       part_failed = 0;
       for (int order = 0; order < 2; order++) begin
-        foreach (leads[lead]) begin
-          foreach (gaps[gap]) begin
-            lane_trial(order == 0, leads[lead], gaps[gap]);
+        for (int cycles = 0; cycles < 3; cycles++) begin
+          foreach (aheads[ahead]) begin
+            foreach (gaps[gap]) begin
+              lane_trial(order == 0, aheads[ahead] + cycles * DCLK_NS, gaps[gap]);
+            end
           end
         end
       end
@@ -529,9 +588,9 @@ module reset_race_tb;
       part_failed = 0;
       for (int order = 0; order < 2; order++) begin
         for (int event_kind = 0; event_kind < 4; event_kind++) begin
-          foreach (offsets[offset]) begin
+          for (int offset = 0; offset < 26; offset++) begin
             foreach (ring_gaps[gap]) begin
-              ring_trial(order == 0, event_kind, offsets[offset], ring_gaps[gap], trials);
+              ring_trial(order == 0, event_kind, offset + 0.5, ring_gaps[gap], trials);
             end
           end
         end
