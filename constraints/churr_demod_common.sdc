@@ -53,6 +53,23 @@ set_max_delay 8.477 -ignore_clock_latency -from [get_clocks dclk] -to [get_clock
 # dclk into lane 1: no hold across asynchronous clocks
 set_false_path -hold -from [get_clocks dclk] -to [get_clocks rxclk1]
 
+# A lane or rclk reset reaches the dclk side as data, and that side's copy comes back to hold the lane write
+# side or the rclk logic. The copy must arrive while the domain's own reset is still asserted, that is within
+# one lane clock period (33.9 ns) or one rclk period (40 ns) less the three dclk periods of the synchronizer.
+# The two legs of each round trip share what is left: 8.5 ns on a lane and 14.6 ns on the ring.
+# lane 0 reset into the read side's synchronizer, half the lane budget
+set_max_delay 4.0 -ignore_clock_latency -from [get_cells {u_rx0_reset/u_sync/q*}] -to [get_cells {u_sample_store/g_lane[0].u_lane_reset/u_sync/stage*}]
+# read side's copy back to the lane 0 write side, the other half
+set_max_delay 4.0 -ignore_clock_latency -from [get_cells {u_sample_store/g_lane[0].u_lane_reset/u_sync/q*}] -to [get_clocks rxclk0]
+# lane 1 reset into the read side's synchronizer, half the lane budget
+set_max_delay 4.0 -ignore_clock_latency -from [get_cells {u_rx1_reset/u_sync/q*}] -to [get_cells {u_sample_store/g_lane[1].u_lane_reset/u_sync/stage*}]
+# read side's copy back to the lane 1 write side, the other half
+set_max_delay 4.0 -ignore_clock_latency -from [get_cells {u_sample_store/g_lane[1].u_lane_reset/u_sync/q*}] -to [get_clocks rxclk1]
+# rclk reset into the dclk side's synchronizer, half the ring budget
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_rclk_reset/u_sync/q*}] -to [get_cells {u_ring_if/u_rclk_reset/u_sync/stage*}]
+# dclk side's copy back to the rclk logic, the other half
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_ring_if/u_rclk_reset/u_sync/q*}] -to [get_clocks rclk]
+
 # ring configuration request and held register values into dclk
 set_max_delay 8.477 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks dclk]
 # ring into dclk: no hold across asynchronous clocks

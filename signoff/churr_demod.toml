@@ -79,6 +79,11 @@ from = ["u_dclk_reset.synced_n", "u_rclk_reset.synced_n", "u_rx0_reset.synced_n"
 reason = "each side of a lane FIFO and of the configuration crossing is also held in reset by the other side's reset, released again through a reset_sync in its own domain"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ring_if.u_rclk_reset.synced_n", "u_sample_store.g_lane[*].u_lane_reset.synced_n"]
+reason = "the dclk side's copy of an rclk or lane reset, taken at a dclk edge and ORed into that domain's own reset, so that the rclk logic and the lane write side clear only after the dclk side has stopped reading them; it can assert only while the domain's own reset is asserted, so every release is that of the domain's own reset_sync, and the constraints bound each leg of the round trip"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_rx_lane0.entry_word", "u_rx_lane1.entry_word"]
 reason = "lane FIFO entries, read by the core only once the synchronized Gray write pointer shows them, and not written again until the synchronized read pointer has passed them"
