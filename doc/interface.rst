@@ -55,8 +55,10 @@ Chains 0 to 6 are clocked by ``dclk``, chain 7 by ``rxclk0``, chain 8 by ``rxclk
 Resets and the first cycle after them
 -------------------------------------
 
-Every reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. A
-pin release that is sampled at rising edge 1 of the domain's clock lets the logic take its first input at
+Every reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
+The dclk logic takes a lane or rclk reset at a ``dclk`` edge instead, the second or third after its
+assertion, and the lane's write side or the rclk logic other than the ring outputs clears after that edge.
+A pin release that is sampled at rising edge 1 of the domain's clock lets the logic take its first input at
 rising edge 3. An access is "in the first cycle after the reset" when its input is sampled at edge 3. With
 ``test_mode`` high the synchronizers are bypassed. A lane FIFO side that is held by the reset of the other
 domain takes that reset through a second synchronizer in its own clock, as Lanes gives.
@@ -145,12 +147,13 @@ aligned    otherwise                             take head
 =========  ====================================  ================================================
 
 The decision is registered at the end of the tick cycle, and the taken sample or the zero is written in
-cycle 1 of the tick. The tick in which a lane reset is asserted writes that lane's sample or zero. A zero
-sample is I = Q = 0. A lane therefore writes zero in exactly those ticks in which it takes no entry: every
-tick of a search but the one that aligns it, and the tick in which an aligned lane finds no entry (an
-underrun), a count of 8 (an overflow) or a frame mismatch. A lane whose FIFO read side is in reset is
-searching with no entry. Flush discards every visible entry and keeps those that are written but not yet
-visible. A flushed lane searches from its next tick.
+cycle 1 of the tick. The tick in which a lane reset is asserted writes that lane's sample or zero, and so
+does a later tick that begins before the read side takes the reset. A zero sample is I = Q = 0. A lane
+therefore writes zero in exactly those ticks in which it takes no entry: every tick of a search but the one
+that aligns it, and the tick in which an aligned lane finds no entry (an underrun), a count of 8 (an
+overflow) or a frame mismatch. A lane whose FIFO read side is in reset is searching with no entry. Flush
+discards every visible entry and keeps those that are written but not yet visible. A flushed lane searches
+from its next tick.
 
 A lane thus aligns at the first carrier 0 tick at which its frame sample is at the head and the sample
 after it is visible as well. That is the shortest delay that the rule allows, so a realignment restores the
@@ -169,8 +172,8 @@ The frame error counts saturate at 255, survive a lane reset, clear with a dclk 
 over an increment in the same cycle. A frame bit on a wrong sample can make a searching lane start on it.
 The next carrier 0 check then finds the mismatch, so one such fault can count two frame errors.
 
-Both sides of a lane FIFO enter reset as soon as either the lane reset or the dclk reset is asserted. A
-lane leaving reset is searching with an empty FIFO. Each side leaves reset through its own reset
+Both sides of a lane FIFO enter reset as soon as the dclk reset is asserted, and within three ``dclk``
+cycles of a lane reset's assertion, as Resets gives. A lane leaving reset is searching with an empty FIFO. Each side leaves reset through its own reset
 synchronizer and, for the reset of the other domain, a second one in its own clock. Edge 1 below is the
 first edge of a clock that samples a released reset, as in Resets.
 
