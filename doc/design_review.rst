@@ -3,9 +3,10 @@ Design review
 
 The plan was checked against the requirements by working concrete cases through it, from three sides:
 ordinary operation, limits and mode changes, and budgets. A second set of cases (S1 to S4) was added to the
-plan afterwards, and S5 came up while the interface specification was settled against the RTL. Each finding
-below gives its failing case, its severity, the fix now in the specification, and the testbench run or flow
-run that covers it. Run names are the testbench's ``+test=`` names.
+plan afterwards, and S5 came up while the interface specification was settled against the RTL. T1 to T6
+came up after release 1.2, each from inputs that the interface specification allows. Each finding below
+gives its failing case, its severity, the fix now in the specification, and the testbench run or flow run
+that covers it. Run names are the testbench's ``+test=`` names; T1 to T4 are cases of ``make cases-extra``.
 
 =====  ==============================================  ==========  =====================================================  ==================================
 id     failing case                                    severity    fix or reason                                          covered by
@@ -63,4 +64,30 @@ S5     After a dclk reset the ticks run before the     minor       The specifica
        first strobe; a strobe that moves carrier 0                 ``FRAME_ERR`` after the first strobe; the RTL is       aligned at the first strobe after
        makes each aligned lane count one frame error               frozen and realigns the lane as S1 asks                the start-up reset, and
        and realign.                                                                                                       ``FRAME_ERR`` reads 0x0101)
+T1     A carrier that writes nothing for 8 to 15       serious     The symbol store keeps a record of each carrier's two  ``idle_resume``
+       half-slots (fingers or its carrier bit off, or              newest written half-slots by count, and a record
+       a slow PN reacquisition) loses its next burst:              takes no write after three half-slot starts without
+       its newest chip index, kept modulo 12,800,                  one.
+       compares as older than the stale one, which
+       then reads as 512 chips ahead.
+T2     A strobe off the grid during burst 1 cuts it    serious     The check asks whether the read's word was written     ``regrid_overrun``
+       at the first read after the new half-slot's                 again: by chip *d* + 512 of its half-slot, or by the
+       chip 0 is written, though that chip lands on                newer record's first chip on that word.
+       chip 288's word.
+T3     A stall across a half-slot with no enabled      serious     As T2; an empty half-slot leaves no record, and the    ``empty_stall``
+       finger cuts burst 2 from its first read after               word offset follows from the difference of the
+       the stall, as if the empty half-slot had                    counts.
+       written.
+T4     With records found by a 4-bit count, a burst    serious     A burst still reading or waiting when the count        ``stale_stall``
+       stalled for 16 half-slot starts is checked                  reaches its half-slot plus 15 is cut.
+       against a half-slot 16 later as its own and
+       sends overwritten words.
+T5     A lane reset clears the FIFO storage and the    serious     The read side takes the lane reset at a dclk edge and  ``make reset-race`` (lane trials);
+       read side through separate trees, and a dclk                the write side clears after it; the constraints bound  sign-off timing of the bounded
+       edge between the two counts a frame error, or               both legs of that round trip.                          legs
+       part of one, that survives the reset.
+T6     An rclk reset clears the configuration pulses   serious     As T5 for the dclk side of the configuration           ``make reset-race`` (ring trials);
+       and the shadow enable between dclk edges,                   crossing; the snapshot, request and rclk logic clear   sign-off timing of the bounded
+       while the shadows, slot timer and counters                  after it.                                              legs
+       keep their state and can take part of a pulse.
 =====  ==============================================  ==========  =====================================================  ==================================
