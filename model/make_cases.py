@@ -72,8 +72,12 @@ class Stall:
 
 
 class Run:
-    def __init__(self, name, half_slots, ready_low=64, figures=False):
+    def __init__(self, name, half_slots, ready_low=64, figures=False, second_start=200):
         self.name = name
+        # latest start of burst 2 after its last data sample's write when no other burst runs or waits; the
+        # specification's 16 cycles narrow the windows of a race, and the older cases keep 200, since
+        # their run lengths follow from it
+        self.second_start = second_start
         self.end_cycle = LOCK_CYCLE + half_slots * HALF_SLOT_CYCLES + 9000
         self.ready_low = ready_low
         self.figures = figures
@@ -517,7 +521,7 @@ class Evaluation:
                 latest = burst.write_edge + 96
             else:
                 earliest = burst.write_edge + 3
-                latest = burst.write_edge + 200
+                latest = burst.write_edge + (run.second_start if previous_end[1] < earliest else 200)
             # at most two requested bursts wait; a third request is dropped
             waiting_sure = [other for other in kept if other.start_earliest > latest]
             waiting_maybe = [other for other in kept if other.start_latest >= earliest and other not in waiting_sure]
