@@ -1,5 +1,6 @@
 from make_cases import (Run, common_startup, default_settings, offsets_settings, half_slot_cycle,
                         rclk_edge_after, PHASE, WORKLOAD_OFFSETS)
+from churr_model import PILOT_LAST, DATA_SPLIT, sample_cycle, finger_chip_number
 import churr_model as model
 
 ID = 0x00
@@ -428,5 +429,91 @@ def stale_stall():
     return run
 
 
+SECOND_START = 16
+
+
+def burst_window(half, number, carriers, second_start):
+    """earliest and latest start of a burst that finds no other burst running or waiting, as the model
+    takes it, with every finger of the carriers enabled at the workload's offsets"""
+    start = half_slot_cycle(half)
+    chip = PILOT_LAST if number == 1 else 1023
+    edge = max(sample_cycle(start, chip, WORKLOAD_OFFSETS[finger], finger // 4)
+               for finger in range(12) if finger // 4 in carriers) + 2
+    return (edge + 1, edge + 96) if number == 1 else (edge + 3, edge + second_start)
+
+
+def overwrite_cycle(half, number, position, carriers, following):
+    """first write on the word of a burst position: chip d + 512 of the same half-slot, or else chip d - 288
+    of the next, where the next has the carrier"""
+    carrier = carriers[position // DATA_SPLIT]
+    data_chip = position % DATA_SPLIT + (0 if number == 1 else DATA_SPLIT)
+    if data_chip < 288:
+        later, chip = half, data_chip + 512
+    elif carrier in following:
+        later, chip = half + 1, data_chip - 288
+    else:
+        return float("inf")
+    return min(sample_cycle(half_slot_cycle(later), finger_chip_number(chip), WORKLOAD_OFFSETS[finger], carrier)
+               for finger in range(4 * carrier, 4 * carrier + 4)) + 2
+
+
+def race_stall(half, number, carriers, following, delay, margin, cut):
+    """stall from delay whose reads after it come just past the model's window of a sure overwrite (cut),
+    or just ahead of its window of a possible one, by margin cycles more"""
+    earliest, latest = burst_window(half, number, carriers, SECOND_START)
+    positions = range(-(-(delay + 4) // 2), len(carriers) * DATA_SPLIT)
+    overwrites = {position: overwrite_cycle(half, number, position, carriers, following) for position in positions}
+    if cut:
+        # the position that its overwrite reaches first against its read, surely read after the stall
+        sure = [position for position in positions if 2 * position > delay + 24]
+        position = min(sure, key=lambda item: overwrites[item] - 2 * item)
+        length = overwrites[position] + 101 + margin - (earliest + 2 * position - 24)
+    else:
+        length = min(overwrites[position] - 41 - margin - (latest + 2 * position + 24) for position in positions)
+    if length == float("inf"):
+        raise model.ScheduleError("race of burst %d of half-slot %d has no overwrite" % (number, half))
+    return length
+
+
+def overrun_edge():
+    # out_ready returns just after the write that overwrites the first chip read after a stall (cut), or
+    # just before it (clear), by the margin more. Each half-slot stalls burst 1, raced by its own chips
+    # d + 512, and burst 2, raced by the next half-slot's chips d - 288, and sets the next half-slot's
+    # carriers. With a delay of 700 or 1500 cycles, the reads that may come before the stall end on words
+    # that nothing writes again, so the race is on the first chip of carrier 1 or 2 and the cut is pinned
+    # to it. Shorter delays race carrier 0 or 1 from chips whose low address bits differ from race to race.
+    cut = True
+    clear = False
+    # carriers, then delay, margin and outcome of burst 1 and of burst 2
+    races = [
+        ((0, 1), (700, 0, cut), (700, 0, cut)),
+        ((0, 1), (700, 192, cut), (700, 288, cut)),
+        ((0, 1, 2), (1500, 0, cut), (1500, 96, cut)),
+        ((0, 1, 2), (1500, 0, clear), (80, 0, clear)),
+        ((0, 1), (840, 0, clear), (808, 0, clear)),
+        ((0, 1), (860, 0, cut), (842, 0, clear)),
+        ((0, 1), (1000, 0, clear), (142, 0, clear)),
+        ((0,), (190, 0, clear), (106, 0, cut)),
+        ((0, 1), (910, 0, clear), (80, 0, cut)),
+        ((0,), None, None),
+    ]
+    run = Run("overrun_edge", len(races), ready_low=0, second_start=SECOND_START)
+    common_startup(run, default_settings(carriers=3))
+    run.extend_lanes()
+    for half, (carriers, first, second) in enumerate(races):
+        following = races[half + 1][0] if half + 1 < len(races) else ()
+        if following:
+            run.write(CTRL, sum(1 << carrier for carrier in following), half_slot_cycle(half) + 6000)
+        for number, race in ((1, first), (2, second)):
+            if race is None:
+                continue
+            delay, margin, outcome = race
+            length = race_stall(half, number, carriers, following, delay, margin, outcome)
+            run.stall(2 * half + number - 1, delay, length, "cut" if outcome else "exact")
+    run.read(STATUS, half_slot_cycle(len(races) - 1, 300))
+    return run
+
+
 RUNS = [workload, one_offset, offset_range, stall, drain_rules, burst_queue, config_change, reset_dclk, reset_lanes,
-        ring, lane_faults, write_queue, idle_resume, regrid_overrun, empty_stall, stale_stall]
+        ring, lane_faults, write_queue, idle_resume, regrid_overrun, empty_stall, stale_stall,
+        overrun_edge]
