@@ -236,7 +236,7 @@ solve-bound-fault:
 	grep "SOLVE BOUND FAIL: run workload did not end with BENCH PASS" $(CHECKS)/solve_bound_missing.log
 
 # overrun cases beside the sign-off bench's twelve runs, on the same bench build
-EXTRA_CASES = idle_resume regrid_overrun empty_stall stale_stall
+EXTRA_CASES = idle_resume regrid_overrun empty_stall stale_stall overrun_edge
 
 cases-extra:
 	$(PYTHON) scripts/bench_cases.py --build $(CHECKS)/bench --threads $(THREADS) $(EXTRA_CASES)

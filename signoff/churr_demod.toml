@@ -44,12 +44,13 @@ timescale = "1ns/1ps"
 plusargs = ["+stalls=sweep"]
 
 # the overrun cases beside the locked ones: an idle carrier resumed, a strobe off the grid in burst 1, a stall
-# across an empty half-slot and a stall past the half-slot count's wrap
+# across an empty half-slot, a stall past the half-slot count's wrap and stalls that end just after or just
+# before an overwrite
 [[extra_bench]]
 top = "churr_demod_tb"
 files = ["tb/churr_demod_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=idle_resume", "+test=regrid_overrun", "+test=empty_stall", "+test=stale_stall"]
+plusargs = ["+test=idle_resume", "+test=regrid_overrun", "+test=empty_stall", "+test=stale_stall", "+test=overrun_edge"]
 
 # every crossing of the four asynchronous clocks, and every reset pin
 [[crossing]]
