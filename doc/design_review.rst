@@ -71,11 +71,11 @@ T1     A carrier that writes nothing for 8 to 15       serious     The symbol st
        compares as older than the stale one, which
        then reads as 512 chips ahead.
 T2     A strobe off the grid during burst 1 cuts it    serious     The check asks whether the read's word was written     ``regrid_overrun``
-       at the first read after the new half-slot's                 again: by chip *d* + 512 of its half-slot, or by the
+       at the first read after the new half-slot's                 again: by chip *d* + 512 of its half-slot, or by the   ``overrun_edge``
        chip 0 is written, though that chip lands on                newer record's first chip on that word.
        chip 288's word.
 T3     A stall across a half-slot with no enabled      serious     As T2; an empty half-slot leaves no record, and the    ``empty_stall``
-       finger cuts burst 2 from its first read after               word offset follows from the difference of the
+       finger cuts burst 2 from its first read after               word offset follows from the difference of the         ``overrun_edge``
        the stall, as if the empty half-slot had                    counts.
        written.
 T4     With records found by a 4-bit count, a burst    serious     A burst still reading or waiting when the count        ``stale_stall``
