@@ -104,3 +104,31 @@ for the weight solver, covariance estimator, despreader, slot timer, symbol RAM 
 combiner and symbol store proofs fail to elaborate, since the mend changed their ports, and the sample
 store proof fails in its base case, since its lane reset now asserts at a dclk edge. These three units are
 covered by the bench, the extra cases and the reset race bench instead.
+
+Mutant draw
+-----------
+
+Sign-off's mutant check (``signoff run signoff/churr_demod.toml --only lock,design,bench,coverage,mutants -j
+4``) on the mended RTL drew new mutants in the records and the check, which the locked bench does not
+reach:
+
+===========================================================  ================  ==============
+bench                                                        all modules       control logic
+===========================================================  ================  ==============
+locked bench and ``skid_drain_tb`` (run sig-mut, b4f9f53)    22 of 30          16 of 20
+with the four overrun cases as an extra bench (sig-mut2)     23 of 30          16 of 20
+with ``overrun_edge`` as well (mut3, on e0c778d's bench)     25 of 30          17 of 20
+===========================================================  ================  ==============
+
+``overrun_edge`` ends stalls of burst 1 and burst 2 just before and just after the write that overwrites
+the first chip read, on all three carriers. It catches the newer record's compare with bit 3 of the place
+held at 0, carrier 0's newest chip stored with bit 2 inverted and carrier 1's record that never advances,
+for example::
+
+    BENCH FAIL overrun_edge: burst 9 chip 409 carrier 1: 0 0, expected 1 -1 (dclk cycle 536538, rclk cycle 113706)
+
+Carrier 0's compare of a written chip against the newest one with bit 2 of the chip held at 0 survives.
+It makes the newest chip lag by up to three chips when the chip is 4 to 7 modulo 8, and the specification
+does not bound how far reads run ahead of the output while ``out_ready`` is low, so no case can pin a cut
+to within three chips of the overwrite except at chips that are multiples of 32. The draw over all modules
+stays one under its bar of 26, with the two mutants of the ``tool:`` row among its five survivors.
