@@ -130,5 +130,7 @@ for example::
 Carrier 0's compare of a written chip against the newest one with bit 2 of the chip held at 0 survives.
 It makes the newest chip lag by up to three chips when the chip is 4 to 7 modulo 8, and the specification
 does not bound how far reads run ahead of the output while ``out_ready`` is low, so no case can pin a cut
-to within three chips of the overwrite except at chips that are multiples of 32. The draw over all modules
+to within three chips of the overwrite except at chips that are multiples of 32. The proof
+symbol_store_newest (``make proofs``, run proofs-2) holds every record's newest chip to the largest chip
+written to it and fails on that mutant, which sign-off's draw does not count. The draw over all modules
 stays one under its bar of 26, with the two mutants of the ``tool:`` row among its five survivors.
