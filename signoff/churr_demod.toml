@@ -89,7 +89,7 @@ reason = "each side of a lane FIFO and of the configuration crossing is also hel
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_if.u_rclk_reset.synced_n", "u_sample_store.g_lane[*].u_lane_reset.synced_n"]
+from = ["u_ring_if.u_rclk_reset.u_sync.q", "u_sample_store.g_lane[*].u_lane_reset.u_sync.q"]
 reason = "the dclk side's copy of an rclk or lane reset, taken at a dclk edge and ORed into that domain's own reset, so that the rclk logic and the lane write side clear only after the dclk side has stopped reading them; it can assert only while the domain's own reset is asserted, so every release is that of the domain's own reset_sync, and the constraints bound each leg of the round trip"
 
 [[crossing]]
