@@ -5,6 +5,8 @@ source flow/clocks.tcl
 source flow/extraction.tcl
 source flow/eco_clock.tcl
 
+set eco_cap_buffer sg13g2_buf_4
+
 # one round: make names the database it starts from and the one it writes, and the margins of the round
 foreach variable {ECO_INPUT ECO_OUTPUT ECO_DESIGN_MARGIN ECO_SETUP_MARGIN ECO_CLOCK} {
     if {![info exists ::env($variable)]} {
@@ -61,10 +63,71 @@ if {$::env(ECO_CLOCK)} {
 # slew and capacitance left by routing first, then setup and hold
 # the margins allow for routes that come out longer than the incremental global route estimates them
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+
+# The electrical round: repair_design leaves a driver over its capacitance limit when the driver cannot be
+# resized (a scan flop, such as the weight solver's w_data[31] with 312 fF of routed wire in run signoff-9),
+# so a buffer halfway between the driver and its loads takes every load. The round skips setup repair, whose
+# unbuffering would take the buffer out again.
+set electrical_round [expr {[info exists ::env(ECO_ELECTRICAL)] && $::env(ECO_ELECTRICAL)}]
+if {$electrical_round} {
+    utl::teeStringBegin
+    report_check_types -max_capacitance -violators
+    set report [utl::teeStringEnd]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
+        lappend names $name
+    }
+    set split 0
+    foreach name [lsort -unique $names] {
+        # the report prints names without the database's escapes
+        set split_at [string last / $name]
+        set inst_name [string range $name 0 [expr {$split_at - 1}]]
+        set driver NULL
+        foreach inst [$block getInsts] {
+            if {[string map {\\ ""} [$inst getName]] eq $inst_name} {
+                set driver [$inst findITerm [string range $name [expr {$split_at + 1}] end]]
+                break
+            }
+        }
+        if {$driver eq "NULL" || ![$driver isOutputSignal]} {
+            utl::error FLW 75 "capacitance violator $name is not a driver pin of the database"
+        }
+        set net [$driver getNet]
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+        lassign [$driver getAvgXY] found x0 y0
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {($x0 + ([tcl::mathop::+ {*}$xs] / [llength $xs])) / 2}]
+        set y [expr {($y0 + ([tcl::mathop::+ {*}$ys] / [llength $ys])) / 2}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_cap_buffer] capbuf_$eco_output\_$split]
+        set output [odb::dbNet_create $block capbuf_$eco_output\_${split}_net]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        foreach iterm [$buffer getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            $iterm connect [expr {[$iterm isOutputSignal] ? $output : $net}]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+    utl::report "$split nets over their capacitance limit split by a buffer"
+}
 timing_summary "after electrical repair"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-remove_rebuffer_chains
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffering
+if {!$electrical_round} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+    remove_rebuffer_chains
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin
 join_lane_groups
 

@@ -107,6 +107,20 @@ def main():
             break
         kept, spefs, figures = stage, stage_spefs, stage_figures
 
+    # a driver still over its capacitance limit gets a buffer in a round of its own, without setup repair
+    if figures["electrical"] > 0:
+        stage = "eco_electrical"
+        env = dict(os.environ, ECO_INPUT=kept, ECO_OUTPUT=stage, ECO_DESIGN_MARGIN="20", ECO_SETUP_MARGIN="0.1",
+                   ECO_CLOCK="0", ECO_ELECTRICAL="1", ECO_SPEF_SLOW=spefs["slow"], ECO_SPEF_FAST=spefs["fast"])
+        run(["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), "flow/eco.tcl"],
+            os.path.join(arguments.build, "logs", f"{stage}.log"), env)
+        stage_spefs = extract(arguments, stage)
+        stage_figures = measure(arguments, stage, stage_spefs)
+        keep = better(stage_figures, figures)
+        table.append((stage, stage_figures, "kept" if keep else "dropped"))
+        if keep:
+            kept, spefs, figures = stage, stage_spefs, stage_figures
+
     for suffix in ("odb", "def", "v"):
         shutil.copyfile(os.path.join(arguments.build, f"{kept}.{suffix}"),
                         os.path.join(arguments.build, f"{arguments.output}.{suffix}"))
