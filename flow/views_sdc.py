@@ -93,14 +93,18 @@ replacements = [
      r"set_output_delay -clock $\1 -max [expr {\2 - $churr_demod_late($\1)}] "),
     (r"set_output_delay \{\*\}\$(\w+) -min (\S+) ",
      r"set_output_delay -clock $\1 -min [expr {\2 - $churr_demod_early($\1)}] "),
+    # The bounds of the lane and rclk reset round trip name the block's own cells, which the top does not
+    # have; they lie inside the block, where its sign-off times them.
+    (r"# A lane or rclk reset reaches the dclk side as data.*?\n\n",
+     "# the bounds of the lane and rclk reset round trip lie inside the block and are left to its sign-off\n\n"),
 ]
 for pattern, replacement in replacements:
-    text, count = re.subn(pattern, replacement, text)
+    text, count = re.subn(pattern, replacement, text, flags=re.DOTALL)
     if not count:
         fail(f"no match for {pattern!r}")
 
 # anything left that reads outside the file or needs the helper
-for pattern in (r"\bsource\b", r"/opt/", r"at_mean_arrival", r"mean_clock_arrival", r"\{\*\}", r"info script",
+for pattern in (r"\bsource\b", r"get_cells", r"/opt/", r"at_mean_arrival", r"mean_clock_arrival", r"\{\*\}", r"info script",
                 r"clock_tree_built"):
     for number, line in enumerate(text.splitlines(), 1):
         if re.search(pattern, line) and not line.lstrip().startswith("#"):
