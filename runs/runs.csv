@@ -55,3 +55,8 @@ signoff-7,e139550,whole sign-off,0.106,0,0.048,0,0,1439315,release 1.2 = power-2
 release-1.2,e139550,release bars,0.106,0,0.048,0,0,1439315,signoff run --release on signoff-7's database: SIGNOFF FAIL: 28 passed; failed: mutants only (a release admits no open item)
 views-5,e139550,views and chip,,,,,,,views of signoff-7 for release 1.2; every port within 0.001 ns of flat timing; LEF outline and all 98 pins equal to release 1.1's; chip-5 passes both modes at both corners (least hold 0.010 ns at slot_strobe, fast)
 crossings-1,9266b4d,crossings only,,,,,,,"lane FIFO synchroniser entry narrowed to rd_ptr[3]; crossings pass 11 of 11 on the placed database of release 1.2's design (build/base)"
+flow16,e0c778d,ECO rounds,-0.006,-0.006,0.068,0,0,,"mended RTL laid out with release 1.2's flow: tree stage registers 2.269 to 2.619 ns, global route 2.493 to 2.874 ns and setup -0.099 ns after repair; ECO rounds 1 and 2 kept, 3 dropped; OpenROAD reading of sign-off's extraction; one pin over its capacitance limit"
+signoff-8,e0c778d,whole sign-off,,,,,,,"stopped at the crossing check: after the ECO, lane 1's copy of its reset had lost its net name and 169 crossings went unlisted"
+signoff-9,fcb8763,whole sign-off,,,,,,,"stopped before DRC once the electrical check had failed: u_weight_solver/w_data[31] drives 312.3 fF against 300 at slow; crossings 12 of 12"
+signoff-10,f744e3e,whole sign-off,0.224,0,0.078,0,0,1451388,"release 1.3 = flow16 10_eco after the electrical round (f744e3e, run by hand on eco_2): SIGNOFF OPEN: 28 passed; mutants open (tool: row); own checks pass but the clock report (dclk insertion 2.724 ns over 2.7); 24.240 mW"
+views-6,d2028ce,views and chip,,,,,,,"views of signoff-10 for release 1.3; every port within the compare's bounds of flat timing; LEF outline and all 98 pins equal to release 1.1's place-stage abstract rebuilt from 2ed762d; chip-6 passes both modes at both corners (least hold 0.066 ns, shift fast; slot_strobe 0.077 ns, func fast)"
