@@ -208,6 +208,16 @@ cases, and `--check` compares them with the committed ones.
   is a zero-delay simulation of lane 0 and the ring; lane 1 and reset pulses shorter than three dclk
   periods are not tried.
 - `make power-equiv` fails for the combiner, symbol store and sample store, which the mend changed (see Use).
+- Figures of release 1.3 that are worse than release 1.2's, each with its cause where it was read: setup in
+  `func` at the typical and fast corners (1.775 and 2.647 ns against 2.152 and 3.108), which are now the
+  recovery checks of the lane reset legs bounded at 4.0 ns; setup in `shift` (1.924 / 4.605 / 6.093 ns
+  against 2.747 / 5.073 / 6.356), whose worst path is a lane FIFO word into the sample store, a cause not
+  read further; the least SRAM clock lead (0.107 ns at u_sym_c0a0 against 0.197 ns), not read further; line
+  and branch coverage (99.4% and 95.6% against 99.5% and 95.9%), from branches of the new records that no run
+  takes; the mutant draw by the locked bench alone (22 against 25 of 30), from mutants drawn in the new
+  records, which the overrun cases catch but which do not count at a release; the cells and utilization
+  (94,895 placed and 54.9% against 94,055 and 54.7%), from the records and the larger design's repair; and
+  power by 0.001 mW.
 - The comment on `cts_sink_buffer` in `flow/settings.tcl` still describes an earlier experiment (the buffer as
   leaf of the whole tree); the flow now uses it only for the leaves of the gated branches. It is left until
   the next full run, since every stage of the flow reads that file and a change rebuilds the whole design.
