@@ -10,7 +10,7 @@ Tcl flow.
 release 1.2's clock-gated design with three faults of the RTL mended: a carrier that wrote nothing for 8 to
 15 half-slots lost its next burst, the overrun check cut chips after a dropped or empty half-slot before
 their words were written again, and a lane or rclk reset could add a frame error or cut a configuration
-pulse (design review T1 to T6, run mend-1). Four new bench cases, a reset race bench and a proof cover the
+pulse (design review T1 to T6, run mend-1). Five new bench cases, a reset race bench and a proof cover the
 mend. The mended RTL was laid out once by release 1.2's flow, with two additions: bounds on the reset round
 trip and an ECO round for a driver left over its capacitance limit. Run signoff-10 (`signoff run
 signoff/churr_demod.toml -D build=build/flow16 --record`, on commit f744e3e, database of run flow16) ends
