@@ -334,15 +334,12 @@ Each carrier's buffers hold 512 data chips, addressed as (800\ *h* + *d*) mod 51
 Before each buffer read of chip *d* the combiner checks that the word of chip *d* has not been written again
 since, by chip *d* + 512 or, where the carrier wrote nothing in a half-slot, a later chip. If it has, the
 read's data is not used: the rest of that carrier's chips in the burst are sent as zero, the later carriers
-of the burst are dropped, and ``STATUS.overrun`` is set. The check keeps a record of only the two half-slots
-that each carrier wrote last, so a read of half-slot *h* is also cut once two later half-slots have written
-chips of its carrier. A burst of half-slot *h* that still reads or waits when the half-slot count reaches
-*h* + 15 is cut in the same way from its next read, even where none of its words has been written again. A
-burst still reading when the solver writes the first weight of the next half-slot is cut in the same way at
-that write, and chips whose products are not complete by then are also sent as zero, because they would mix
-two half-slots' weights. A burst still waiting at that write sends its first carrier as zeros, drops the
-later ones and sets ``STATUS.overrun``. The next burst starts with ``out_first`` as usual. When the core
-sets ``STATUS.overrun`` in the cycle that a clear arrives, the bit stays set.
+of the burst are dropped, and ``STATUS.overrun`` is set. A burst still reading when the solver writes the
+first weight of the next half-slot is cut in the same way at that write, and chips whose products are not
+complete by then are also sent as zero, because they would mix two half-slots' weights. A burst still
+waiting at that write sends its first carrier as zeros, drops the later ones and sets ``STATUS.overrun``.
+The next burst starts with ``out_first`` as usual. When the core sets ``STATUS.overrun`` in the cycle that a
+clear arrives, the bit stays set.
 
 For burst 2 of a three-carrier half-slot with ``out_ready`` low from its first chip, and a spread of *D*
 chips between the earliest and latest finger offsets, the earliest finger writes chip 112 of the next

@@ -116,9 +116,8 @@ module churr_demod (
   logic [1:0]   read_carrier;
   logic [8:0]   read_address;
   logic [127:0] read_data;
-  logic [23:0]  record_hs;
-  logic [59:0]  record_newest;
-  logic [5:0]   record_valid;
+  logic [2:0]   write_valid;
+  logic [26:0]  write_word;
   logic [2:0]   write_waiting;
   logic         data_stored;
   logic [3:0]   data_stored_hs;
@@ -389,14 +388,12 @@ module churr_demod (
     .sym_x1         (sym_x1),
     .data_done      (data_done),
     .data_hs        (data_hs),
-    .half_count     (half_count),
     .read_valid     (read_valid),
     .read_carrier   (read_carrier),
     .read_address   (read_address),
     .read_data      (read_data),
-    .record_hs      (record_hs),
-    .record_newest  (record_newest),
-    .record_valid   (record_valid),
+    .write_valid    (write_valid),
+    .write_word     (write_word),
     .write_waiting  (write_waiting),
     .data_stored    (data_stored),
     .data_stored_hs (data_stored_hs),
@@ -497,10 +494,8 @@ module churr_demod (
     .solve_en          (solve_en),
     .data_stored       (data_stored),
     .data_stored_hs    (data_stored_hs),
-    .half_count        (half_count),
-    .record_hs         (record_hs),
-    .record_newest     (record_newest),
-    .record_valid      (record_valid),
+    .write_valid       (write_valid),
+    .write_word        (write_word),
     .write_waiting     (write_waiting),
     .read_valid        (read_valid),
     .read_carrier      (read_carrier),

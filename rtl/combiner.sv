@@ -14,10 +14,8 @@ module combiner #(
   input  logic [11:0]  solve_en,
   input  logic         data_stored,
   input  logic [3:0]   data_stored_hs,
-  input  logic [3:0]   half_count,
-  input  logic [23:0]  record_hs,
-  input  logic [59:0]  record_newest,
-  input  logic [5:0]   record_valid,
+  input  logic [2:0]   write_valid,
+  input  logic [26:0]  write_word,
   // used only with eight multipliers
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]   write_waiting,
@@ -43,13 +41,13 @@ module combiner #(
   localparam int SLOTS = (LATENCY + PASSES - 1) / PASSES + 1;
   localparam int SKID = SLOTS - 1;
 
+  // A burst's mark of each carrier is its first chip whose word has been written again since the burst
+  // was requested, 400 while there is none.
   typedef struct packed {
-    logic [3:0]  hs;
     logic [13:0] limit;
-    logic        second;
     logic [11:0] fingers;
     logic        stale;
-    logic        old;
+    logic [2:0][8:0] mark;
   } request_t;
 
   typedef struct packed {
@@ -68,8 +66,6 @@ module combiner #(
   logic [3:0]  last_hs;
   logic [13:0] last_limit;
   logic [11:0] last_fingers;
-  logic        last_old;
-  logic [3:0]  half_next;
   logic [13:0] base_chip;
   logic [14:0] first_limit;
   logic [14:0] second_limit;
@@ -80,6 +76,7 @@ module combiner #(
 
   request_t [1:0] queue;
   logic [1:0]     queue_count;
+  request_t [2:0] joined;
   request_t [2:0] list;
   logic [2:0]     list_count;
   logic           start;
@@ -92,9 +89,8 @@ module combiner #(
   logic [8:0]  count;
   logic [13:0] limit;
   logic [13:0] start_limit;
-  logic [3:0]  burst_hs;
-  logic        burst_second;
-  logic        burst_old;
+  logic [2:0][8:0] burst_mark;
+  logic [2:0][8:0] burst_low;
   logic        cut;
   logic        first;
   logic        issue;
@@ -190,24 +186,28 @@ module combiner #(
   assign first_limit = 15'(base_chip) + 15'd512;
   assign second_limit = 15'(base_chip) + 15'd912;
 
-  // A half-slot 16 later has the same count, so its record would pass for the burst's own. A burst is
-  // marked old once the count reaches its half-slot plus 15, before any such write, and is then cut.
-  assign half_next = half_count + 4'd1;
-
+  // Every write of a burst's own chips comes before its request: burst 1 is requested once the latest
+  // finger's pilot is in, after its data chips 0 to 399, and burst 2 once every finger's last data chip is
+  // in the buffers. So any later write to the word of a chip not yet read overwrites it.
   always_comb begin
-    first_entry.hs = solve_hs;
     first_entry.limit = (first_limit >= 15'd12800) ? 14'(first_limit - 15'd12800) : first_limit[13:0];
-    first_entry.second = 1'b0;
     first_entry.fingers = solve_en;
     first_entry.stale = 1'b0;
-    first_entry.old = (solve_hs == half_next);
-    second_entry.hs = last_hs;
+    first_entry.mark = {3{9'd400}};
     second_entry.limit = last_limit;
-    second_entry.second = 1'b1;
     second_entry.fingers = last_fingers;
     second_entry.stale = wfirst;
-    second_entry.old = last_old || last_hs == half_next;
+    second_entry.mark = {3{9'd400}};
   end
+
+  // a buffer write of carrier c to the word of chip p of a burst whose chip 0 is on word base lowers the
+  // burst's mark to p, unless chip p was read already (p below low)
+  function automatic logic [8:0] marked(input logic [8:0] mark, input logic valid, input logic [8:0] word,
+                                        input logic [8:0] base, input logic [8:0] low);
+    logic [8:0] place;
+    place = word - base;
+    marked = (valid && place >= low && place < mark) ? place : mark;
+  endfunction
 
   assign request_first = w_valid & solve_done & (solve_en != 12'd0);
   assign request_second = data_stored & last_valid & (data_stored_hs == last_hs);
@@ -218,40 +218,43 @@ module combiner #(
       last_hs <= '0;
       last_limit <= '0;
       last_fingers <= '0;
-      last_old <= 1'b0;
     end else if (request_first) begin
       last_valid <= 1'b1;
       last_hs <= solve_hs;
       last_limit <= (second_limit >= 15'd12800) ? 14'(second_limit - 15'd12800) : second_limit[13:0];
       last_fingers <= solve_en;
-      last_old <= first_entry.old;
-    end else begin
-      if (request_second) begin
-        last_valid <= 1'b0;
-      end
-      last_old <= second_entry.old;
+    end else if (request_second) begin
+      last_valid <= 1'b0;
     end
   end
 
-  // waiting bursts in order, older half-slots first
+  // waiting bursts in order, older half-slots first, with this cycle's buffer writes in their marks
   always_comb begin
-    list = '0;
-    list[0] = queue[0];
-    list[1] = queue[1];
-    list[0].stale = queue[0].stale | wfirst;
-    list[1].stale = queue[1].stale | wfirst;
-    list[0].old = queue[0].old | (queue[0].hs == half_next);
-    list[1].old = queue[1].old | (queue[1].hs == half_next);
+    joined = '0;
+    joined[0] = queue[0];
+    joined[1] = queue[1];
+    joined[0].stale = queue[0].stale | wfirst;
+    joined[1].stale = queue[1].stale | wfirst;
     list_count = 3'(queue_count);
     if (request_second) begin
-      list[list_count[1:0]] = second_entry;
+      joined[list_count[1:0]] = second_entry;
       list_count = list_count + 3'd1;
     end
     if (request_first && list_count != 3'd3) begin
-      list[list_count[1:0]] = first_entry;
+      joined[list_count[1:0]] = first_entry;
     end
     if (request_first) begin
       list_count = list_count + 3'd1;
+    end
+  end
+
+  always_comb begin
+    list = joined;
+    for (int k = 0; k < 3; k++) begin
+      for (int c = 0; c < 3; c++) begin
+        list[k].mark[c] = marked(joined[k].mark[c], write_valid[c], write_word[9*c +: 9], joined[k].limit[8:0],
+                                 9'd0);
+      end
     end
   end
 
@@ -323,43 +326,12 @@ module combiner #(
   assign read_carrier = carrier;
   assign read_address = limit[8:0];
 
-  // Overrun check on each carrier's records of the two half-slots it wrote last, worked out for all three
-  // carriers at once so that the carrier select comes last. Chip d of this half-slot is overwritten by its
-  // own chip d + 512, and by chip (w - 288h') mod 512 of a later half-slot h', with w the read word. A
-  // half-slot older than both records counts as overwritten, and so does an old burst. The read itself is
-  // still made and its data discarded, which keeps this check off the macro pins.
+  // Overrun check: a read is cut from the carrier's mark on. The running burst's marks take the buffer
+  // writes of chips not yet read, which are those from count on in the carrier being read. No write of a
+  // carrier comes in a cycle that reads it, so a write is in the mark before the next read.
   for (genvar c = 0; c < 3; c++) begin : g_check
-    logic [3:0] current_hs;
-    logic [3:0] previous_hs;
-    logic [9:0] current_newest;
-    logic [9:0] previous_newest;
-    logic [3:0] current_base;
-    logic [8:0] current_place;
-    logic       own_current;
-    logic       own_previous;
-    logic       later_current;
-
-    assign current_hs = record_hs[8*c +: 4];
-    assign previous_hs = record_hs[8*c+4 +: 4];
-    assign current_newest = record_newest[20*c +: 10];
-    assign previous_newest = record_newest[20*c+10 +: 10];
-    assign own_current = !burst_second && current_newest[9] && count <= current_newest[8:0];
-    assign own_previous = !burst_second && previous_newest[9] && count <= previous_newest[8:0];
-    assign current_base = current_hs + {current_hs[0], 3'd0};
-    assign current_place = {limit[8:5] - current_base, limit[4:0]};
-    assign later_current = {1'b0, current_place} <= current_newest;
-
-    always_comb begin
-      if (burst_old) begin
-        overwritten[c] = 1'b1;
-      end else if (record_valid[2*c] && current_hs == burst_hs) begin
-        overwritten[c] = own_current;
-      end else if (record_valid[2*c+1] && previous_hs == burst_hs) begin
-        overwritten[c] = own_previous || later_current;
-      end else begin
-        overwritten[c] = 1'b1;
-      end
-    end
+    assign burst_low[c] = (carrier == 2'(c)) ? count : 9'd0;
+    assign overwritten[c] = (count >= burst_mark[c]);
   end
 
   assign overrun = read_valid && overwritten[carrier];
@@ -374,9 +346,7 @@ module combiner #(
       count <= '0;
       limit <= '0;
       start_limit <= '0;
-      burst_hs <= '0;
-      burst_second <= 1'b0;
-      burst_old <= 1'b0;
+      burst_mark <= '0;
       cut <= 1'b0;
       first <= 1'b0;
     end else if (start) begin
@@ -393,9 +363,7 @@ module combiner #(
       count <= '0;
       limit <= list[0].limit;
       start_limit <= list[0].limit;
-      burst_hs <= list[0].hs;
-      burst_second <= list[0].second;
-      burst_old <= list[0].old;
+      burst_mark <= list[0].mark;
       cut <= list[0].stale;
       first <= 1'b1;
     end else begin
@@ -405,8 +373,9 @@ module combiner #(
       if (cut_now) begin
         cut <= 1'b1;
       end
-      if (burst_hs == half_next) begin
-        burst_old <= 1'b1;
+      for (int c = 0; c < 3; c++) begin
+        burst_mark[c] <= marked(burst_mark[c], write_valid[c], write_word[9*c +: 9], start_limit[8:0],
+                                burst_low[c]);
       end
       if (issue) begin
         first <= 1'b0;
