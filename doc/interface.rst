@@ -58,6 +58,8 @@ Resets and the first cycle after them
 Every reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
 The dclk logic takes a lane or rclk reset at a ``dclk`` edge instead, the second or third after its
 assertion, and the lane's write side or the rclk logic other than the ring outputs clears after that edge.
+In the same way the rclk side of the configuration crossing takes a dclk reset at an ``rclk`` edge, the
+second or third after its assertion, and the dclk side of the crossing clears after that edge.
 A pin release that is sampled at rising edge 1 of the domain's clock lets the logic take its first input at
 rising edge 3. An access is "in the first cycle after the reset" when its input is sampled at edge 3. With
 ``test_mode`` high the synchronizers are bypassed. A lane FIFO side that is held by the reset of the other
@@ -392,8 +394,9 @@ address    name            bits   reset    function
 =========  ==============  =====  =======  =======================================================
 
 Status bits and counts reach the register file within 20 ``rclk`` cycles of changing in the core.
-``STATUS`` and ``FRAME_ERR`` read as zero while the configuration crossing is in reset, that is during a
-dclk reset and for up to 4 ``rclk`` cycles after the release of either reset, and show the core's values
+``STATUS`` and ``FRAME_ERR`` read as zero while the configuration crossing is in reset, that is from the
+second or third ``rclk`` edge after a dclk reset's assertion, as Resets gives, until up to 4 ``rclk`` cycles
+after the release of either reset, and show the core's values
 again within 20 ``rclk`` cycles of the release.
 
 Where requests meet

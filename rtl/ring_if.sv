@@ -56,6 +56,7 @@ module ring_if (
   logic         register_rst_n;
   logic         request;
   logic         acknowledge_synced;
+  logic         acknowledge_late;
   logic         idle;
   logic         snapshot_clk;
   logic [167:0] snapshot;
@@ -182,8 +183,11 @@ module ring_if (
     end
   end
 
-  // rclk side of the crossing
-  reset_sync u_dclk_reset (
+  // rclk side of the crossing, which takes a dclk reset at an rclk edge, so that the status copy clears at
+  // an edge and a read never takes it while it clears
+  reset_sync #(
+    .CLOCKED_ASSERTION (1'b1)
+  ) u_dclk_reset (
     .clk       (rclk),
     .rst_in_n  (dclk_rst_n),
     .test_mode (test_mode),
@@ -199,7 +203,18 @@ module ring_if (
     .q     (acknowledge_synced)
   );
 
-  assign idle = (request == acknowledge_synced);
+  // A third stage on the acknowledge: a core status taken into status_hold as the dclk reset asserts
+  // comes with an acknowledge that reaches idle an edge after the reset copy has cleared this side, even
+  // where both synchronizers resolve late and early, so the status copy never shows it to a read.
+  always_ff @(posedge rclk or negedge rclk_side_rst_n) begin
+    if (!rclk_side_rst_n) begin
+      acknowledge_late <= 1'b0;
+    end else begin
+      acknowledge_late <= acknowledge_synced;
+    end
+  end
+
+  assign idle = (request == acknowledge_late);
 
   always_ff @(posedge rclk or negedge rclk_side_rst_n) begin
     if (!rclk_side_rst_n) begin
@@ -238,7 +253,10 @@ module ring_if (
     .rst_out_n (rclk_synced_n)
   );
 
-  assign dclk_side_rst_n = dclk_rst_n & rclk_synced_n;
+  // A dclk reset holds this side only once the rclk side has taken it, so that status_hold and the
+  // handshake stay still while the rclk side may still read them, and both sides always clear together.
+  // The release comes from that copy too; every register here then has its reset value at its input.
+  assign dclk_side_rst_n = dclk_synced_n & rclk_synced_n;
 
   sync_cell u_request_sync (
     .clk   (dclk),
