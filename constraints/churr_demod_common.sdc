@@ -70,6 +70,16 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_rclk_reset/u_sync/q*
 # dclk side's copy back to the rclk logic, the other half
 set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_ring_if/u_rclk_reset/u_sync/q*}] -to [get_clocks rclk]
 
+# A dclk reset reaches the rclk side of the configuration crossing as data, and that side's copy comes back to
+# hold the dclk side. The copy's release must reach the dclk side before the rclk side's first request after
+# it, an rclk period (40 ns) later, and the leg into the synchronizer must leave at most one rclk edge between
+# the reset's arrival there and that of an acknowledge sent as the reset asserts, which the third acknowledge
+# stage then covers. Both legs take the ring's 7.0 ns.
+# dclk reset into the rclk side's synchronizer
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_dclk_reset/u_sync/q*}] -to [get_cells {u_ring_if/u_dclk_reset/u_sync/stage*}]
+# rclk side's copy back to the dclk side of the crossing
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_ring_if/u_dclk_reset/u_sync/q*}] -to [get_clocks dclk]
+
 # ring configuration request and held register values into dclk
 set_max_delay 8.477 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks dclk]
 # ring into dclk: no hold across asynchronous clocks

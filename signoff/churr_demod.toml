@@ -44,13 +44,14 @@ timescale = "1ns/1ps"
 plusargs = ["+stalls=sweep"]
 
 # the overrun cases beside the locked ones: an idle carrier resumed, a strobe off the grid in burst 1, a stall
-# across an empty half-slot, a stall past the half-slot count's wrap and stalls that end just after or just
-# before an overwrite
+# across an empty half-slot, a stall past the half-slot count's wrap, stalls that end just after or just
+# before an overwrite, stalls across a half-slot dropped by a strobe off the grid or by a PN load, and a stall
+# over fifteen half-slots without an enabled finger
 [[extra_bench]]
 top = "churr_demod_tb"
 files = ["tb/churr_demod_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=idle_resume", "+test=regrid_overrun", "+test=empty_stall", "+test=stale_stall", "+test=overrun_edge"]
+plusargs = ["+test=idle_resume", "+test=regrid_overrun", "+test=empty_stall", "+test=stale_stall", "+test=overrun_edge", "+test=dropped_regrid", "+test=dropped_reload", "+test=idle_stall"]
 
 # every crossing of the four asynchronous clocks, and every reset pin
 [[crossing]]
@@ -91,6 +92,11 @@ reason = "each side of a lane FIFO and of the configuration crossing is also hel
 scheme = "other"
 from = ["u_ring_if.u_rclk_reset.u_sync.q", "u_sample_store.g_lane[*].u_lane_reset.u_sync.q"]
 reason = "the dclk side's copy of an rclk or lane reset, taken at a dclk edge and ORed into that domain's own reset, so that the rclk logic and the lane write side clear only after the dclk side has stopped reading them; it can assert only while the domain's own reset is asserted, so every release is that of the domain's own reset_sync, and the constraints bound each leg of the round trip"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_if.u_dclk_reset.u_sync.q"]
+reason = "the rclk side's copy of a dclk reset, taken at an rclk edge, which alone holds the dclk side of the configuration crossing, so that status_hold and the handshake stay still while the rclk side may still load them and both sides clear together; at its release every register it holds has its reset value at its input, since the rclk side's request stays low until an rclk edge later, and the constraints bound both legs of the round trip"
 
 [[crossing]]
 scheme = "qualified"
