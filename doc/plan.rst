@@ -29,8 +29,22 @@ Resets
 
 Each reset pin is asserted asynchronously and released through a ``reset_sync`` in its own domain. A reset
 also holds the sides of its crossings that lie in another domain. A dclk reset clears every dclk register
-at once, and through a ``reset_sync`` in each other clock it clears both lane FIFO write sides and the rclk
-side of the configuration crossing.
+at once but the dclk side of the configuration crossing, and through a ``reset_sync`` in each lane clock it
+clears both lane FIFO write sides.
+
+A dclk reset leaves registers in rclk that must keep their state: the ring port, the register file and
+``read_value``, which loads the status copy when a read's byte 1 comes in. The rclk side of the
+configuration crossing (request, snapshot, pending events, acknowledge synchronizer and status copy)
+therefore takes the dclk reset as data, through a ``reset_sync`` with ``CLOCKED_ASSERTION`` set, and clears
+at an rclk edge, two or three cycles after the assertion, so a read takes the old status or zero. The dclk
+side of the crossing (request synchronizer, acknowledge, status_hold, configuration pulses) is held by that
+rclk-side copy alone, so status_hold and the handshake stay still while the rclk side may still load them,
+and the two sides always clear together. At the copy's release every register of the dclk side has its
+reset value at its input, since the rclk side's request stays low until an rclk edge later. A status taken
+into status_hold in the cycle of the assertion, from core registers that the assertion is clearing, comes
+with an acknowledge; a third rclk stage on the acknowledge makes it reach ``idle`` only after the reset copy
+has cleared the rclk side, since the constraints keep the two arrivals within one rclk edge, so no read
+shows it.
 
 A lane or rclk reset leaves registers in dclk that must keep their state: the frame error counts and the
 sample registers of the sample store, the configuration shadows and ``cfg_valid``, and the core registers
@@ -184,7 +198,7 @@ signal              width  meaning
 ==================  =====  ===========================================================================
 
 The symbol store writes chip *d* of half-slot *h* at word (288\ *h* + *d*) mod 512 of buffers (*c*, 0)
-and (*c*, 1) with the finger's 16-bit mask, and keeps records of each carrier's written half-slots for the
+and (*c*, 1) with the finger's 16-bit mask, and hands each buffer write, as its carrier and word, to the
 combiner's overrun check. ``symbol_ram``: ``en``, ``we``, ``addr[8:0]``, ``wdata[63:0]``,
 ``wmask[63:0]``, ``rdata[63:0]``.
 
@@ -239,55 +253,27 @@ never fill. With 8 multipliers a pending write takes a read cycle, and with 2 a 
 Overrun check
 -------------
 
-Each carrier's queue hands its writes to the buffers in order, and the symbol store keeps a record of
-each of the two half-slots that the carrier wrote last: the half-slot count *h* and the newest chip
-written, 0 to 799. A write of the count of a record joins it, and any other write opens a new record,
-which pushes out the older one. A record stops taking writes once three half-slot starts (changes of the
-slot timer's count) have passed without one. Writes of one half-slot come within two starts of each
-other, while a half-slot with the same 4-bit count comes at least 14 starts later, so after 16 or more
-half-slots without a write of the carrier the next half-slot gets a record of its own.
+The symbol store hands the combiner each buffer write, as the carrier and the word, in the cycle of the
+write. Every waiting burst and the running one keeps a mark for each carrier: its first chip whose word has
+been written again since the burst was requested, or 400 while there is none. A write of carrier *c* to word
+*w* lowers the mark of a burst whose chip 0 is on word *b* to *p* = (*w* - *b*) mod 512 when *p* is below the
+mark and that chip has not been read yet, that is from ``count`` on in the carrier being read and from chip 0
+in a carrier still to come. A read of chip *d* is cut when *d* has reached the carrier's mark.
 
-Before each read of chip *d* of half-slot *h* from word *w* the combiner cuts the carrier when one of
-these holds:
+Every write of a burst's own chips comes before its request. Burst 1 is requested at the half-slot's last
+weight write, which follows the latest enabled finger's last pilot chip and so its data chips 0 to 399; a
+finger whose offset moved down writes its skipped chips in the first 2,000 cycles or so of the half-slot.
+Burst 2 is requested once the writes queued up to ``data_done`` are made, and ``data_done`` follows the last
+data chip of every finger that started the half-slot. So any write after the request to the word of a chip
+not yet read writes it again, from whatever half-slot or count it comes, and the check follows the
+specification's Overrun rule in every case, with no record of half-slots, no count and no limit on how long
+a burst may wait.
 
-=========================================  ==================================================================
-record of *h*                              word overwritten when
-=========================================  ==================================================================
-the newer record                           burst 1, and *h* has written chip *d* + 512
-the older record                           burst 1 and *h* has written chip *d* + 512, or the newer record,
-                                           of count *h'*, has written chip (*w* - 288\ *h'*) mod 512
-none (*h* is older than both)              always
-any, once the count has reached *h* + 15   always
-=========================================  ==================================================================
-
-Every finger writes the chips of a half-slot from chip 0 on, so the newest chip tells which words a
-half-slot has written, and chip (*w* - 288\ *h'*) mod 512 is its first chip on word *w*. The records take
-34 registers per carrier, and the combiner keeps the count of each waiting burst and the count and burst
-number of the running one. The check is a 4-bit match, a 4-bit subtraction and a 10-bit comparison, made for
-all three carriers at once with the carrier select last, and it drives only ``cut_now``.
-
-The half-slot 16 after *h* has the same count, so its record would pass for the record of *h*. The combiner
-therefore takes the slot timer's count and gives each waiting burst, the running burst and the burst 2 that
-it expects next a flag, set in the cycle after the count equals *h* + 15 and kept until the burst ends. A
-burst with its flag set is cut like one older than both records. Until then the record of count *h* is the
-burst's own. The half-slot 16 earlier took its last write at least 14 starts before *h* wrote, so its record
-had stopped taking writes, and the fingers take the count of a new half-slot at its start, so no write of
-*h* + 16 comes before the count reaches *h* + 16. The flag is a register, and the check's depth is that of
-the record comparison.
-
-The check follows the specification's Overrun rule except in these cases:
-
-- A burst whose half-slot is older than both records is cut. This needs two later half-slots of the carrier
-  to write while the burst still reads or waits, which only a strobe off the grid or a PN load before the
-  later half-slot's first weight write allows, since that write cuts the burst.
-- A burst that still reads or waits when the count reaches *h* + 15 (12.5 ms after its own half-slot
-  started, or sooner with strobes off the grid) is cut even when none of its words has been written again.
-- A finger whose offset moves down writes its first data chip and then the skipped chips as zero, one per
-  tick, in the first 2,000 cycles or so of the half-slot. Until then the newest chip counts the skipped
-  chips as written, so a read of the words of those chips may be cut up to that much early.
-- Three half-slot starts within the few cycles that the queues and the despreader take to drain after a
-  restart can leave a late write of the dropped half-slot outside its record. It then opens a record of
-  its own.
+A carrier's writes and reads never share a cycle, since a read takes the macro pins first, so a write is in
+the mark before the next read of its carrier. A write in the cycle of a request or of a burst's start is in
+the mark that the burst takes. The marks are 9 bits, three for each of the two waiting bursts and three for
+the running one; each takes a 9-bit subtraction and two 9-bit comparisons, and the check at a read is one
+9-bit comparison for each carrier with the carrier select last, which drives only ``cut_now``.
 
 Size
 ----
