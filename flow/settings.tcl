@@ -66,10 +66,8 @@ set sdc constraints/churr_demod_func.sdc
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 
-# Left to itself the tree builder made every one of its 1,812 buffers a buf_16, and the tree took about
-# 30 mW of OpenROAD's typical estimate on release 1.1's placement. A buf_4 drives a cluster of eight
-# registers within 60 um well inside the slew target, and as leaf buffer it brought that to 17 mW for
-# 0.33 ns more insertion delay (runs/power-2.rst).
+# leaf buffer of each gated branch that the flow builds under its clock gate: a buf_4 drives a cluster of
+# eight registers within 60 um well inside the slew target (runs/power-2.rst)
 set cts_sink_buffer sg13g2_buf_4
 set cts_cluster_size 8
 set cts_cluster_diameter 60
