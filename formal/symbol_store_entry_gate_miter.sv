@@ -11,7 +11,6 @@ module symbol_store_entry_gate_miter (
   input  logic [15:0]  sym_x1,
   input  logic         data_done,
   input  logic [3:0]   data_hs,
-  input  logic [3:0]   half_count,
   input  logic         read_valid,
   input  logic [1:0]   read_carrier,
   input  logic [8:0]   read_address,
@@ -19,9 +18,8 @@ module symbol_store_entry_gate_miter (
 );
 
   logic [127:0]   read_data [2];
-  logic [23:0]    record_hs [2];
-  logic [59:0]    record_newest [2];
-  logic [5:0]     record_valid [2];
+  logic [2:0]     write_valid [2];
+  logic [26:0]    write_word [2];
   logic [2:0]     write_waiting [2];
   logic           data_stored [2];
   logic [3:0]     data_stored_hs [2];
@@ -44,15 +42,13 @@ module symbol_store_entry_gate_miter (
     .sym_x1         (sym_x1),
     .data_done      (data_done),
     .data_hs        (data_hs),
-    .half_count     (half_count),
     .read_valid     (read_valid),
     .read_carrier   (read_carrier),
     .read_address   (read_address),
     .ram_rdata      (ram_rdata),
     .read_data      (read_data[0]),
-    .record_hs      (record_hs[0]),
-    .record_newest  (record_newest[0]),
-    .record_valid   (record_valid[0]),
+    .write_valid    (write_valid[0]),
+    .write_word     (write_word[0]),
     .write_waiting  (write_waiting[0]),
     .data_stored    (data_stored[0]),
     .data_stored_hs (data_stored_hs[0]),
@@ -76,15 +72,13 @@ module symbol_store_entry_gate_miter (
     .sym_x1         (sym_x1),
     .data_done      (data_done),
     .data_hs        (data_hs),
-    .half_count     (half_count),
     .read_valid     (read_valid),
     .read_carrier   (read_carrier),
     .read_address   (read_address),
     .ram_rdata      (ram_rdata),
     .read_data      (read_data[1]),
-    .record_hs      (record_hs[1]),
-    .record_newest  (record_newest[1]),
-    .record_valid   (record_valid[1]),
+    .write_valid    (write_valid[1]),
+    .write_word     (write_word[1]),
     .write_waiting  (write_waiting[1]),
     .data_stored    (data_stored[1]),
     .data_stored_hs (data_stored_hs[1]),
@@ -118,9 +112,8 @@ module symbol_store_entry_gate_miter (
   // outputs, in every cycle
   always_comb begin
     assert (read_data[0] == read_data[1]);
-    assert (record_hs[0] == record_hs[1]);
-    assert (record_newest[0] == record_newest[1]);
-    assert (record_valid[0] == record_valid[1]);
+    assert (write_valid[0] == write_valid[1]);
+    assert (write_word[0] == write_word[1]);
     assert (write_waiting[0] == write_waiting[1]);
     assert (data_stored[0] == data_stored[1]);
     assert (data_stored_hs[0] == data_stored_hs[1]);
@@ -136,7 +129,6 @@ module symbol_store_entry_gate_miter (
   // invariants: every register alike in both copies, and tail_select one-hot at tail
   always_comb begin
     assert (u_original.done_wait == u_mutant.done_wait);
-    assert (u_original.half_seen == u_mutant.half_seen);
     assert (u_original.data_stored_hs == u_mutant.data_stored_hs);
     assert (u_original.read_carrier_d1 == u_mutant.read_carrier_d1);
     assert (u_original.read_carrier_d2 == u_mutant.read_carrier_d2);
@@ -152,18 +144,10 @@ module symbol_store_entry_gate_miter (
                      && u_original.g_carrier[c].count == u_mutant.g_carrier[c].count
                      && u_original.g_carrier[c].tail_select == u_mutant.g_carrier[c].tail_select
                      && u_original.g_carrier[c].pin_entry == u_mutant.g_carrier[c].pin_entry
-                     && u_original.g_carrier[c].pending == u_mutant.g_carrier[c].pending
-                     && u_original.g_carrier[c].current_hs == u_mutant.g_carrier[c].current_hs
-                     && u_original.g_carrier[c].current_newest == u_mutant.g_carrier[c].current_newest
-                     && u_original.g_carrier[c].current_age == u_mutant.g_carrier[c].current_age
-                     && u_original.g_carrier[c].current_valid == u_mutant.g_carrier[c].current_valid
-                     && u_original.g_carrier[c].previous_hs == u_mutant.g_carrier[c].previous_hs
-                     && u_original.g_carrier[c].previous_newest == u_mutant.g_carrier[c].previous_newest
-                     && u_original.g_carrier[c].previous_age == u_mutant.g_carrier[c].previous_age
-                     && u_original.g_carrier[c].previous_valid == u_mutant.g_carrier[c].previous_valid;
+                     && u_original.g_carrier[c].pending == u_mutant.g_carrier[c].pending;
 
     assign same_entries = u_original.g_carrier[c].entry_finger == u_mutant.g_carrier[c].entry_finger
-                       && u_original.g_carrier[c].entry_chip == u_mutant.g_carrier[c].entry_chip
+                       && u_original.g_carrier[c].entry_word == u_mutant.g_carrier[c].entry_word
                        && u_original.g_carrier[c].entry_x0 == u_mutant.g_carrier[c].entry_x0
                        && u_original.g_carrier[c].entry_x1 == u_mutant.g_carrier[c].entry_x1;
 

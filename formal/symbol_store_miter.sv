@@ -11,7 +11,6 @@ module symbol_store_miter (
   input  logic [15:0]  sym_x1,
   input  logic         data_done,
   input  logic [3:0]   data_hs,
-  input  logic [3:0]   half_count,
   input  logic         read_valid,
   input  logic [1:0]   read_carrier,
   input  logic [8:0]   read_address,
@@ -20,9 +19,8 @@ module symbol_store_miter (
 );
 
   logic [127:0] read_data [2];
-  logic [23:0]  record_hs [2];
-  logic [59:0]  record_newest [2];
-  logic [5:0]   record_valid [2];
+  logic [2:0]   write_valid [2];
+  logic [26:0]  write_word [2];
   logic [2:0]   write_waiting [2];
   logic         data_stored [2];
   logic [3:0]   data_stored_hs [2];
@@ -48,15 +46,13 @@ module symbol_store_miter (
       .sym_x1         (sym_x1),
       .data_done      (data_done),
       .data_hs        (data_hs),
-      .half_count     (half_count),
       .read_valid     (read_valid),
       .read_carrier   (read_carrier),
       .read_address   (read_address),
       .other_rdata    (other_rdata),
       .read_data      (read_data[copy]),
-      .record_hs      (record_hs[copy]),
-      .record_newest  (record_newest[copy]),
-      .record_valid   (record_valid[copy]),
+      .write_valid    (write_valid[copy]),
+      .write_word     (write_word[copy]),
       .write_waiting  (write_waiting[copy]),
       .data_stored    (data_stored[copy]),
       .data_stored_hs (data_stored_hs[copy]),
@@ -106,30 +102,6 @@ module symbol_store_miter (
                     && g_copy[0].u_path.g_store.u_store.g_carrier[0].pending == g_copy[1].u_path.g_store.u_store.g_carrier[0].pending
                     && g_copy[0].u_path.g_store.u_store.g_carrier[1].pending == g_copy[1].u_path.g_store.u_store.g_carrier[1].pending
                     && g_copy[0].u_path.g_store.u_store.g_carrier[2].pending == g_copy[1].u_path.g_store.u_store.g_carrier[2].pending
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[0].current_hs == g_copy[1].u_path.g_store.u_store.g_carrier[0].current_hs
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[1].current_hs == g_copy[1].u_path.g_store.u_store.g_carrier[1].current_hs
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].current_hs == g_copy[1].u_path.g_store.u_store.g_carrier[2].current_hs
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[0].current_newest == g_copy[1].u_path.g_store.u_store.g_carrier[0].current_newest
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[1].current_newest == g_copy[1].u_path.g_store.u_store.g_carrier[1].current_newest
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].current_newest == g_copy[1].u_path.g_store.u_store.g_carrier[2].current_newest
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[0].current_age == g_copy[1].u_path.g_store.u_store.g_carrier[0].current_age
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[1].current_age == g_copy[1].u_path.g_store.u_store.g_carrier[1].current_age
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].current_age == g_copy[1].u_path.g_store.u_store.g_carrier[2].current_age
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[0].current_valid == g_copy[1].u_path.g_store.u_store.g_carrier[0].current_valid
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[1].current_valid == g_copy[1].u_path.g_store.u_store.g_carrier[1].current_valid
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].current_valid == g_copy[1].u_path.g_store.u_store.g_carrier[2].current_valid
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[0].previous_hs == g_copy[1].u_path.g_store.u_store.g_carrier[0].previous_hs
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[1].previous_hs == g_copy[1].u_path.g_store.u_store.g_carrier[1].previous_hs
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].previous_hs == g_copy[1].u_path.g_store.u_store.g_carrier[2].previous_hs
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[0].previous_newest == g_copy[1].u_path.g_store.u_store.g_carrier[0].previous_newest
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[1].previous_newest == g_copy[1].u_path.g_store.u_store.g_carrier[1].previous_newest
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].previous_newest == g_copy[1].u_path.g_store.u_store.g_carrier[2].previous_newest
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[0].previous_age == g_copy[1].u_path.g_store.u_store.g_carrier[0].previous_age
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[1].previous_age == g_copy[1].u_path.g_store.u_store.g_carrier[1].previous_age
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].previous_age == g_copy[1].u_path.g_store.u_store.g_carrier[2].previous_age
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[0].previous_valid == g_copy[1].u_path.g_store.u_store.g_carrier[0].previous_valid
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[1].previous_valid == g_copy[1].u_path.g_store.u_store.g_carrier[1].previous_valid
-                    && g_copy[0].u_path.g_store.u_store.g_carrier[2].previous_valid == g_copy[1].u_path.g_store.u_store.g_carrier[2].previous_valid
                     && g_copy[0].u_path.g_store.u_store.g_carrier[0].tail_select == g_copy[1].u_path.g_store.u_store.g_carrier[0].tail_select
                     && g_copy[0].u_path.g_store.u_store.g_carrier[1].tail_select == g_copy[1].u_path.g_store.u_store.g_carrier[1].tail_select
                     && g_copy[0].u_path.g_store.u_store.g_carrier[2].tail_select == g_copy[1].u_path.g_store.u_store.g_carrier[2].tail_select
@@ -140,9 +112,9 @@ module symbol_store_miter (
   assign same_entries = g_copy[0].u_path.g_store.u_store.g_carrier[0].entry_finger == g_copy[1].u_path.g_store.u_store.g_carrier[0].entry_finger
                      && g_copy[0].u_path.g_store.u_store.g_carrier[1].entry_finger == g_copy[1].u_path.g_store.u_store.g_carrier[1].entry_finger
                      && g_copy[0].u_path.g_store.u_store.g_carrier[2].entry_finger == g_copy[1].u_path.g_store.u_store.g_carrier[2].entry_finger
-                     && g_copy[0].u_path.g_store.u_store.g_carrier[0].entry_chip == g_copy[1].u_path.g_store.u_store.g_carrier[0].entry_chip
-                     && g_copy[0].u_path.g_store.u_store.g_carrier[1].entry_chip == g_copy[1].u_path.g_store.u_store.g_carrier[1].entry_chip
-                     && g_copy[0].u_path.g_store.u_store.g_carrier[2].entry_chip == g_copy[1].u_path.g_store.u_store.g_carrier[2].entry_chip
+                     && g_copy[0].u_path.g_store.u_store.g_carrier[0].entry_word == g_copy[1].u_path.g_store.u_store.g_carrier[0].entry_word
+                     && g_copy[0].u_path.g_store.u_store.g_carrier[1].entry_word == g_copy[1].u_path.g_store.u_store.g_carrier[1].entry_word
+                     && g_copy[0].u_path.g_store.u_store.g_carrier[2].entry_word == g_copy[1].u_path.g_store.u_store.g_carrier[2].entry_word
                      && g_copy[0].u_path.g_store.u_store.g_carrier[0].entry_x0 == g_copy[1].u_path.g_store.u_store.g_carrier[0].entry_x0
                      && g_copy[0].u_path.g_store.u_store.g_carrier[1].entry_x0 == g_copy[1].u_path.g_store.u_store.g_carrier[1].entry_x0
                      && g_copy[0].u_path.g_store.u_store.g_carrier[2].entry_x0 == g_copy[1].u_path.g_store.u_store.g_carrier[2].entry_x0
@@ -151,7 +123,6 @@ module symbol_store_miter (
                      && g_copy[0].u_path.g_store.u_store.g_carrier[2].entry_x1 == g_copy[1].u_path.g_store.u_store.g_carrier[2].entry_x1;
 
   assign same_store = g_copy[0].u_path.g_store.u_store.done_wait == g_copy[1].u_path.g_store.u_store.done_wait
-                   && g_copy[0].u_path.g_store.u_store.half_seen == g_copy[1].u_path.g_store.u_store.half_seen
                    && g_copy[0].u_path.g_store.u_store.data_stored_hs == g_copy[1].u_path.g_store.u_store.data_stored_hs
                    && g_copy[0].u_path.g_store.u_store.read_carrier_d1 == g_copy[1].u_path.g_store.u_store.read_carrier_d1
                    && g_copy[0].u_path.g_store.u_store.read_carrier_d2 == g_copy[1].u_path.g_store.u_store.read_carrier_d2;
@@ -168,9 +139,8 @@ module symbol_store_miter (
 
   // outputs to the combiner; read data only two cycles after a read of the combiner
   always_comb begin
-    assert (record_hs[0] == record_hs[1]);
-    assert (record_newest[0] == record_newest[1]);
-    assert (record_valid[0] == record_valid[1]);
+    assert (write_valid[0] == write_valid[1]);
+    assert (write_word[0] == write_word[1]);
     assert (write_waiting[0] == write_waiting[1]);
     assert (data_stored[0] == data_stored[1]);
     assert (data_stored_hs[0] == data_stored_hs[1]);
