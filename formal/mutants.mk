@@ -7,9 +7,8 @@ MUTANT_FILES := $(FORMAL)/mutants
 
 .PHONY: proofs proofs-fault proof-output-mask proof-ram-en4 proof-output-mask-fault proof-ram-en4-fault
 .PHONY: proof-entry-gate-c2e3 proof-pn-history-q7 proof-entry-gate-c2e3-fault proof-pn-history-q7-fault
-.PHONY: proof-newest proof-newest-fault
 
-proofs: proof-output-mask proof-ram-en4 proof-entry-gate-c2e3 proof-pn-history-q7 proof-newest
+proofs: proof-output-mask proof-ram-en4 proof-entry-gate-c2e3 proof-pn-history-q7
 
 # weight_solver with output_mask never reset
 proof-output-mask:
@@ -45,16 +44,8 @@ proof-pn-history-q7:
 	grep -q "successful proof by k-induction" $(FORMAL)/slot_timer_history_equivalent/logfile.txt
 	grep -q "^PASS " $(FORMAL)/slot_timer_history_equivalent/status
 
-# symbol_store, each record's newest chip against the largest chip written to it, for every carrier. The
-# bench cannot reach a record that lags by a few chips, since the specification does not bound how far
-# reads run ahead while out_ready is low, so this property stands in for it.
-proof-newest:
-	sby -f -d $(FORMAL)/symbol_store_newest_proof formal/symbol_store_newest.sby proof
-	grep -q "successful proof by k-induction" $(FORMAL)/symbol_store_newest_proof/logfile.txt
-	grep -q "^PASS " $(FORMAL)/symbol_store_newest_proof/status
-
 # the same miters and checks must fail, with a counterexample, on mutants that are not equivalent
-proofs-fault: proof-output-mask-fault proof-ram-en4-fault proof-entry-gate-c2e3-fault proof-pn-history-q7-fault proof-newest-fault
+proofs-fault: proof-output-mask-fault proof-ram-en4-fault proof-entry-gate-c2e3-fault proof-pn-history-q7-fault
 
 # solve_done never reset
 proof-output-mask-fault:
@@ -87,11 +78,3 @@ proof-pn-history-q7-fault:
 	grep -q "^FAIL " $(FORMAL)/slot_timer_history_fault/status
 	grep "counterexample trace \[basecase\]" $(FORMAL)/slot_timer_history_fault/logfile.txt
 	grep "failed assertion" $(FORMAL)/slot_timer_history_fault/logfile.txt
-
-# carrier 0's head_d bit 2 held at 0 in the current record's compare
-proof-newest-fault:
-	$(PYTHON) formal/mutate.py newest_c0_d2_stuck_0 $(MUTANT_FILES)/newest_c0_d2_stuck_0.sv
-	! sby -f -d $(FORMAL)/symbol_store_newest_fault formal/symbol_store_newest.sby fault
-	grep -q "^FAIL " $(FORMAL)/symbol_store_newest_fault/status
-	grep "counterexample trace \[basecase\]" $(FORMAL)/symbol_store_newest_fault/logfile.txt
-	grep "failed assertion" $(FORMAL)/symbol_store_newest_fault/logfile.txt

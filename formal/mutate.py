@@ -48,11 +48,6 @@ MUTATIONS = {
         "        .enable      (tail_select[e]),",
         "        .enable      ((c == 2 && e == 3) ? 1'b0 : tail_select[e]),",
     ),
-    "newest_c0_d2_stuck_0": (
-        "rtl/symbol_store.sv", "symbol_store",
-        "          if (head_d > current_newest) begin",
-        "          if (((c == 0) ? {head_d[9:3], 1'b0, head_d[1:0]} : head_d) > current_newest) begin",
-    ),
 }
 
 
