@@ -59,7 +59,8 @@ slot_timer_history fault               FAIL at step 9, ``sym_x0`` differs       
 =====================================  ===============================================  =======
 
 ``make proofs proofs-fault`` passed (exit code 0) in 79.0 s of wall time, against 89 s in run proofs-2 with
-the newest-chip proof. Each fault run fails for the reason its target names. A dropped read of buffer c2a0
+the newest-chip proof. A second run from an empty build folder on the committed tree passed in 90.4 s, on a
+machine shared with other jobs. Each fault run fails for the reason its target names. A dropped read of buffer c2a0
 leaves its read register unlike the original's after a read of carrier 2, as in run proofs-1. Entry 3 of
 carrier 2 is never loaded, so the write data differs at an output (its miter keeps only the outputs). An
 inverted shift bit changes a despread chip, and a ``solve_done`` without reset differs at once.
