@@ -194,16 +194,21 @@ reset-x-fault:
 	grep "RESET X FAIL: no file tests/missing_tb.sv" $(CHECKS)/reset_x_missing.log
 
 # lane and ring resets whose two clears arrive a fraction of a cycle apart, in either order: frame error
-# counts, antenna 0 samples, configuration shadows and pulses must stay undisturbed
+# counts, antenna 0 samples, configuration shadows and pulses must stay undisturbed; dclk resets that fall
+# a fraction of a cycle from the edge that takes a STATUS or FRAME_ERR read: the read returns the old value
+# or zero, and the ring's status copy changes only at rclk edges
 reset-race:
 	$(PYTHON) scripts/reset_race.py --build $(CHECKS)/reset_race
 
 # the RTL before the reset mend must fail on a counted frame error, on cleared shadows and on a load pulse cut
-# just before an edge, and a bench that is not there must fail
+# just before an edge, the RTL before the status copy took the dclk reset at an rclk edge must fail on a
+# status copy cleared between edges, and a bench that is not there must fail
 RESET_RACE_BEFORE ?= 42c69fa
 RESET_RACE_OLD = $(CHECKS)/reset_race_before
+STATUS_RACE_BEFORE ?= 94b0b37
+STATUS_RACE_OLD = $(CHECKS)/status_race_before
 reset-race-fault:
-	@rm -rf $(RESET_RACE_OLD)
+	@rm -rf $(RESET_RACE_OLD) $(STATUS_RACE_OLD)
 	@mkdir -p $(RESET_RACE_OLD)/rtl
 	git show $(RESET_RACE_BEFORE):design.json > $(RESET_RACE_OLD)/design.json
 	for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(RESET_RACE_OLD)/design.json"))["files"]))'); do \
@@ -217,6 +222,18 @@ reset-race-fault:
 		$(CHECKS)/reset_race_fault.log
 	grep -m1 -E "^miss: ring reset .*: cfg_pn_load went 0 [0-9.]+ ns before a dclk edge" $(CHECKS)/reset_race_fault.log
 	grep "RESET RACE FAIL" $(CHECKS)/reset_race_fault.log
+	@mkdir -p $(STATUS_RACE_OLD)/rtl
+	git show $(STATUS_RACE_BEFORE):design.json > $(STATUS_RACE_OLD)/design.json
+	for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(STATUS_RACE_OLD)/design.json"))["files"]))'); do \
+		git show $(STATUS_RACE_BEFORE):$$file > $(STATUS_RACE_OLD)/$$file || exit 1; \
+	done
+	! $(PYTHON) scripts/reset_race.py --root $(STATUS_RACE_OLD) --build $(CHECKS)/status_race_fault --part status \
+		> $(CHECKS)/status_race_fault.log 2>&1
+	grep -m1 -E "^miss: STATUS read, dclk reset .*: the status copy went 00000 [0-9.]+ ns before an rclk edge" \
+		$(CHECKS)/status_race_fault.log
+	grep -m1 -E "^miss: FRAME_ERR read, dclk reset .*: the status copy went 00000 [0-9.]+ ns after an rclk edge" \
+		$(CHECKS)/status_race_fault.log
+	grep "RESET RACE FAIL" $(CHECKS)/status_race_fault.log
 	! $(PYTHON) scripts/reset_race.py --build $(CHECKS)/reset_race_fault --bench tests/missing_tb.sv \
 		> $(CHECKS)/reset_race_missing.log 2>&1
 	grep "RESET RACE FAIL: no file tests/missing_tb.sv" $(CHECKS)/reset_race_missing.log

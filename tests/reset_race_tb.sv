@@ -86,6 +86,9 @@ module reset_race_tb;
 `ifndef REQUEST
   `define REQUEST dut.u_ring_if.request
 `endif
+`ifndef STATUS_COPY
+  `define STATUS_COPY dut.u_ring_if.status
+`endif
 
   string part;
   int unsigned errors = 0;
@@ -185,10 +188,19 @@ module reset_race_tb;
     lane_count[0]++;
   end
 
+  int unsigned lane1_frame_drops = 0;
+  int unsigned lane1_since_drop = 0;
+
   always @(negedge rxclk1) begin
     #(RXCLK_NS / 4);
     rx1_data = sample_i(lane_count[1]) ^ 8'h5A;
     rx1_frame = (lane_count[1] % 3) == 0;
+    lane1_since_drop++;
+    if (rx1_frame && lane1_frame_drops > 0 && lane1_since_drop > 60) begin
+      rx1_frame = 1'b0;
+      lane1_frame_drops--;
+      lane1_since_drop = 0;
+    end
   end
 
   always @(posedge rxclk1) begin
@@ -538,13 +550,98 @@ module reset_race_tb;
     finish_trial();
   endtask
 
+  // the ring's status copy feeds the read registers, so it may change only in the time step of an rclk edge;
+  // a change between edges comes from an asynchronous clear, which a read taken at an edge nearby can see in
+  // part
+  realtime last_rclk_rise = -1.0;
+  bit status_watch = 1'b0;
+
+  always @(posedge rclk) last_rclk_rise = $realtime;
+
+  always @(`STATUS_COPY ) begin
+    realtime after_edge;
+    realtime before_edge;
+    after_edge = $realtime - last_rclk_rise;
+    before_edge = last_rclk_rise + RCLK_NS - $realtime;
+    if (status_watch && $realtime != last_rclk_rise) begin
+      if (after_edge < before_edge) begin
+        fail($sformatf("the status copy went %h %.3f ns after an rclk edge", `STATUS_COPY , after_edge));
+      end else begin
+        fail($sformatf("the status copy went %h %.3f ns before an rclk edge", `STATUS_COPY , before_edge));
+      end
+    end
+  end
+
+  // dclk reset: the pin falls offset ns from the rclk edge that samples byte 1 of a read of STATUS or
+  // FRAME_ERR, negative before it; the read must return the value before the reset or zero
+  task automatic status_trial(input bit frame_err_read, input real offset);
+    logic [6:0] address;
+    logic [15:0] old_value;
+    logic [15:0] read_again;
+    logic [15:0] value;
+    realtime byte1_edge;
+    string name;
+    string side;
+    address = frame_err_read ? 7'h06 : 7'h05;
+    name = frame_err_read ? "FRAME_ERR" : "STATUS";
+    side = "after";
+    if (offset < 0) begin
+      side = "before";
+    end
+    trial_name = $sformatf("%s read, dclk reset %.1f ns %s the rclk edge that takes byte 1", name,
+                           offset < 0 ? -offset : offset, side);
+
+    frame_drops = 3;
+    lane1_frame_drops = 2;
+    wait_dclk(1600);
+    read_state(status_before, frame_err_before);
+    if (status_before[3:2] !== 2'b11 || frame_err_before[15:8] == 8'd0 || frame_err_before[7:0] == 8'd0) begin
+      fail($sformatf("no errors counted on both aligned lanes (STATUS %h, FRAME_ERR %h)", status_before,
+                     frame_err_before));
+    end
+    old_value = frame_err_read ? frame_err_before : status_before;
+    ring_read(address, read_again);
+    if (read_again !== old_value) begin
+      fail($sformatf("%s %h, then %h before the reset", name, old_value, read_again));
+    end
+
+    ring_bytes.delete();
+    fork
+      ring_frame({1'b0, address}, 16'h0000);
+      begin
+        repeat (2) @(negedge rclk);
+        byte1_edge = $realtime + RCLK_NS / 2;
+        wait_until(byte1_edge + offset);
+        rst_dclk_n = 1'b0;
+      end
+    join
+    repeat (3) @(negedge rclk);
+    if (ring_bytes.size() != 4) begin
+      fail($sformatf("read of 0x%02x came back as %0d bytes", address, ring_bytes.size()));
+    end else begin
+      value = {ring_bytes[2], ring_bytes[3]};
+      if (value !== old_value && value !== 16'h0000) begin
+        fail($sformatf("bytes 2 and 3 read %h, neither the value before the reset %h nor zero", value,
+                       old_value));
+      end
+    end
+
+    // the lanes realign after the release, so the place of the lane samples is learned again
+    wait_dclk(24);
+    rst_dclk_n = 1'b1;
+    delay_known = 1'b0;
+    wait_dclk(400);
+    finish_trial();
+  endtask
+
   real aheads [5] = '{7.5, 5.5, 3.5, 1.5, 0.5};
   real gaps [5] = '{1.0, 3.0, 5.0, 7.0, 8.0};
   real ring_gaps [2] = '{1.0, 7.0};
+  real status_offsets [10] = '{-15.0, -7.0, -3.0, -1.0, -0.3, 0.3, 1.0, 3.0, 7.0, 15.0};
 
   initial begin
     if (!$value$plusargs("part=%s", part)) begin
-      part = "both";
+      part = "all";
     end
 
     wait_dclk(10);
@@ -568,7 +665,7 @@ module reset_race_tb;
     end
     finish_trial();
 
-    if (part == "both" || part == "lane") begin
+    if (part == "all" || part == "lane") begin
       part_trials = 0;
       part_failed = 0;
       for (int order = 0; order < 2; order++) begin
@@ -583,7 +680,7 @@ module reset_race_tb;
       $display("lane trials: %0d of %0d failed", part_failed, part_trials);
     end
 
-    if (part == "both" || part == "ring") begin
+    if (part == "all" || part == "ring") begin
       part_trials = 0;
       part_failed = 0;
       for (int order = 0; order < 2; order++) begin
@@ -596,6 +693,19 @@ module reset_race_tb;
         end
       end
       $display("ring trials: %0d of %0d failed", part_failed, part_trials);
+    end
+
+    if (part == "all" || part == "status") begin
+      part_trials = 0;
+      part_failed = 0;
+      status_watch = 1'b1;
+      for (int frame_err_read = 0; frame_err_read < 2; frame_err_read++) begin
+        foreach (status_offsets[offset]) begin
+          status_trial(frame_err_read == 1, status_offsets[offset]);
+        end
+      end
+      status_watch = 1'b0;
+      $display("status read trials: %0d of %0d failed", part_failed, part_trials);
     end
 
     $display("%0d trials over %0d dclk cycles, %0d antenna 0 samples written", trials, dclk_cycle, nonzero_writes);
