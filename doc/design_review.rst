@@ -3,10 +3,11 @@ Design review
 
 The plan was checked against the requirements by working concrete cases through it, from three sides:
 ordinary operation, limits and mode changes, and budgets. A second set of cases (S1 to S4) was added to the
-plan afterwards, and S5 came up while the interface specification was settled against the RTL. T1 to T6
-came up after release 1.2, each from inputs that the interface specification allows. Each finding below
-gives its failing case, its severity, the fix now in the specification, and the testbench run or flow run
-that covers it. Run names are the testbench's ``+test=`` names; T1 to T4 are cases of ``make cases-extra``.
+plan afterwards, and S5 came up while the interface specification was settled against the RTL. T1 to T6 came
+up after release 1.2, and U1 after release 1.3, each from inputs that the interface specification allows.
+Each finding below gives its failing case, its severity, the fix now in the specification, and the testbench
+run or flow run that covers it. Run names are the testbench's ``+test=`` names; T1 to T4 are cases of
+``make cases-extra``.
 
 =====  ==============================================  ==========  =====================================================  ==================================
 id     failing case                                    severity    fix or reason                                          covered by
@@ -90,4 +91,9 @@ T6     An rclk reset clears the configuration pulses   serious     As T5 for the
        and the shadow enable between dclk edges,                   crossing; the snapshot, request and rclk logic clear   sign-off timing of the bounded
        while the shadows, slot timer and counters                  after it.                                              legs
        keep their state and can take part of a pulse.
+U1     A dclk reset cleared the ring's status copy at  serious     The rclk side of the configuration crossing takes the  ``make reset-race`` (status read
+       the pin's fall, between rclk edges, so a                    dclk reset at an rclk edge, and the dclk side clears   trials)
+       ``STATUS`` or ``FRAME_ERR`` read whose byte 1               only after it. A third rclk stage on the acknowledge
+       is taken at an edge nearby can return a mix of              keeps a status taken as the reset asserts out of the
+       old and cleared bits.                                       copy.
 =====  ==============================================  ==========  =====================================================  ==================================
