@@ -52,9 +52,9 @@ reset-race-fault`` now also fails the 20 status read trials, with 81 misses in a
 mended RTL the status copy clears at the second rclk edge after the fall, 40 ns after byte 1 was taken when
 the fall comes just before that edge, and the read returns the old value in all 20 trials.
 
-``make reset-race reset-race-fault`` took 198 s on one thread, of which the status read trials add about
-14 s to each of the three simulations, and ``make reset-x`` 50 s beside it. ``make reset-x`` passes on the
-mended RTL::
+``make reset-race reset-race-fault`` took 198 s on one thread, and ``make reset-x`` 50 s beside it. The
+status read trials add 43,415 dclk cycles to the 376,370 of the full bench, and the second build of the
+fault run, which simulates them alone, takes about 14 s. ``make reset-x`` passes on the mended RTL::
 
     RESET X PASS: no control output unknown over 140000 dclk cycles, after the resets together and each alone
 
