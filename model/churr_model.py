@@ -673,28 +673,3 @@ def overwrite_window(half_slots, half, carrier, data_chip):
                     surely = cycle if surely is None else min(surely, cycle)
     return earliest, surely
 
-
-def record_loss(half_slots, half, carrier):
-    """earliest cycle at which the second later half-slot that writes the carrier may make its first write,
-    and the earliest at which it surely has, None where there is none; the hardware keeps a record of the
-    carrier's two newest written half-slots only, and cuts a read of an older one"""
-    writers = []
-    for later in sorted(half_slots, key=lambda item: item.start):
-        if later.period != half.period or later.start <= half.start:
-            continue
-        first = []
-        for finger in range(4 * carrier, 4 * carrier + 4):
-            if later.enabled[finger]:
-                first.append(chip_write(later, finger, later.skips[finger]))
-        if not first:
-            continue
-        cycle = min(first)
-        if later.write_stop is not None and cycle >= later.write_stop[1]:
-            continue
-        writers.append((later, cycle))
-    if len(writers) < 2:
-        return None, None
-    later, cycle = writers[1]
-    if later.write_stop is not None and cycle >= later.write_stop[0]:
-        return cycle, None
-    return cycle, cycle

@@ -470,26 +470,6 @@ class Evaluation:
             raise ScheduleError("no reference half-slot starts at cycle %d" % cycle)
         return period, count + remainder // HALF_SLOT_CYCLES
 
-    def count_cycle(self, period, count):
-        """cycle of the reference half-slot start at which the half-slot count of the dclk reset period
-        reaches count"""
-        run = self.run
-        resets = run.resets["dclk"]
-        starts = []
-        for edge in sorted(run.strobes):
-            ignored = any(assert_time < edge * UNITS and edge < ceil(release / UNITS) + 2
-                          for assert_time, release in resets)
-            in_period = sum(1 for assert_time, _ in resets if assert_time < (edge + 1) * UNITS) == period
-            if not ignored and in_period:
-                starts.append(edge + 1)
-        reached = 0
-        for previous, following in zip(starts, starts[1:] + [None]):
-            cycle = previous + (count - reached) * HALF_SLOT_CYCLES
-            if following is None or cycle < following:
-                return cycle
-            reached += -(-(following - previous) // HALF_SLOT_CYCLES)
-        return None
-
     def core(self):
         run = self.run
         self.half_slots = []
@@ -582,11 +562,6 @@ class Evaluation:
         sure = []
         possible = []
         weights = self.next_weights(burst)
-        # cut from the cycle after the count reaches the half-slot plus 15
-        aged = self.count_cycle(half.period, half.count + 15)
-        if aged is not None:
-            aged += 1
-        losses = {carrier: model.record_loss(self.half_slots, half, carrier) for carrier in burst.carriers}
         waiting = False
         if weights is not None and burst.mode != 2:
             if burst.start_earliest > weights[1] + 10:
@@ -610,16 +585,6 @@ class Evaluation:
                 sure.append((position, "overwrite of chip %d" % position))
             elif overwrite is not None and read_latest > overwrite - 40:
                 possible.append((position, "chip %d may be overwritten before it is read" % position))
-            lost, surely_lost = losses[carrier]
-            if surely_lost is not None and read_earliest > surely_lost + 100:
-                sure.append((position, "two later half-slots of carrier %d written" % carrier))
-            elif lost is not None and read_latest > lost - 40:
-                possible.append((position, "two later half-slots of carrier %d may be written" % carrier))
-            if aged is not None:
-                if read_earliest > aged + 100:
-                    sure.append((position, "the count at its half-slot plus 15"))
-                elif read_latest > aged - 40:
-                    possible.append((position, "may read when the count reaches its half-slot plus 15"))
             if weights is not None and burst.mode != 2:
                 if read_earliest > weights[1] + 40:
                     sure.append((position, "reading at the next half-slot's first weight write"))

@@ -410,16 +410,15 @@ def empty_stall():
 
 def stale_stall():
     # no finger is enabled in half-slots 1 to 15, and burst 2 of half-slot 0 stalls from its first chip until
-    # 10,000 cycles into half-slot 15. None of its words is written again, but the count has reached its
-    # half-slot plus 15, so it is cut from its first read after the stall. Half-slot 16 writes the same words
-    # with the same 4-bit count and is sent whole.
+    # 10,000 cycles into half-slot 15. None of its words is written again, so it is sent whole however far the
+    # half-slot count has run on. Half-slot 16 writes the same words and is sent whole too.
     run = Run("stale_stall", 17, ready_low=0)
     common_startup(run, default_settings())
     run.extend_lanes()
     run.write(FINGER_EN, 0x000, half_slot_cycle(0) + 7200)
     last_sample = max(model.sample_cycle(half_slot_cycle(0), 1023, WORKLOAD_OFFSETS[finger], finger // 4)
                       for finger in range(12))
-    run.stall(1, 0, half_slot_cycle(15) + 10000 - last_sample, "cut")
+    run.stall(1, 0, half_slot_cycle(15) + 10000 - last_sample, "exact")
     run.write(FINGER_EN, 0xFFF, half_slot_cycle(15) + 7200)
     run.read(STATUS, half_slot_cycle(15, 400))
     run.write(STATUS, 0x0001)
