@@ -513,6 +513,62 @@ def overrun_edge():
     return run
 
 
+def last_data_sample(half, offsets):
+    return max(model.sample_cycle(half_slot_cycle(half), 1023, offsets[finger], finger // 4) for finger in range(12))
+
+
+def dropped_regrid():
+    # every offset 0, and burst 2 of half-slot 0 stalls from its first chip until 1,000 cycles into half-slot 2,
+    # which a strobe off the grid starts 2,736 cycles into half-slot 1. Half-slot 1 has written only the words
+    # of chips 288 and on of half-slot 0, which burst 1 has sent, and chip e of half-slot 2 lands on the word of
+    # chip e + 576, so burst 2 is sent whole up to chip 575 and cut from chip 576
+    run = Run("dropped_regrid", 2, ready_low=0, second_start=SECOND_START)
+    common_startup(run, default_settings(offsets=[0] * 12))
+    status_reads(run, half_slot_cycle(0, 300), half_slot_cycle(0, 400), 5000)
+    restart = half_slot_cycle(1) + 2736
+    run.tick_strobe(restart)
+    run.stall(1, 0, restart + 1000 - last_data_sample(0, [0] * 12), "cut")
+    run.read(STATUS, restart + 10000)
+    run.write(STATUS, 0x0001)
+    run.read(STATUS, restart + 20000)
+    status_reads(run, restart + 60000, restart + 70000, 5000)
+    return run
+
+
+def dropped_reload():
+    # as dropped_regrid, with half-slot 1 dropped by a PN_PHASE write taken about 2,300 cycles into it and
+    # half-slot 2 started by the strobe at its natural start, which locks the new phase. The stall is about
+    # 99,300 cycles, and burst 2 is again sent whole up to chip 575 and cut from chip 576.
+    run = Run("dropped_reload", 3, ready_low=0, second_start=SECOND_START)
+    common_startup(run, default_settings(offsets=[0] * 12))
+    status_reads(run, half_slot_cycle(0, 300), half_slot_cycle(0, 400), 5000)
+    run.write(PN_PHASE, PHASE + 2048, half_slot_cycle(1) + 2280)
+    run.tick_strobe(half_slot_cycle(2))
+    run.stall(1, 0, half_slot_cycle(2) + 1000 - last_data_sample(0, [0] * 12), "cut")
+    run.read(STATUS, half_slot_cycle(2) + 10000)
+    run.write(STATUS, 0x0001)
+    run.read(STATUS, half_slot_cycle(2) + 20000)
+    status_reads(run, half_slot_cycle(2, 700), half_slot_cycle(2, 800), 5000)
+    return run
+
+
+def idle_stall():
+    # every offset 0, no finger enabled in half-slots 1 to 15, and burst 2 of half-slot 0 stalls from its first
+    # chip until 10,000 cycles into half-slot 15. Nothing writes its words again, so it is sent whole and
+    # STATUS.overrun stays clear.
+    run = Run("idle_stall", 15, ready_low=0)
+    run.end_cycle += 12000
+    common_startup(run, default_settings(offsets=[0] * 12))
+    run.extend_lanes()
+    run.write(FINGER_EN, 0x000, half_slot_cycle(0) + 7200)
+    run.stall(1, 0, half_slot_cycle(15) + 10000 - last_data_sample(0, [0] * 12), "exact")
+    run.read(STATUS, half_slot_cycle(8))
+    run.read(STATUS, half_slot_cycle(15) + 5000)
+    run.read(STATUS, half_slot_cycle(15) + 15000)
+    run.read(FRAME_ERR)
+    return run
+
+
 RUNS = [workload, one_offset, offset_range, stall, drain_rules, burst_queue, config_change, reset_dclk, reset_lanes,
         ring, lane_faults, write_queue, idle_resume, regrid_overrun, empty_stall, stale_stall,
-        overrun_edge]
+        overrun_edge, dropped_regrid, dropped_reload, idle_stall]
