@@ -157,7 +157,7 @@ CHECKS ?= build/checks
 DATABASE ?= $(BUILD)/5_place.odb
 
 .PHONY: scan-shift scan-shift-fault reset-x reset-x-fault reset-race reset-race-fault solve-bound solve-bound-fault \
-	accumulate-check accumulate-check-fault cases-extra cases-extra-fault
+	accumulate-check accumulate-check-fault cases-extra cases-extra-fault cases-extra-before
 
 # chains traced from scan_in to scan_out in the database's netlist and shifted one clock at a time
 scan-shift:
@@ -253,17 +253,44 @@ solve-bound-fault:
 	grep "SOLVE BOUND FAIL: run workload did not end with BENCH PASS" $(CHECKS)/solve_bound_missing.log
 
 # overrun cases beside the sign-off bench's twelve runs, on the same bench build
-EXTRA_CASES = idle_resume regrid_overrun empty_stall stale_stall overrun_edge
+EXTRA_CASES = idle_resume regrid_overrun empty_stall stale_stall overrun_edge dropped_regrid dropped_reload idle_stall
 
 cases-extra:
 	$(PYTHON) scripts/bench_cases.py --build $(CHECKS)/bench --threads $(THREADS) $(EXTRA_CASES)
 
-# runs without their case files must fail
-cases-extra-fault:
+# runs without their case files must fail, and so must the cases of a stall across a dropped half-slot and over
+# fifteen idle half-slots on the RTL before the overrun check followed the rule
+cases-extra-fault: cases-extra-before
 	@mkdir -p $(CHECKS)
 	! $(PYTHON) scripts/bench_cases.py --build $(CHECKS)/bench --threads $(THREADS) --cases $(CHECKS)/missing \
 		$(EXTRA_CASES) > $(CHECKS)/cases_extra_missing.log 2>&1
 	grep "^BENCH CASES FAIL: .* did not end with BENCH PASS" $(CHECKS)/cases_extra_missing.log
+
+# the RTL of release 1.3, whose check also cut a read once two later half-slots of its carrier had written and
+# once the half-slot count reached the burst's own plus 15. Each run must end without BENCH PASS on the cut
+# that it reads intact chips as, so a run that fails for another reason, a missing case file among them, fails
+# the target.
+CASES_BEFORE ?= 94b0b37
+CASES_BEFORE_RUNS = dropped_regrid dropped_reload idle_stall stale_stall
+CASES_OLD = $(CHECKS)/cases_before
+cases-extra-before:
+	@rm -rf $(CASES_OLD)
+	@mkdir -p $(CASES_OLD)/rtl
+	git show $(CASES_BEFORE):design.json > $(CASES_OLD)/design.json
+	for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CASES_OLD)/design.json"))["files"]))'); do \
+		git show $(CASES_BEFORE):$$file > $(CASES_OLD)/$$file || exit 1; \
+	done
+	! $(PYTHON) scripts/bench_cases.py --root $(CASES_OLD) --build $(CHECKS)/bench_before --threads $(THREADS) \
+		$(CASES_BEFORE_RUNS) > $(CHECKS)/cases_before.log 2>&1
+	for run in $(CASES_BEFORE_RUNS); do \
+		grep "^$$run: failed" $(CHECKS)/cases_before.log || exit 1; \
+	done
+	grep -m1 -E "^BENCH FAIL dropped_regrid: burst 1 cut at chip [0-9]+, outside chips 176 to 176" \
+		$(CHECKS)/bench_before/dropped_regrid.log
+	grep -m1 -E "^BENCH FAIL dropped_reload: burst 1 cut at chip [0-9]+, outside chips 176 to 176" \
+		$(CHECKS)/bench_before/dropped_reload.log
+	grep -m1 -E "^BENCH FAIL idle_stall: burst 1 chip [0-9]+ carrier 0: 0 0, expected" $(CHECKS)/bench_before/idle_stall.log
+	grep -m1 -E "^BENCH FAIL stale_stall: burst 1 chip [0-9]+ carrier 0: 0 0, expected" $(CHECKS)/bench_before/stale_stall.log
 
 # every covariance accumulator bit of the synthesized netlist loops back to itself through logic alone
 accumulate-check:

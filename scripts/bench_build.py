@@ -34,16 +34,17 @@ def design_files(tag, design_json="design.json"):
         design = json.loads(Path(design_json).read_text())
     except (OSError, ValueError) as error:
         fail(tag, f"cannot read {design_json}: {error}")
-    files = [Path(name) for name in design["files"]]
+    files = [Path(design_json).parent / name for name in design["files"]]
     for name in files:
         if not name.is_file():
             fail(tag, f"no design file {name}")
     return design, files
 
 
-# one verilator build of the sign-off bench, shared by the bench-based checks and rebuilt when a source changes
-def bench_binary(tag, folder, threads):
-    design, files = design_files(tag)
+# one verilator build of the sign-off bench, shared by the bench-based checks and rebuilt when a source changes;
+# root holds the design.json whose RTL the bench is built on, and the bench itself always comes from this tree
+def bench_binary(tag, folder, threads, root="."):
+    design, files = design_files(tag, str(Path(root) / "design.json"))
     bench = [Path(name) for name in design["bench"]["files"]] + [Path("tb/sg13g2_slgcp_1.sv")]
     sources = bench + files + sram_models(tag)
     for source in sources:

@@ -23,9 +23,10 @@ parser.add_argument("--build", default="build/checks/bench")
 parser.add_argument("--cases", default="tests/cases")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--period", default="8.477")
+parser.add_argument("--root", default=".", help="folder holding design.json and the RTL it lists")
 arguments = parser.parse_args()
 
-binary = bench_binary(TAG, arguments.build, arguments.threads)
+binary = bench_binary(TAG, arguments.build, arguments.threads, arguments.root)
 
 failures = []
 for run in arguments.runs:
