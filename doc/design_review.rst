@@ -3,11 +3,11 @@ Design review
 
 The plan was checked against the requirements by working concrete cases through it, from three sides:
 ordinary operation, limits and mode changes, and budgets. A second set of cases (S1 to S4) was added to the
-plan afterwards, and S5 came up while the interface specification was settled against the RTL. T1 to T6 came
-up after release 1.2, and U1 after release 1.3, each from inputs that the interface specification allows.
-Each finding below gives its failing case, its severity, the fix now in the specification, and the testbench
-run or flow run that covers it. Run names are the testbench's ``+test=`` names; T1 to T4 are cases of
-``make cases-extra``.
+plan afterwards, and S5 came up while the interface specification was settled against the RTL. T1 to T6
+came up after release 1.2, and T7 to T9 after release 1.3, each from inputs that the interface
+specification allows. Each finding below gives its failing case, its severity, the fix now in the
+specification, and the testbench run or flow run that covers it. Run names are the testbench's ``+test=``
+names; T1 to T4, T7 and T8 are cases of ``make cases-extra``.
 
 =====  ==============================================  ==========  =====================================================  ==================================
 id     failing case                                    severity    fix or reason                                          covered by
@@ -91,7 +91,18 @@ T6     An rclk reset clears the configuration pulses   serious     As T5 for the
        and the shadow enable between dclk edges,                   crossing; the snapshot, request and rclk logic clear   sign-off timing of the bounded
        while the shadows, slot timer and counters                  after it.                                              legs
        keep their state and can take part of a pulse.
-U1     A dclk reset cleared the ring's status copy at  serious     The rclk side of the configuration crossing takes the  ``make reset-race`` (status read
+T7     Burst 2 of *h* stalls from its first chip to    serious     A read of chip *d* is cut only when the word of chip   ``dropped_regrid``,
+       1,000 cycles into *h* + 2, with *h* + 1                     *d* has been written again since, whatever the         ``dropped_reload``
+       dropped after its first chips by a strobe off               number of half-slots written after it. *h* + 1 wrote
+       the grid or by a ``PN_PHASE`` write. It is cut              only words that burst 1 had sent, so chips 405 to
+       from chip 405, though no later write lands on               575 go out combined and the cut is at chip 576.
+       a word of chips 405 to 575.
+T8     Burst 2 of *h* stalls from its first chip to    serious     As T7, with no cut by the half-slot count. No word of  ``idle_stall``, ``stale_stall``
+       10,000 cycles into *h* + 15 while no finger is              the burst is written again, so it is sent whole and
+       enabled in *h* + 1 to *h* + 15. It is cut from              ``STATUS.overrun`` stays clear.
+       chip 405 by the count at *h* + 15, though none
+       of its words is written again.
+T9     A dclk reset cleared the ring's status copy at  serious     The rclk side of the configuration crossing takes the  ``make reset-race`` (status read
        the pin's fall, between rclk edges, so a                    dclk reset at an rclk edge, and the dclk side clears   trials)
        ``STATUS`` or ``FRAME_ERR`` read whose byte 1               only after it. A third rclk stage on the acknowledge
        is taken at an edge nearby can return a mix of              keeps a status taken as the reset asserts out of the
