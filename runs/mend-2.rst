@@ -90,6 +90,16 @@ Its bench check runs the locked runs only, so the extra bench that lists the new
 The lock check was not applicable in the working copy where this was run, since its reference folder was
 not there.
 
+Two changes of the mended combiner, each built in a copy of the RTL and run by ``bench_cases.py --root``,
+fail both dropped cases. With the mark never lowered by a write, carrier 0 goes on past chip 576 with the
+words of half-slot 2, and with the mark set one chip late the cut comes at position 177::
+
+    BENCH FAIL dropped_reload: burst 1 chip 177 carrier 0: -213 203, expected -3 -73 (dclk cycle 231243, rclk cycle 49006)
+    BENCH FAIL dropped_reload: burst 1 cut at chip 177, outside chips 176 to 176 where the overrun rules put it (dclk cycle 231243, rclk cycle 49006)
+
+With ``idle_stall_expect.hex`` moved aside, ``make cases-extra-before`` fails at the grep of its BENCH FAIL
+line, since that run then fails on a burst that it does not expect.
+
 Not covered
 -----------
 
