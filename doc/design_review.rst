@@ -65,23 +65,23 @@ S5     After a dclk reset the ticks run before the     minor       The specifica
        first strobe; a strobe that moves carrier 0                 ``FRAME_ERR`` after the first strobe; the RTL is       aligned at the first strobe after
        makes each aligned lane count one frame error               frozen and realigns the lane as S1 asks                the start-up reset, and
        and realign.                                                                                                       ``FRAME_ERR`` reads 0x0101)
-T1     A carrier that writes nothing for 8 to 15       serious     The symbol store keeps a record of each carrier's two  ``idle_resume``
-       half-slots (fingers or its carrier bit off, or              newest written half-slots by count, and a record
-       a slow PN reacquisition) loses its next burst:              takes no write after three half-slot starts without
-       its newest chip index, kept modulo 12,800,                  one.
+T1     A carrier that writes nothing for 8 to 15       serious     A read is cut only when the word of its chip has been  ``idle_resume``
+       half-slots (fingers or its carrier bit off, or              written again since the burst's request: each burst
+       a slow PN reacquisition) loses its next burst:              keeps, per carrier, its first chip written again, so
+       its newest chip index, kept modulo 12,800,                  no count or record of half-slots enters the check.
        compares as older than the stale one, which
        then reads as 512 chips ahead.
-T2     A strobe off the grid during burst 1 cuts it    serious     The check asks whether the read's word was written     ``regrid_overrun``
-       at the first read after the new half-slot's                 again: by chip *d* + 512 of its half-slot, or by the   ``overrun_edge``
-       chip 0 is written, though that chip lands on                newer record's first chip on that word.
+T2     A strobe off the grid during burst 1 cuts it    serious     As T1: a write lowers a burst's mark only on the word  ``regrid_overrun``
+       at the first read after the new half-slot's                 of a chip not yet read, and chip 0 of the new         ``overrun_edge``
+       chip 0 is written, though that chip lands on                half-slot lands on chip 288's word.
        chip 288's word.
-T3     A stall across a half-slot with no enabled      serious     As T2; an empty half-slot leaves no record, and the    ``empty_stall``
-       finger cuts burst 2 from its first read after               word offset follows from the difference of the         ``overrun_edge``
-       the stall, as if the empty half-slot had                    counts.
+T3     A stall across a half-slot with no enabled      serious     As T1; an empty half-slot makes no write, so it        ``empty_stall``
+       finger cuts burst 2 from its first read after               lowers no mark.                                        ``overrun_edge``
+       the stall, as if the empty half-slot had
        written.
-T4     With records found by a 4-bit count, a burst    serious     A burst still reading or waiting when the count        ``stale_stall``
-       stalled for 16 half-slot starts is checked                  reaches its half-slot plus 15 is cut.
-       against a half-slot 16 later as its own and
+T4     With records found by a 4-bit count, a burst    serious     As T1; no count enters the check, so a half-slot 16    ``stale_stall``
+       stalled for 16 half-slot starts is checked                  later is one more write and a burst may wait for any
+       against a half-slot 16 later as its own and                 time (T8).
        sends overwritten words.
 T5     A lane reset clears the FIFO storage and the    serious     The read side takes the lane reset at a dclk edge and  ``make reset-race`` (lane trials);
        read side through separate trees, and a dclk                the write side clears after it; the constraints bound  sign-off timing of the bounded
