@@ -569,6 +569,84 @@ def idle_stall():
     return run
 
 
+def last_pilot_sample(half, offsets):
+    return max(model.sample_cycle(half_slot_cycle(half), PILOT_LAST, offsets[finger], finger // 4)
+               for finger in range(12))
+
+
+def waiting_cut():
+    # every offset 0. Burst 1 of half-slot 0 stalls from its first chip until 20,000 cycles into half-slot 1,
+    # which has carrier 0 off, and burst 2 waits behind it. Chip e of half-slot 1 lands on the word of chip
+    # e + 288, so carrier 1's chips 400 and on are written again during the wait: burst 2 sends carrier 0
+    # whole and is cut at carrier 1's chip 400. Then burst 1 of half-slot 1 stalls until 3,000 cycles into
+    # half-slot 3, over half-slot 2 with no carrier, and burst 2 of half-slot 1 waits. Chip e of half-slot 3
+    # lands on the word of its chip e + 576, so that burst is cut at chip 576 and not before.
+    offsets = [0] * 12
+    run = Run("waiting_cut", 4, ready_low=0)
+    common_startup(run, default_settings(offsets=offsets))
+    run.write(CTRL, 0x6, half_slot_cycle(0) + 7200)
+    status_reads(run, half_slot_cycle(0, 300), half_slot_cycle(0, 400), 5000)
+    run.stall(0, 0, half_slot_cycle(1) + 20000 - last_pilot_sample(0, offsets), "cut")
+    run.write(CTRL, 0x0, half_slot_cycle(1) + 7200)
+    run.read(STATUS, half_slot_cycle(1) + 30000)
+    run.write(STATUS, 0x0001)
+    run.read(STATUS, half_slot_cycle(1) + 40000)
+    run.stall(2, 0, half_slot_cycle(3) + 3000 - last_pilot_sample(1, offsets), "cut")
+    run.write(CTRL, 0x6, half_slot_cycle(2) + 7200)
+    run.read(STATUS, half_slot_cycle(3) + 20000)
+    return run
+
+
+def waiting_idle():
+    # every offset 0 and no finger enabled in half-slots 1 to 16. Burst 1 of half-slot 0 stalls from carrier
+    # 2's chip 320, whose words only half-slot 1 would write, until 10,000 cycles into half-slot 16, and burst 2
+    # waits behind it all that time. Nothing writes the words of either again, so both are sent whole and
+    # STATUS.overrun stays clear.
+    offsets = [0] * 12
+    run = Run("waiting_idle", 16, ready_low=0)
+    run.end_cycle += 12000
+    common_startup(run, default_settings(offsets=offsets))
+    run.extend_lanes()
+    run.write(FINGER_EN, 0x000, half_slot_cycle(0) + 7200)
+    delay = 2240
+    run.stall(0, delay, half_slot_cycle(16) + 10000 - last_pilot_sample(0, offsets) - delay, "exact")
+    run.read(STATUS, half_slot_cycle(8))
+    run.read(STATUS, half_slot_cycle(16) + 5000)
+    run.read(STATUS, half_slot_cycle(16) + 20000)
+    run.read(FRAME_ERR)
+    return run
+
+
+def dropped_later():
+    # every offset 0. Burst 2 of half-slot 0 stalls from its first chip until 30,000 cycles into half-slot 1,
+    # which has carrier 0 off and is dropped by a PN_PHASE write taken about 25,000 cycles into it. By then it
+    # has written carriers 1 and 2 up to about chip 260, on the words of chips 288 to 548, so burst 2 sends
+    # carrier 0 whole and is cut at carrier 1's chip 400. Then burst 2 of half-slot 2, which the locking strobe
+    # starts, stalls from its first chip until 1,000 cycles into half-slot 5. Half-slot 3 has no finger, and
+    # half-slot 4 is dropped by a strobe off the grid 14,928 cycles into it, after writing chips 0 to about 155
+    # on the words of chips 576 to 731 of half-slot 2, so that burst is cut at chip 576.
+    offsets = [0] * 12
+    run = Run("dropped_later", 5, ready_low=0, second_start=SECOND_START)
+    common_startup(run, default_settings(offsets=offsets))
+    run.write(CTRL, 0x6, half_slot_cycle(0) + 7200)
+    status_reads(run, half_slot_cycle(0, 300), half_slot_cycle(0, 400), 5000)
+    run.stall(1, 0, half_slot_cycle(1) + 30000 - last_data_sample(0, offsets), "cut")
+    run.write(PN_PHASE, PHASE + 2048, half_slot_cycle(1) + 25000)
+    run.read(STATUS, half_slot_cycle(1) + 35000)
+    run.write(STATUS, 0x0001)
+    run.write(CTRL, 0x7)
+    run.read(STATUS, half_slot_cycle(1) + 45000)
+    run.tick_strobe(half_slot_cycle(2))
+    run.write(FINGER_EN, 0x000, half_slot_cycle(2) + 7200)
+    restart = half_slot_cycle(4) + 14928
+    run.stall(3, 0, restart + 1000 - last_data_sample(2, offsets), "cut")
+    run.write(FINGER_EN, 0xFFF, half_slot_cycle(3) + 7200)
+    run.tick_strobe(restart)
+    run.read(STATUS, restart + 10000)
+    run.end_cycle = restart + 30000
+    return run
+
+
 RUNS = [workload, one_offset, offset_range, stall, drain_rules, burst_queue, config_change, reset_dclk, reset_lanes,
         ring, lane_faults, write_queue, idle_resume, regrid_overrun, empty_stall, stale_stall,
-        overrun_edge, dropped_regrid, dropped_reload, idle_stall]
+        overrun_edge, dropped_regrid, dropped_reload, idle_stall, waiting_cut, waiting_idle, dropped_later]
