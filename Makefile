@@ -253,7 +253,8 @@ solve-bound-fault:
 	grep "SOLVE BOUND FAIL: run workload did not end with BENCH PASS" $(CHECKS)/solve_bound_missing.log
 
 # overrun cases beside the sign-off bench's twelve runs, on the same bench build
-EXTRA_CASES = idle_resume regrid_overrun empty_stall stale_stall overrun_edge dropped_regrid dropped_reload idle_stall
+EXTRA_CASES = idle_resume regrid_overrun empty_stall stale_stall overrun_edge dropped_regrid dropped_reload idle_stall \
+	waiting_cut waiting_idle dropped_later
 
 cases-extra:
 	$(PYTHON) scripts/bench_cases.py --build $(CHECKS)/bench --threads $(THREADS) $(EXTRA_CASES)
@@ -269,9 +270,10 @@ cases-extra-fault: cases-extra-before
 # the RTL of release 1.3, whose check also cut a read once two later half-slots of its carrier had written and
 # once the half-slot count reached the burst's own plus 15. Each run must end without BENCH PASS on the cut
 # that it reads intact chips as, so a run that fails for another reason, a missing case file among them, fails
-# the target.
+# the target. waiting_cut passes on that RTL as well, whose records also took writes while a burst waited, so
+# it is not listed.
 CASES_BEFORE ?= 94b0b37
-CASES_BEFORE_RUNS = dropped_regrid dropped_reload idle_stall stale_stall
+CASES_BEFORE_RUNS = dropped_regrid dropped_reload idle_stall stale_stall waiting_idle dropped_later
 CASES_OLD = $(CHECKS)/cases_before
 cases-extra-before:
 	@rm -rf $(CASES_OLD)
@@ -291,6 +293,9 @@ cases-extra-before:
 		$(CHECKS)/bench_before/dropped_reload.log
 	grep -m1 -E "^BENCH FAIL idle_stall: burst 1 chip [0-9]+ carrier 0: 0 0, expected" $(CHECKS)/bench_before/idle_stall.log
 	grep -m1 -E "^BENCH FAIL stale_stall: burst 1 chip [0-9]+ carrier 0: 0 0, expected" $(CHECKS)/bench_before/stale_stall.log
+	grep -m1 -E "^BENCH FAIL waiting_idle: burst 0 chip [0-9]+ carrier 2: 0 0, expected" $(CHECKS)/bench_before/waiting_idle.log
+	grep -m1 -E "^BENCH FAIL dropped_later: burst 3 cut at chip [0-9]+, outside chips 176 to 176" \
+		$(CHECKS)/bench_before/dropped_later.log
 
 # every covariance accumulator bit of the synthesized netlist loops back to itself through logic alone
 accumulate-check:
