@@ -72,12 +72,12 @@ T1     A carrier that writes nothing for 8 to 15       serious     A read is cut
        compares as older than the stale one, which
        then reads as 512 chips ahead.
 T2     A strobe off the grid during burst 1 cuts it    serious     As T1: a write lowers a burst's mark only on the word  ``regrid_overrun``
-       at the first read after the new half-slot's                 of a chip not yet read, and chip 0 of the new         ``overrun_edge``
+       at the first read after the new half-slot's                 of a chip not yet read, and chip 0 of the new          ``overrun_edge``
        chip 0 is written, though that chip lands on                half-slot lands on chip 288's word.
        chip 288's word.
 T3     A stall across a half-slot with no enabled      serious     As T1; an empty half-slot makes no write, so it        ``empty_stall``
        finger cuts burst 2 from its first read after               lowers no mark.                                        ``overrun_edge``
-       the stall, as if the empty half-slot had
+       the stall, as if the empty half-slot had                                                                           ``waiting_cut``
        written.
 T4     With records found by a 4-bit count, a burst    serious     As T1; no count enters the check, so a half-slot 16    ``stale_stall``
        stalled for 16 half-slot starts is checked                  later is one more write and a burst may wait for any
@@ -92,13 +92,13 @@ T6     An rclk reset clears the configuration pulses   serious     As T5 for the
        while the shadows, slot timer and counters                  after it.                                              legs
        keep their state and can take part of a pulse.
 T7     Burst 2 of *h* stalls from its first chip to    serious     A read of chip *d* is cut only when the word of chip   ``dropped_regrid``,
-       1,000 cycles into *h* + 2, with *h* + 1                     *d* has been written again since, whatever the         ``dropped_reload``
-       dropped after its first chips by a strobe off               number of half-slots written after it. *h* + 1 wrote
+       1,000 cycles into *h* + 2, with *h* + 1                     *d* has been written again since, whatever the         ``dropped_reload``,
+       dropped after its first chips by a strobe off               number of half-slots written after it. *h* + 1 wrote   ``dropped_later``
        the grid or by a ``PN_PHASE`` write. It is cut              only words that burst 1 had sent, so chips 405 to
        from chip 405, though no later write lands on               575 go out combined and the cut is at chip 576.
        a word of chips 405 to 575.
-T8     Burst 2 of *h* stalls from its first chip to    serious     As T7, with no cut by the half-slot count. No word of  ``idle_stall``, ``stale_stall``
-       10,000 cycles into *h* + 15 while no finger is              the burst is written again, so it is sent whole and
+T8     Burst 2 of *h* stalls from its first chip to    serious     As T7, with no cut by the half-slot count. No word of  ``idle_stall``, ``stale_stall``,
+       10,000 cycles into *h* + 15 while no finger is              the burst is written again, so it is sent whole and    ``waiting_idle``
        enabled in *h* + 1 to *h* + 15. It is cut from              ``STATUS.overrun`` stays clear.
        chip 405 by the count at *h* + 15, though none
        of its words is written again.
