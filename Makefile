@@ -107,8 +107,27 @@ eco: final parasitics
 		-- $(PYTHON) flow/eco_rounds.py --build $(BUILD) --config signoff/$(DESIGN_TOP).toml \
 		--input-parasitics $(BUILD)/$(PARASITICS) --threads $(THREADS)
 
-FINAL = 10_eco
-FINAL_STAGE = eco
+# Electrical repair and useful skew for the slew and setup misses that the ECO rounds leave, on sign-off's
+# extraction of 10_eco: a capture register short of setup gets its clock behind small buffers, within what
+# its launched paths, the hold paths into it and the latest register's clock allow (flow/eco_skew.tcl).
+SKEW_PARASITICS = parasitics_eco/parasitics
+.PHONY: skew-parasitics skew
+skew-parasitics: eco
+	@$(STAGE) skew-parasitics --build $(BUILD) \
+		--outputs $(SKEW_PARASITICS)/slow_1p08V_125C.spef $(SKEW_PARASITICS)/fast_1p32V_m40C.spef \
+		--inputs $(BUILD)/eco.stamp $(SIGNOFF_CONFIG) \
+		-- signoff run signoff/$(DESIGN_TOP).toml --only parasitics -D build=$(BUILD) -D stage=10_eco \
+		--out $(BUILD)/parasitics_eco -j $(THREADS)
+
+skew: eco skew-parasitics
+	@$(STAGE) skew --build $(BUILD) --outputs 11_skew.odb 11_skew.def 11_skew.v \
+		--inputs $(BUILD)/eco.stamp $(BUILD)/skew-parasitics.stamp flow/eco_skew.tcl flow/eco_clock.tcl \
+		flow/extraction.tcl flow/clocks.tcl $(ROUTE_COMMON) \
+		-- env SKEW_INPUT=10_eco SKEW_OUTPUT=11_skew SKEW_SPEF_SLOW=$(BUILD)/$(SKEW_PARASITICS)/slow_1p08V_125C.spef \
+		SKEW_SPEF_FAST=$(BUILD)/$(SKEW_PARASITICS)/fast_1p32V_m40C.spef $(OPENROAD) flow/eco_skew.tcl
+
+FINAL = 11_skew
+FINAL_STAGE = skew
 eco-gds: $(FINAL_STAGE)
 	@$(STAGE) eco-gds --build $(BUILD) --outputs $(FINAL).gds \
 		--inputs $(BUILD)/$(FINAL_STAGE).stamp flow/gds.py $(GDS_LEFS) $(GDS_LAYOUTS) \
