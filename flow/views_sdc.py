@@ -93,10 +93,12 @@ replacements = [
      r"set_output_delay -clock $\1 -max [expr {\2 - $churr_demod_late($\1)}] "),
     (r"set_output_delay \{\*\}\$(\w+) -min (\S+) ",
      r"set_output_delay -clock $\1 -min [expr {\2 - $churr_demod_early($\1)}] "),
-    # The bounds of the lane and rclk reset round trip name the block's own cells, which the top does not
-    # have; they lie inside the block, where its sign-off times them.
+    # The bounds of the lane, rclk and dclk reset round trips name the block's own cells, which the top does
+    # not have; they lie inside the block, where its sign-off times them.
     (r"# A lane or rclk reset reaches the dclk side as data.*?\n\n",
      "# the bounds of the lane and rclk reset round trip lie inside the block and are left to its sign-off\n\n"),
+    (r"# A dclk reset reaches the rclk side of the configuration crossing as data.*?\n\n",
+     "# the bounds of the dclk reset's round trip lie inside the block and are left to its sign-off\n\n"),
 ]
 for pattern, replacement in replacements:
     text, count = re.subn(pattern, replacement, text, flags=re.DOTALL)
