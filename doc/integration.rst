@@ -3,25 +3,22 @@ churr_demod integration notes
 
 churr_demod is delivered as a hard block for the modem top. These notes give what the top owner needs to place
 it in the chip floorplan, feed its supplies, clock it and time the paths at its boundary. Every figure names
-the run that measured it. Release 1.3, the clock-gated design with the overrun check and the lane and
-rclk reset order mended, hands over the views of run views-6 from the database of run flow16, which run
-signoff-10 judged: SIGNOFF OPEN, every sign-off check passing but the mutant draw, with the ``dclk``
-insertion delay 0.024 ns over the plan's 2.7 ns (the README gives what stays open). It is the release to
-take, since releases 1.1 and 1.2 carry the faults that it mends. Release 1.2 handed over the views of run
-views-5, and release 1.1, signed off in run signoff-6, those of run views-4; their figures are kept below
-where they differ. Figures that rest on the LEF abstract or the timing models, rather than on the block's
+the run that measured it. Release 1.4, the clock-gated design with the overrun check following the
+specification's rule and the ring's status read ordered against a dclk reset, hands over the views of run
+views-7 from the database of run rel14 (``build/rel14/11_skew``), which run signoff-11 judged: SIGNOFF OPEN,
+every sign-off check passing but the mutant draw, with the ``dclk`` insertion delay 0.247 ns over the
+plan's 2.7 ns (the README gives what stays open). It is the release to take, since releases 1.1 to 1.3
+carry faults that it mends; their figures are in their run records (runs/pass-6.rst, runs/power-4.rst and
+runs/release-1.3.rst). Figures that rest on the LEF abstract or the timing models, rather than on the block's
 own layout, are marked as estimates.
 
 Views
 -----
 
-``make views`` writes the views of the released database into one folder. The views of release 1.3 are
-those of run views-6, built from run flow16's database (``build/flow16/10_eco``) with sign-off's own
-extraction of it, and run chip-6 took them into the chip floorplan (runs/release-1.3.rst). Their abstract
-keeps release 1.1's outline and every pin's name, layer and position (``make views-lef-compare``). The
-views of release 1.2 are those of run views-5 (runs/power-4.rst). The views of
-release 1.1 are those of run views-4, from signoff-6's database, taken into the floorplan by run chip-4
-(runs/views-4.rst).
+``make views`` writes the views of the released database into one folder. The views of release 1.4 are
+those of run views-7, built from run rel14's database with sign-off's own extraction of it, and run chip-7
+took them into the chip floorplan (runs/release-1.4.rst). Their abstract keeps release 1.1's outline and
+every pin's name, layer and position (``make views-lef-compare``).
 
 ======================================  ========================================================================
 view                                    contents
@@ -98,20 +95,19 @@ their drops add.
 ==============================  ==================  ====================================================
 share of the 3% IR drop         VDD                 VSS
 ==============================  ==================  ====================================================
-used by the block, worst rail    0.064% (0.77 mV)    0.064% (0.77 mV)
-left to the chip                2.936%              2.936%
+used by the block, worst rail    0.109% (1.30 mV)    0.109% (1.30 mV)
+left to the chip                2.891%              2.891%
 ==============================  ==================  ====================================================
 
-The block's drop was measured in signoff-10 (release 1.3; 0.076% in signoff-7 for release 1.2 and 0.091%
-in signoff-6 for release 1.1), as the worst
+The block's drop was measured in signoff-11 (release 1.4), as the worst
 of the two rails, with the grid fed over all its TopMetal1 stripes, from those
 stripes to the cells. The drop along the TopMetal1 stripes between the chip's vias therefore belongs to the
 chip's share.
 
-The block takes 24.2 mW on the workload at the typical corner (release 1.3, signoff-10: 24.240 mW; release
-1.2, signoff-7: 24.239 mW), about 20 mA from ``VDD`` at 1.20 V: 17.7 mW internal, 6.5 mW switching and
-0.02 mW leakage, of which 10.2 mW is in the clock network, 9.0 mW in the flip-flops, 3.7 mW in logic and
-1.3 mW in the SRAMs. This is the figure that the top may count on with release 1.3. It is sign-off's power check on the workload run, with activity
+The block takes 24.7 mW on the workload at the typical corner (release 1.4, signoff-11: 24.744 mW), about
+21 mA from ``VDD`` at 1.20 V: 17.9 mW internal, 6.8 mW switching and 0.02 mW leakage, of which 10.9 mW is in
+the clock network, 8.8 mW in the flip-flops, 3.8 mW in logic and 1.3 mW in the SRAMs. This is the figure
+that the top may count on with release 1.4. It is sign-off's power check on the workload run, with activity
 from a run without cell delays, so glitch power is left out. It holds only while the block idles as the
 workload does: the clock gates close the estimator outside the pilot chips, the solver outside its solves
 and the combiner's banks outside their passes, so a use that keeps the units busier draws more. Release 1.1
@@ -132,40 +128,30 @@ clock       period          top owner's part
 All four are asynchronous to each other. In the shift mode all four run at 40 ns on their own pins.
 
 The plan asks the block's ``dclk`` tree to reach every sink, SRAM clock pins included, within 2.7 ns of the
-pin. Release 1.3 misses that by 0.024 ns and release 1.2 by 0.2 ns (the README's open items). Measured on
-sign-off's extraction of the routed block, in signoff-10 for release 1.3, signoff-7 for release 1.2 and
-signoff-6 for release 1.1:
+pin. Release 1.4 misses that by 0.247 ns (the README's open items). Measured on sign-off's extraction of the
+routed block in signoff-11:
 
 ====================================================  ======================  ======================
 figure                                                slow corner             fast corner
 ====================================================  ======================  ======================
-latest ``dclk`` sink, release 1.3                     2.724 ns (plan: 2.7)
-``dclk`` skew over all sinks, release 1.3             0.559 ns (limit 0.6)
-mean ``dclk`` arrival at the registers, release 1.3   2.306 ns                0.994 ns
-mean ``rclk`` arrival at the registers, release 1.3   1.122 ns                0.482 ns
-mean ``rxclk0`` / ``rxclk1`` arrival, release 1.3     0.523 / 0.485 ns        0.228 / 0.209 ns
-latest ``dclk`` sink, release 1.2                     2.902 ns (plan: 2.7)
-``dclk`` skew over all sinks, release 1.2             0.563 ns (limit 0.6)
-mean ``dclk`` arrival at the registers, release 1.2   2.481 ns                1.065 ns
-mean ``rclk`` arrival at the registers, release 1.2   1.133 ns                0.488 ns
-mean ``rxclk0`` / ``rxclk1`` arrival, release 1.2     0.526 / 0.503 ns        0.231 / 0.227 ns
-latest ``dclk`` sink, release 1.1                     2.175 ns
-``dclk`` skew over all sinks, release 1.1             0.500 ns
-mean ``dclk`` arrival at the registers, release 1.1   1.887 ns                0.856 ns
+latest ``dclk`` sink                                  2.947 ns (plan: 2.7)
+``dclk`` skew over all sinks                          0.533 ns (limit 0.6)
+mean ``dclk`` arrival at the registers                2.440 ns                1.055 ns
+mean ``rclk`` arrival at the registers                1.107 ns                0.475 ns
+mean ``rxclk0`` / ``rxclk1`` arrival                  0.519 / 0.496 ns        0.225 / 0.217 ns
 ====================================================  ======================  ======================
 
-The port budgets count from the mean arrival, so with release 1.3 the chip tree is balanced when the
-block's ``dclk`` pin is reached 2.306 ns (slow) and 0.994 ns (fast) ahead of the searcher's and decoder's
-registers; release 1.2 needed 2.481 and 1.065 ns, and release 1.1 1.887 and 0.856 ns. The hand-off constraints of each release carry its own
-figures.
+The port budgets count from the mean arrival, so with release 1.4 the chip tree is balanced when the
+block's ``dclk`` pin is reached 2.440 ns (slow) and 1.055 ns (fast) ahead of the searcher's and decoder's
+registers. The hand-off constraints carry these figures.
 
 The lane window is 5.0 ns before to 5.0 ns after each edge of the lane clock at the block's pins, for every
 data and frame bit. Of the half period of 16.954 ns, the pad ring, the board and the transceiver therefore
-take 6.954 ns for skew, jitter and the transitions. Measured in signoff-10 (release 1.3), the block's own
-paths leave a setup slack of at least 4.157 ns and a hold slack of at least 4.767 ns against that window
-(that is, the block needs the data from 0.843 ns before to 0.233 ns after each edge). Lane clock skew is
-0.177 ns (lane 0) and 0.152 ns (lane 1), data spread 0.024 and 0.038 ns, against the specification's
-0.5 ns. Release 1.2 (signoff-7) left 4.163 and 4.749 ns, and release 1.1 (signoff-6) 4.164 and 4.771 ns.
+take 6.954 ns for skew, jitter and the transitions. Measured in signoff-11 (release 1.4), the block's own
+paths leave a setup slack of at least 4.167 ns and a hold slack of at least 4.764 ns against that window
+(that is, the block needs the data from 0.833 ns before to 0.236 ns after each edge). Lane clock skew is
+0.145 ns (lane 0) and 0.148 ns (lane 1), data spread 0.017 and 0.033 ns, against the specification's
+0.5 ns.
 
 Port budgets
 ------------
@@ -193,22 +179,20 @@ ports                                       functional mode (ns)                
                                             no hold check
 ==========================================  ==================================  ================================
 
-Run chip-6 timed the chip-level paths, from stand-in pins through the chip's routed wires to the block's
-timing models of views-6 (release 1.3), under the hand-off constraints. Each mode and corner had one session
+Run chip-7 timed the chip-level paths, from stand-in pins through the chip's routed wires to the block's
+timing models of views-7 (release 1.4), under the hand-off constraints. Each mode and corner had one session
 with the models of that mode. These figures are estimates, since they rest on the abstract and the models.
-Runs chip-5 and chip-4 give releases 1.2 and 1.1.
 
-=================  ==============================  ==============================  ==============================
-worst slack (ns)   functional, setup / hold        shift, setup / hold             release 1.2 (chip-5), functional
-=================  ==============================  ==============================  ==============================
-slow corner        0.569 / 0.320                   1.859 / 0.226                   0.331 / 0.169
-fast corner        3.151 / 0.077                   6.057 / 0.066                   3.023 / 0.010
-=================  ==============================  ==============================  ==============================
+=================  ==============================  ==============================
+worst slack (ns)   functional, setup / hold        shift, setup / hold
+=================  ==============================  ==============================
+slow corner        1.447 / 0.186                   0.865 / 0.186
+fast corner        3.513 / 0.010                   5.570 / 0.010
+=================  ==============================  ==============================
 
-With release 1.3 the least functional setup slack is at ``out_ready`` (slow corner) and the least
-functional hold slack at ``slot_strobe`` (fast corner), 0.077 ns (0.010 ns with release 1.2): the chip
-should drive ``slot_strobe`` no earlier than its budget's minimum, with no hold margin taken from it.
-Release 1.1 (chip-4) read 1.216 / 0.440 ns at slow and 3.427 / 0.089 ns at fast in the functional mode.
+The least hold slack in both modes is at ``slot_strobe`` (fast corner), 0.010 ns: the chip should drive
+``slot_strobe`` no earlier than its budget's minimum, with no hold margin taken from it. The least shift
+setup slack is the ``rst_dclk_n`` bound.
 
 Timing models
 -------------
@@ -219,11 +203,11 @@ clock, and a hold arc early data against the late clock, with the 5% derates of 
 output tables of the late model hold the longest path and those of the early model the shortest, at eight
 loads from 0.001 to 0.6 pF. They are divided by the derate that the hand-off constraints put on cell delays
 (1.05 late, 0.95 early), so the top must set that derate on the block as well, and no ``-cell_check``
-derate. Input arcs are scalars at the edge of the hand-off driving cell (``sg13g2_buf_4``). In views-6 every
+derate. Input arcs are scalars at the edge of the hand-off driving cell (``sg13g2_buf_4``). In views-7 every
 port's setup and hold slack under the models is within the comparison's bounds of flat timing (at most
-0.005 ns better and 0.1 ns worse; views-5 read within 0.001 ns and views-4 within 0.0005 ns), in both modes
-at both corners, and no margin is added to any arc. The hand-off constraints leave out the block's
-internal bounds on its reset round trip, which its own sign-off times.
+0.005 ns better and 0.1 ns worse), in both modes at both corners, and no margin is added to any arc. The
+hand-off constraints leave out the block's internal bounds on its reset round trips, which its own
+sign-off times.
 
 Resets
 ------
@@ -268,17 +252,16 @@ Scan
 =======  ==========  ==========  ===================================================
 chain    clock       flip-flops  note
 =======  ==========  ==========  ===================================================
-0 to 5   ``dclk``    1,215 each
-6        ``dclk``    1,213
+0 to 5   ``dclk``    1,201 each
+6        ``dclk``    1,196
 7        ``rxclk0``  173         8 falling-edge flip-flops first
 8        ``rxclk1``  173         8 falling-edge flip-flops first
-9        ``rclk``    408
+9        ``rclk``    409
 =======  ==========  ==========  ===================================================
 
-The counts are traced from ``scan_in`` to ``scan_out`` in the netlist of signoff-10's database (release 1.3;
-``make scan-shift``), 9,257 flip-flops in all; release 1.2 had 1,208 in chains 0 to 5 and 1,204 in chain 6,
-9,206 in all, and release 1.1 1,199 and 1,193, 9,141 in all.
+The counts are traced from ``scan_in`` to ``scan_out`` in the netlist of signoff-11's database (release 1.4;
+``make scan-shift``), 9,157 flip-flops in all.
 
 In the shift mode ``scan_en`` and ``test_mode`` are held at 1 and all four clocks run at 25 MHz on their own
 pins. In the functional mode both are held at 0. The clock gates take their test enable from ``scan_en``. In
-signoff-6, signoff-7 and signoff-10 all ten chains shifted through on the routed netlist.
+signoff-11 all ten chains shifted through on the routed netlist.

@@ -60,3 +60,6 @@ signoff-8,e0c778d,whole sign-off,,,,,,,"stopped at the crossing check: after the
 signoff-9,fcb8763,whole sign-off,,,,,,,"stopped before DRC once the electrical check had failed: u_weight_solver/w_data[31] drives 312.3 fF against 300 at slow; crossings 12 of 12"
 signoff-10,f744e3e,whole sign-off,0.224,0,0.078,0,0,1451388,"release 1.3 = flow16 10_eco after the electrical round (f744e3e, run by hand on eco_2): SIGNOFF OPEN: 28 passed; mutants open (tool: row); own checks pass but the clock report (dclk insertion 2.724 ns over 2.7); 24.240 mW"
 views-6,d2028ce,views and chip,,,,,,,"views of signoff-10 for release 1.3; every port within the compare's bounds of flat timing; LEF outline and all 98 pins equal to release 1.1's place-stage abstract rebuilt from 2ed762d; chip-6 passes both modes at both corners (least hold 0.066 ns, shift fast; slot_strobe 0.077 ns, func fast)"
+rel14,f90b643,flow to 10_eco,-0.503,-1.768,0.057,0,0,,"make eco-gds BUILD=build/rel14 THREADS=8 on the mended RTL; OpenROAD on sign-off's extraction: ECO round 1 kept, round 2 and the electrical round dropped; weight solver channel_hold[2] 0.50 ns short"
+signoff-11,f1fc49a,whole sign-off,0.014,0,0.050,0,0,1449444,"release 1.4 = rel14 11_skew (skew stage: 34 capture clocks delayed by 45 buffers); make signoff from a clean checkout: SIGNOFF OPEN: 27 passed (lock not applicable outside the project's folder); mutants open (tool: row); own checks pass but the clock report (dclk insertion 2.947 ns over 2.7); 24.744 mW"
+views-7,1d296c3,views and chip,,,,,,,"views of signoff-11 for release 1.4; every port within 0.0005 ns of flat timing; LEF outline and all 98 pins equal to release 1.1's place-stage abstract; chip-7 passes both modes at both corners (least hold 0.010 ns at slot_strobe, fast)"
