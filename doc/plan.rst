@@ -417,8 +417,15 @@ Sign-off's own extraction of the routed database (at the slow and fast corners) 
 stage reads it. An ECO round repairs slew and capacitance, then setup and hold, and reroutes every net on a
 changed cell. Sign-off extracts the result, and the round is kept only when that extraction reads no figure
 worse and one better (setup WNS and TNS at the slow corner, hold at both corners, slew and capacitance pins);
-the rounds stop at the first that is not kept, after three at most. The last round kept is ``10_eco``, the
-database signed off.
+the rounds stop at the first that is not kept, after three at most, and an electrical round follows while a
+pin is still over its limit. The last round kept is ``10_eco``. A skew stage then reads sign-off's
+extraction of ``10_eco``: it repairs slew and capacitance as the electrical round does, and puts the clock
+pin of each ``dclk`` register whose setup slack at the slow corner is under 0.15 ns behind ``buf_1`` cells
+beside it, as far as the register can give (no later than the latest register, 0.5 ns kept on the paths
+it launches and 0.1 ns of hold at the fast corner on the paths into it). Its result, ``11_skew``, is the
+database signed off. Delaying a capture clock is setup repair that does not rest on the estimate of a
+rerouted net, which on release 1.4's database read the ECO rounds' repair of the weight solver fixed while
+sign-off's extraction read it 0.5 ns short.
 
 Budgets
 -------
