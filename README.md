@@ -122,7 +122,7 @@ then runs `signoff run signoff/churr_demod.toml` (both modes, three corners) and
 insertion and skew with the SRAM clock order, the lane report, routed SRAM hold and the gate enables) on
 sign-off's export of the database. Each stage
 is redone only when the content of its inputs changes; the flow runs at 8 threads, and a stage's digest
-includes that count. A whole run takes about four hours, the DRC deck alone about 40 minutes.
+includes that count. A whole run takes about three and a half hours, the DRC deck alone about 40 minutes.
 `make own-checks-fault` runs each own check on a bad input, where it must fail.
 
 `make views` builds the hand-off views from the signed-off database into `build/views` (GDS, LEF abstract,
