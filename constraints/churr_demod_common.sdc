@@ -74,11 +74,17 @@ set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_ring_if/u_rclk_reset
 # hold the dclk side. The copy's release must reach the dclk side before the rclk side's first request after
 # it, an rclk period (40 ns) later, and the leg into the synchronizer must leave at most one rclk edge between
 # the reset's arrival there and that of an acknowledge sent as the reset asserts, which the third acknowledge
-# stage then covers. Both legs take the ring's 7.0 ns.
+# stage then covers. The reset also clears dclk_taken_n at once, which stops the dclk side's transfers; that
+# must act before the core's release, at least two dclk periods after the assertion. Each leg takes the
+# ring's 7.0 ns.
 # dclk reset into the rclk side's synchronizer
-set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_dclk_reset/u_sync/q*}] -to [get_cells {u_ring_if/u_dclk_reset/u_sync/stage*}]
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_dclk_reset/u_sync/q*}] -to [get_cells {u_ring_if/u_dclk_reset/stage*}]
+# dclk reset into the register that catches it at once
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_dclk_reset/u_sync/q*}] -to [get_cells {u_ring_if/dclk_taken_n*}]
 # rclk side's copy back to the dclk side of the crossing
-set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_ring_if/u_dclk_reset/u_sync/q*}] -to [get_clocks dclk]
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_ring_if/u_dclk_reset/q*}] -to [get_clocks dclk]
+# caught reset back to the dclk side's request synchronizer and pulses
+set_max_delay 7.0 -ignore_clock_latency -from [get_cells {u_ring_if/dclk_taken_n*}] -to [get_clocks dclk]
 
 # ring configuration request and held register values into dclk
 set_max_delay 8.477 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks dclk]

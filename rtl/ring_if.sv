@@ -51,6 +51,8 @@ module ring_if (
   logic         overrun_clear_pending;
   logic         frame_err_clear_pending;
 
+  logic         dclk_taken_n;
+  logic         dclk_copy_n;
   logic         dclk_synced_n;
   logic         rclk_side_rst_n;
   logic         register_rst_n;
@@ -64,6 +66,7 @@ module ring_if (
 
   logic         rclk_synced_n;
   logic         dclk_side_rst_n;
+  logic         transfer_rst_n;
   logic         request_synced;
   logic         request_seen;
   logic         transfer;
@@ -184,15 +187,25 @@ module ring_if (
   end
 
   // rclk side of the crossing, which takes a dclk reset at an rclk edge, so that the status copy clears at
-  // an edge and a read never takes it while it clears
-  reset_sync #(
-    .CLOCKED_ASSERTION (1'b1)
-  ) u_dclk_reset (
-    .clk       (rclk),
-    .rst_in_n  (dclk_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (dclk_synced_n)
+  // an edge and a read never takes it while it clears. dclk_taken_n clears at the assertion and keeps the
+  // copy's input low until the copy has asserted, so a reset that ends between two rclk edges is taken too.
+  always_ff @(posedge rclk or negedge dclk_rst_n) begin
+    if (!dclk_rst_n) begin
+      dclk_taken_n <= 1'b0;
+    end else begin
+      dclk_taken_n <= dclk_taken_n | ~dclk_copy_n;
+    end
+  end
+
+  sync_cell u_dclk_reset (
+    .clk   (rclk),
+    .rst_n (1'b1),
+    .d     (dclk_rst_n & (dclk_taken_n | ~dclk_copy_n)),
+    .q     (dclk_copy_n)
   );
+
+  // scan needs the reset straight from its pin
+  assign dclk_synced_n = test_mode ? dclk_rst_n : dclk_copy_n;
 
   assign rclk_side_rst_n = register_rst_n & dclk_synced_n;
 
@@ -253,35 +266,43 @@ module ring_if (
     .rst_out_n (rclk_synced_n)
   );
 
-  // A dclk reset holds this side only once the rclk side has taken it, so that status_hold and the
-  // handshake stay still while the rclk side may still read them, and both sides always clear together.
-  // The release comes from that copy too; every register here then has its reset value at its input.
+  // A dclk reset holds the acknowledge and status_hold only once the rclk side has taken it, so that they
+  // stay still while the rclk side may still read them. The request synchronizer and the pulses stop at
+  // the assertion, so no transfer reaches the core or the shadows until the crossing has cleared. Both
+  // release with the copy; every register here then has its reset value at its input.
   assign dclk_side_rst_n = dclk_synced_n & rclk_synced_n;
+  assign transfer_rst_n = dclk_side_rst_n & (dclk_taken_n | test_mode);
 
   sync_cell u_request_sync (
     .clk   (dclk),
-    .rst_n (dclk_side_rst_n),
+    .rst_n (transfer_rst_n),
     .d     (request),
     .q     (request_synced)
   );
 
   assign transfer = (request_synced != request_seen);
 
-  // the status waits until the clears of the same transfer have acted
-  always_ff @(posedge dclk or negedge dclk_side_rst_n) begin
-    if (!dclk_side_rst_n) begin
+  always_ff @(posedge dclk or negedge transfer_rst_n) begin
+    if (!transfer_rst_n) begin
       request_seen <= 1'b0;
       cfg_pn_load <= 1'b0;
       cfg_overrun_clear <= 1'b0;
       cfg_frame_err_clear <= 1'b0;
-      acknowledge_delay <= 3'd0;
-      acknowledge <= 1'b0;
-      status_hold <= 20'd0;
     end else begin
       request_seen <= request_synced;
       cfg_pn_load <= transfer & snapshot[165];
       cfg_overrun_clear <= transfer & snapshot[166];
       cfg_frame_err_clear <= transfer & snapshot[167];
+    end
+  end
+
+  // the status waits until the clears of the same transfer have acted
+  always_ff @(posedge dclk or negedge dclk_side_rst_n) begin
+    if (!dclk_side_rst_n) begin
+      acknowledge_delay <= 3'd0;
+      acknowledge <= 1'b0;
+      status_hold <= 20'd0;
+    end else begin
       acknowledge_delay <= {acknowledge_delay[1:0], transfer};
       if (acknowledge_delay[2]) begin
         acknowledge <= ~acknowledge;

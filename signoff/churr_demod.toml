@@ -2,11 +2,11 @@ include = "signoff/churr_demod.limits.toml"
 design = "design.json"
 patience = 8
 
-# the database signed off: the last ECO round kept, or with -D stage=9_final the routed one; make passes the
-# flow's build folder as -D build=...
+# the database signed off: the skew stage's result, or with -D stage=10_eco the last ECO round kept; make
+# passes the flow's build folder as -D build=...
 [vars]
 build = "build/flow"
-stage = "10_eco"
+stage = "11_skew"
 
 [files]
 synth = "$build/1_synth.v"
@@ -95,8 +95,8 @@ reason = "the dclk side's copy of an rclk or lane reset, taken at a dclk edge an
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_if.u_dclk_reset.u_sync.q"]
-reason = "the rclk side's copy of a dclk reset, taken at an rclk edge, which alone holds the dclk side of the configuration crossing, so that status_hold and the handshake stay still while the rclk side may still load them and both sides clear together; at its release every register it holds has its reset value at its input, since the rclk side's request stays low until an rclk edge later, and the constraints bound both legs of the round trip"
+from = ["u_ring_if.u_dclk_reset.q", "u_ring_if.dclk_taken_n"]
+reason = "the rclk side's copy of a dclk reset, taken at an rclk edge, and the rclk register that clears at the reset's assertion and holds the copy's input low until the copy has asserted; the copy alone holds the acknowledge and status_hold on the dclk side, so that they stay still while the rclk side may still load them, and the two together hold the request synchronizer and the configuration pulses from the assertion, so that no transfer reaches the core until the crossing has cleared; the register rises only once the copy is low, so their AND has no rising glitch; at the release every register they hold has its reset value at its input, since the rclk side's request stays low until an rclk edge later, and the constraints bound each leg"
 
 [[crossing]]
 scheme = "qualified"
