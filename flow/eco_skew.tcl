@@ -9,10 +9,12 @@ source flow/eco_clock.tcl
 # leave. A capture register whose
 # setup slack at the slow corner is under the target gets its clock pin behind a chain of small buffers,
 # placed beside it, so that its clock comes later by what it lacks. The delay is held to what the register
-# can give: its clock stays no later than the latest register's (so the insertion delay and skew do not
-# grow), the paths that it launches keep their setup margin, and the paths into it keep their hold margin
-# at the fast corner, which sees about half the slow corner's delay.
+# can give: its clock stays no later than the latest register's, and 0.1 ns inside the plan's 2.7 ns insertion
+# delay (the clock report read rel14's delayed register 0.024 ns later than this stage), so the insertion
+# delay and skew do not grow; the paths that it launches keep their setup margin, and the paths into it keep
+# their hold margin at the fast corner, which sees about half the slow corner's delay.
 set skew_target 0.15
+set skew_insertion_limit 2.6
 set skew_buffer sg13g2_buf_1
 set skew_max_buffers 4
 set skew_setup_keep 0.5
@@ -83,6 +85,7 @@ foreach iterm $clock_pins {
     set latest [expr {max($latest, [pin_arrival [$iterm getName /]])}]
 }
 utl::report [format "latest dclk register at %.3f ns" $latest]
+set latest [expr {min($latest, $skew_insertion_limit)}]
 
 set misses {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $skew_target \

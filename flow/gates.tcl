@@ -1,7 +1,9 @@
 # Clock gates in the tree: gated branches built by the flow, since the tree builder gives a small branch an
 # H-tree of buf_16 (37 of them for 166 registers), and each gate then moved up the tree. Gated branches take
-# buf_4 clusters, buf_8 groups and one buf_16 beside the gate; a gate moves onto a net within this reach (um).
-set gate_branch_buffer sg13g2_buf_8
+# buf_4 clusters, buf_16 groups and one buf_16 beside the gate; a gate moves onto a net within this reach (um).
+# A buf_8 group buffer of a 384-register branch drove 442 fF at 0.35 ns of slew, 0.50 ns, and the buffer
+# that the slew repair then put behind it took 0.39 ns: the path to rel14's latest dclk register.
+set gate_branch_buffer sg13g2_buf_16
 set gate_reach 600
 
 # the registers below a clock net, through buffers, inverters and clock gates

@@ -23,9 +23,10 @@ foreach corner $corners {
 }
 
 # cells the flow never picks
-# the clock gates come only from the clock_gate wrapper, scan flops only from the scan stage
+# the clock gates come only from the clock_gate wrapper, scan flops only from the scan stage; repair may size a
+# scan flop up to sg13g2_sdfrbpq_2, since rel14's worst path began at a register that drove 88 fF, 0.73 ns
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
-    sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_antennanp
+    sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_antennanp
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 
 # flop and its scan twin
