@@ -217,9 +217,10 @@ Each clock domain has its own active-low reset: ``rst_dclk_n``, ``rst_rx0_n``, `
 top needs no synchronizer of its own, and the resets may be released in any order. With ``test_mode`` high
 the synchronizers are bypassed. What each reset alone does is given in the interface specification, Resets.
 A lane or rclk reset reaches the lane's write side or the rclk logic only after the block's dclk side has
-taken it at a ``dclk`` edge, so ``dclk`` must run while such a reset is asserted. In the same way a dclk
-reset reaches the configuration crossing only once its rclk side has taken it at an ``rclk`` edge, so
-``rclk`` must run while a dclk reset is asserted for ``STATUS`` and ``FRAME_ERR`` to read as zero.
+taken it at a ``dclk`` edge, so ``dclk`` must run while such a reset is asserted. A dclk reset stops the
+configuration crossing's transfers at once, and its rclk side clears at the second or third ``rclk`` edge
+after the assertion, however short the reset; with ``rclk`` stopped, at the second or third edge once it
+runs again, and ``STATUS`` and ``FRAME_ERR`` keep their last values until then.
 
 The top constrains each reset pin as the block does, from the pin with the clock latency ignored and with
 no hold check:

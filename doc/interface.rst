@@ -59,7 +59,9 @@ Every reset is asserted asynchronously and released through a two-flop synchroni
 The dclk logic takes a lane or rclk reset at a ``dclk`` edge instead, the second or third after its
 assertion, and the lane's write side or the rclk logic other than the ring outputs clears after that edge.
 In the same way the rclk side of the configuration crossing takes a dclk reset at an ``rclk`` edge, the
-second or third after its assertion, and the dclk side of the crossing clears after that edge.
+second or third after its assertion, also when the reset has ended before that edge, and the dclk side of the
+crossing clears after that edge. The crossing makes no configuration transfer from the assertion until it
+has cleared.
 A pin release that is sampled at rising edge 1 of the domain's clock lets the logic take its first input at
 rising edge 3. An access is "in the first cycle after the reset" when its input is sampled at edge 3. With
 ``test_mode`` high the synchronizers are bypassed. A lane FIFO side that is held by the reset of the other

@@ -29,22 +29,26 @@ Resets
 
 Each reset pin is asserted asynchronously and released through a ``reset_sync`` in its own domain. A reset
 also holds the sides of its crossings that lie in another domain. A dclk reset clears every dclk register
-at once but the dclk side of the configuration crossing, and through a ``reset_sync`` in each lane clock it
+at once but the acknowledge and status_hold of the configuration crossing, and through a ``reset_sync`` in each lane clock it
 clears both lane FIFO write sides.
 
 A dclk reset leaves registers in rclk that must keep their state: the ring port, the register file and
 ``read_value``, which loads the status copy when a read's byte 1 comes in. The rclk side of the
 configuration crossing (request, snapshot, pending events, acknowledge synchronizer and status copy)
-therefore takes the dclk reset as data, through a ``reset_sync`` with ``CLOCKED_ASSERTION`` set, and clears
-at an rclk edge, two or three cycles after the assertion, so a read takes the old status or zero. The dclk
-side of the crossing (request synchronizer, acknowledge, status_hold, configuration pulses) is held by that
-rclk-side copy alone, so status_hold and the handshake stay still while the rclk side may still load them,
-and the two sides always clear together. At the copy's release every register of the dclk side has its
-reset value at its input, since the rclk side's request stays low until an rclk edge later. A status taken
-into status_hold in the cycle of the assertion, from core registers that the assertion is clearing, comes
-with an acknowledge; a third rclk stage on the acknowledge makes it reach ``idle`` only after the reset copy
-has cleared the rclk side, since the constraints keep the two arrivals within one rclk edge, so no read
-shows it.
+therefore takes the dclk reset as data, through a ``sync_cell``, and clears at an rclk edge, two or three
+cycles after the assertion, so a read takes the old status or zero. ``dclk_taken_n``, an rclk register that
+the assertion clears, holds the copy's input low until the copy has asserted, so a reset that ends between
+two rclk edges is taken at those edges too; it rises again only at an edge at which the copy is already
+low. On the dclk side, the acknowledge and status_hold are held by the copy alone, so they stay still while
+the rclk side may still load them. The request synchronizer and the configuration pulses are held by the
+copy and ``dclk_taken_n`` together, so they stop at the assertion: no transfer made before the crossing has
+cleared reaches the core or the shadows, and the pending events and the request are cleared by the copy
+before the two release together. At that release every register of the dclk side has its reset value at
+its input, since the rclk side's request stays low until an rclk edge later. A status taken into
+status_hold in the cycle of the assertion, from core registers that the assertion is clearing, comes with an
+acknowledge; a third rclk stage on the acknowledge makes it reach ``idle`` only after the copy has cleared
+the rclk side, since the constraints keep the two arrivals within one rclk edge, so no read shows it. Every
+register that reads one cleared at the assertion is cleared by the copy too.
 
 A lane or rclk reset leaves registers in dclk that must keep their state: the frame error counts and the
 sample registers of the sample store, the configuration shadows and ``cfg_valid``, and the core registers
@@ -78,8 +82,10 @@ asserted. A lane reset stays asserted for at least one lane clock period (33.9 n
 flip-flops, and an rclk reset for one rclk period (40 ns). The dclk side enters reset at most three dclk
 periods (25.4 ns) after the reset reaches its synchronizer. The path from the domain's reset into that
 synchronizer and the path from it back to the domain's flip-flops must therefore take less than 8.5 ns
-together on a lane and 14.6 ns on the ring. The dclk reset needs no such order, because no dclk register
-survives it.
+together on a lane and 14.6 ns on the ring. A dclk reset clears the lane write sides at once, with the
+read side. On the configuration crossing its order is the one above: transfers stop at the assertion, which
+must reach the request synchronizer before the core's release, at least two dclk periods later (two legs of
+7.0 ns through ``dclk_taken_n``), and the rclk side clears at its own edge however short the reset.
 
 Units
 -----
