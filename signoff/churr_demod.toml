@@ -84,6 +84,12 @@ to = ["u_rclk_reset.synced_n", "u_rclk_reset.u_sync.stage"]
 reason = "ring reset pin, released through reset_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["u_dclk_reset.synced_n"]
+to = ["u_ring_if.dclk_taken_n"]
+reason = "the core reset clears the rclk register dclk_taken_n at once, so that the configuration crossing takes a dclk reset that ends between two rclk edges; its input stays low until the rclk side's copy of the reset has asserted, so a release before that changes nothing, and one after it lets the register rise while the copy still holds everything the register holds; it feeds the copy's first stage, and with the copy the reset of the dclk side's request synchronizer and pulses"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_dclk_reset.synced_n", "u_rclk_reset.synced_n", "u_rx0_reset.synced_n", "u_rx1_reset.synced_n"]
 reason = "each side of a lane FIFO and of the configuration crossing is also held in reset by the other side's reset, released again through a reset_sync in its own domain"
