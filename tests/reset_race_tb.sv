@@ -634,10 +634,142 @@ module reset_race_tb;
     finish_trial();
   endtask
 
+  // PN code after a dclk reset: a strobe must lock only a PN_PHASE value written after the reset
+  localparam int unsigned PN_STEP_CYCLES = 33000;
+  localparam int unsigned BURST_WINDOW = 4 * (3 * (8 * 559 + 7) + 2) + 256;
+  int unsigned burst_cycle = 0;
+  bit burst_watch = 1'b0;
+  realtime last_request = 0.0;
+
+  always @(`REQUEST ) last_request = $realtime;
+
+  always @(posedge dclk) begin
+    if (burst_watch && burst_cycle == 0 && out_valid !== 1'b0) begin
+      burst_cycle = dclk_cycle;
+    end
+  end
+
+  // a PN_PHASE write whose byte 3 is taken at rclk edge r0, edge_gap to edge_gap + 2.5 ns after a dclk edge,
+  // then rst_dclk_n low from fall ns after r0 for length ns; the strobe comes on a carrier 0 tick at least
+  // 33,000 cycles after the release, or after a second write where written_again is set
+  // A reset across an rclk edge lets the load through only where that edge takes the write into a transfer,
+  // so such trials set r0 lead rclk cycles after the crossing's last request; 0 leaves r0 free.
+  task automatic pn_trial(input real edge_gap, input int unsigned lead, input real fall, input real length,
+                          input bit written_again, input int unsigned seed);
+    logic [14:0] phase;
+    logic [15:0] status;
+    realtime r0;
+    real gap;
+    int unsigned lead_now;
+    int unsigned searched;
+    int unsigned first_edge;
+    int unsigned start_cycle;
+    int unsigned strobe_edge;
+    string shape;
+    string control;
+    shape = "between rclk edges";
+    if ($floor((fall + length) / RCLK_NS) != $floor(fall / RCLK_NS)) begin
+      shape = "across an rclk edge";
+    end
+    control = "";
+    if (written_again) begin
+      control = ", PN_PHASE written again";
+    end
+    trial_name = $sformatf("PN_PHASE write taken %.1f ns after a dclk edge, dclk reset %.1f ns after it for %.1f ns",
+                           edge_gap, fall, length);
+    if (lead != 0) begin
+      trial_name = {trial_name, $sformatf(", %0d rclk cycles after a request", lead)};
+    end
+    trial_name = {trial_name, ", ", shape, control};
+    phase = 15'(seed * 4099 + 777);
+
+    // the frame starts at the next falling edge, so byte 3 is taken 4.5 rclk cycles on
+    searched = 0;
+    do begin
+      @(negedge rclk);
+      searched++;
+      gap = $realtime + 4.5 * RCLK_NS - last_rise;
+      gap = gap - DCLK_NS * $floor(gap / DCLK_NS);
+      lead_now = $rtoi(($realtime + 4.5 * RCLK_NS - last_request + 1.0) / RCLK_NS);
+    end while ((gap < edge_gap || gap >= edge_gap + 2.5 || (lead != 0 && lead_now != lead)) && searched < 200);
+    if (searched == 200) begin
+      fail("no rclk edge within 200 cycles gives that r0");
+    end
+
+    fork
+      ring_write(7'h04, {1'b0, phase});
+      begin
+        repeat (4) @(negedge rclk);
+        r0 = $realtime + RCLK_NS / 2;
+        wait_until(r0 + fall);
+        rst_dclk_n = 1'b0;
+        #(length);
+        rst_dclk_n = 1'b1;
+        delay_known = 1'b0;
+
+        // edge 1 samples the release, and carrier 0 tick cycles begin at edge 2 and every 12 cycles on
+        @(posedge dclk);
+        #0.5;
+        first_edge = dclk_cycle;
+      end
+    join
+
+    start_cycle = first_edge;
+    if (written_again) begin
+      repeat (8) @(negedge rclk);
+      phase = 15'(phase + 15'd1000);
+      ring_write(7'h04, {1'b0, phase});
+      start_cycle = dclk_cycle;
+    end
+    strobe_edge = first_edge + 12 * ((start_cycle + PN_STEP_CYCLES - first_edge + 11) / 12);
+    repeat (strobe_edge - 1 - dclk_cycle) @(posedge dclk);
+    #1.0;
+    slot_strobe = 1'b1;
+    burst_cycle = 0;
+    burst_watch = 1'b1;
+    @(posedge dclk);
+    #1.0;
+    slot_strobe = 1'b0;
+
+    repeat (21) @(negedge rclk);
+    ring_read(7'h05, status);
+    if (written_again && status[1] !== 1'b1) begin
+      fail($sformatf("STATUS.pn_locked reads %b after a strobe %0d cycles after the write (STATUS %h)", status[1],
+                     strobe_edge - start_cycle, status));
+    end
+    if (!written_again && status[1] !== 1'b0) begin
+      fail($sformatf("STATUS.pn_locked reads %b after the strobe, with no PN_PHASE write since the reset (STATUS %h)",
+                     status[1], status));
+    end
+
+    // with every offset at 0, burst 1 of the strobe's half-slot starts by the last weight write after carrier
+    // 2's last pilot sample
+    while (dclk_cycle < strobe_edge + BURST_WINDOW && burst_cycle == 0) begin
+      @(posedge dclk);
+    end
+    #1.0;
+    burst_watch = 1'b0;
+    if (written_again && burst_cycle == 0) begin
+      fail($sformatf("no out_valid within %0d cycles of the locking strobe", BURST_WINDOW));
+    end
+    if (!written_again && burst_cycle != 0) begin
+      fail($sformatf("out_valid %0d cycles after the strobe, with no PN_PHASE write since the reset",
+                     burst_cycle - strobe_edge));
+    end
+    if (written_again && burst_cycle != 0) begin
+      $display("control: first out_valid %0d cycles after the locking strobe", burst_cycle - strobe_edge);
+    end
+    finish_trial();
+  endtask
+
   real aheads [5] = '{7.5, 5.5, 3.5, 1.5, 0.5};
   real gaps [5] = '{1.0, 3.0, 5.0, 7.0, 8.0};
   real ring_gaps [2] = '{1.0, 7.0};
   real status_offsets [10] = '{-15.0, -7.0, -3.0, -1.0, -0.3, 0.3, 1.0, 3.0, 7.0, 15.0};
+  real pn_gaps [8] = '{0.0, 2.5, 7.5, 0.0, 2.5, 7.5, 0.0, 5.0};
+  int unsigned pn_leads [8] = '{0, 0, 0, 0, 0, 7, 9, 9};
+  real pn_falls [8] = '{4.4, 4.4, 12.0, 92.0, 172.0, 86.0, 30.0, 34.0};
+  real pn_lengths [8] = '{10.6, 16.9, 8.6, 12.7, 10.6, 46.7, 12.7, 8.6};
 
   initial begin
     if (!$value$plusargs("part=%s", part)) begin
@@ -706,6 +838,20 @@ module reset_race_tb;
       end
       status_watch = 1'b0;
       $display("status read trials: %0d of %0d failed", part_failed, part_trials);
+    end
+
+    if (part == "all" || part == "pn") begin
+      part_trials = 0;
+      part_failed = 0;
+      ring_write(7'h01, 16'h0007);
+      ring_write(7'h02, 16'h0FFF);
+      ring_write(7'h10, 16'h0000);
+      repeat (24) @(negedge rclk);
+      pn_trial(0.5, 0, 4.4, 10.6, 1'b1, trials);
+      foreach (pn_falls[shape]) begin
+        pn_trial(pn_gaps[shape], pn_leads[shape], pn_falls[shape], pn_lengths[shape], 1'b0, trials);
+      end
+      $display("PN trials: %0d of %0d failed", part_failed, part_trials);
     end
 
     $display("%0d trials over %0d dclk cycles, %0d antenna 0 samples written", trials, dclk_cycle, nonzero_writes);
