@@ -215,19 +215,24 @@ reset-x-fault:
 # lane and ring resets whose two clears arrive a fraction of a cycle apart, in either order: frame error
 # counts, antenna 0 samples, configuration shadows and pulses must stay undisturbed; dclk resets that fall
 # a fraction of a cycle from the edge that takes a STATUS or FRAME_ERR read: the read returns the old value
-# or zero, and the ring's status copy changes only at rclk edges
+# or zero, and the ring's status copy changes only at rclk edges; dclk resets of one to two dclk periods
+# just after a PN_PHASE write, between rclk edges or across one: the next strobe leaves the code unlocked
+# and starts no burst, while a PN_PHASE write after the reset lets it lock
 reset-race:
 	$(PYTHON) scripts/reset_race.py --build $(CHECKS)/reset_race
 
 # the RTL before the reset mend must fail on a counted frame error, on cleared shadows and on a load pulse cut
 # just before an edge, the RTL before the status copy took the dclk reset at an rclk edge must fail on a
-# status copy cleared between edges, and a bench that is not there must fail
+# status copy cleared between edges, the RTL before the crossing took every dclk reset must fail on a lock
+# after a short dclk reset between rclk edges and across one, and a bench that is not there must fail
 RESET_RACE_BEFORE ?= 42c69fa
 RESET_RACE_OLD = $(CHECKS)/reset_race_before
 STATUS_RACE_BEFORE ?= 94b0b37
 STATUS_RACE_OLD = $(CHECKS)/status_race_before
+PN_RACE_BEFORE ?= 136ed33
+PN_RACE_OLD = $(CHECKS)/pn_race_before
 reset-race-fault:
-	@rm -rf $(RESET_RACE_OLD) $(STATUS_RACE_OLD)
+	@rm -rf $(RESET_RACE_OLD) $(STATUS_RACE_OLD) $(PN_RACE_OLD)
 	@mkdir -p $(RESET_RACE_OLD)/rtl
 	git show $(RESET_RACE_BEFORE):design.json > $(RESET_RACE_OLD)/design.json
 	for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(RESET_RACE_OLD)/design.json"))["files"]))'); do \
@@ -253,6 +258,19 @@ reset-race-fault:
 	grep -m1 -E "^miss: FRAME_ERR read, dclk reset .*: the status copy went 00000 [0-9.]+ ns after an rclk edge" \
 		$(CHECKS)/status_race_fault.log
 	grep "RESET RACE FAIL" $(CHECKS)/status_race_fault.log
+	@mkdir -p $(PN_RACE_OLD)/rtl
+	git show $(PN_RACE_BEFORE):design.json > $(PN_RACE_OLD)/design.json
+	for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PN_RACE_OLD)/design.json"))["files"]))'); do \
+		git show $(PN_RACE_BEFORE):$$file > $(PN_RACE_OLD)/$$file || exit 1; \
+	done
+	! $(PYTHON) scripts/reset_race.py --root $(PN_RACE_OLD) --build $(CHECKS)/pn_race_fault --part pn \
+		> $(CHECKS)/pn_race_fault.log 2>&1
+	grep -m1 -E "^miss: PN_PHASE write .*, between rclk edges: STATUS.pn_locked reads 1 after the strobe" \
+		$(CHECKS)/pn_race_fault.log
+	grep -m1 -E "^miss: PN_PHASE write .*, across an rclk edge: STATUS.pn_locked reads 1 after the strobe" \
+		$(CHECKS)/pn_race_fault.log
+	grep -m1 -E "^miss: PN_PHASE write .*: out_valid [0-9]+ cycles after the strobe" $(CHECKS)/pn_race_fault.log
+	grep "RESET RACE FAIL" $(CHECKS)/pn_race_fault.log
 	! $(PYTHON) scripts/reset_race.py --build $(CHECKS)/reset_race_fault --bench tests/missing_tb.sv \
 		> $(CHECKS)/reset_race_missing.log 2>&1
 	grep "RESET RACE FAIL: no file tests/missing_tb.sv" $(CHECKS)/reset_race_missing.log
