@@ -4,8 +4,8 @@ Design review
 The plan was checked against the requirements by working concrete cases through it, from three sides:
 ordinary operation, limits and mode changes, and budgets. A second set of cases (S1 to S4) was added to the
 plan afterwards, and S5 came up while the interface specification was settled against the RTL. T1 to T6
-came up after release 1.2, and T7 to T9 after release 1.3, each from inputs that the interface
-specification allows. Each finding below gives its failing case, its severity, the fix now in the
+came up after release 1.2, T7 to T9 after release 1.3 and T10 after release 1.4, each from inputs that the
+interface specification allows. Each finding below gives its failing case, its severity, the fix now in the
 specification, and the testbench run or flow run that covers it. Run names are the testbench's ``+test=``
 names; T1 to T4, T7 and T8 are cases of ``make cases-extra``.
 
@@ -107,4 +107,8 @@ T9     A dclk reset cleared the ring's status copy at  serious     The rclk side
        ``STATUS`` or ``FRAME_ERR`` read whose byte 1               only after it. A third rclk stage on the acknowledge
        is taken at an edge nearby can return a mix of              keeps a status taken as the reset asserts out of the
        old and cleared bits.                                       copy.
+T10    A ``PN_PHASE`` load written just before a dclk  serious     The configuration crossing takes every dclk reset:     ``make reset-race`` (PN trials);
+       reset of one to two dclk periods, between rclk              the dclk side stops transfers at the assertion, and    ``make reset-race-fault``
+       edges or across one, locked the code at the                 the rclk side's copy catches a reset that ends
+       next strobe.                                                between two rclk edges.
 =====  ==============================================  ==========  =====================================================  ==================================
