@@ -14,13 +14,17 @@ ROUNDS = [("0", "0.02", "1"), ("20", "0.1", "0"), ("20", "0.1", "0")]
 SKEW_LIMIT = 0.6
 
 
-def run(command, log, env=None):
+def run(command, log, env=None, may_fail=False):
     with open(log, "w") as file:
         result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, env=env)
     if result.returncode != 0:
         with open(log) as file:
             sys.stdout.write("".join(file.readlines()[-20:]))
+        if may_fail:
+            print(f"{' '.join(command[:3])} failed, log in {log}")
+            return False
         sys.exit(f"{' '.join(command[:3])} failed, log in {log}")
+    return True
 
 
 def extract(arguments, stage):
@@ -94,8 +98,12 @@ def main():
         stage = f"eco_{number}"
         env = dict(os.environ, ECO_INPUT=kept, ECO_OUTPUT=stage, ECO_DESIGN_MARGIN=design_margin,
                    ECO_SETUP_MARGIN=setup_margin, ECO_CLOCK=clock, ECO_SPEF_SLOW=spefs["slow"], ECO_SPEF_FAST=spefs["fast"])
-        run(["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), "flow/eco.tcl"],
-            os.path.join(arguments.build, "logs", f"{stage}.log"), env)
+        # a round whose repair stops on an error (rel15a's third round: RSZ-0074, a global route that reached
+        # one of a net's two pins) is dropped as one that reads worse, and ends the rounds
+        if not run(["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), "flow/eco.tcl"],
+                   os.path.join(arguments.build, "logs", f"{stage}.log"), env, may_fail=True):
+            table.append((stage, None, "failed, dropped"))
+            break
         stage_spefs = extract(arguments, stage)
         stage_figures = measure(arguments, stage, stage_spefs)
         keep = better(stage_figures, figures)
@@ -112,14 +120,16 @@ def main():
         stage = "eco_electrical"
         env = dict(os.environ, ECO_INPUT=kept, ECO_OUTPUT=stage, ECO_DESIGN_MARGIN="20", ECO_SETUP_MARGIN="0.1",
                    ECO_CLOCK="0", ECO_ELECTRICAL="1", ECO_SPEF_SLOW=spefs["slow"], ECO_SPEF_FAST=spefs["fast"])
-        run(["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), "flow/eco.tcl"],
-            os.path.join(arguments.build, "logs", f"{stage}.log"), env)
-        stage_spefs = extract(arguments, stage)
-        stage_figures = measure(arguments, stage, stage_spefs)
-        keep = better(stage_figures, figures)
-        table.append((stage, stage_figures, "kept" if keep else "dropped"))
-        if keep:
-            kept, spefs, figures = stage, stage_spefs, stage_figures
+        if not run(["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), "flow/eco.tcl"],
+                   os.path.join(arguments.build, "logs", f"{stage}.log"), env, may_fail=True):
+            table.append((stage, None, "failed, dropped"))
+        else:
+            stage_spefs = extract(arguments, stage)
+            stage_figures = measure(arguments, stage, stage_spefs)
+            keep = better(stage_figures, figures)
+            table.append((stage, stage_figures, "kept" if keep else "dropped"))
+            if keep:
+                kept, spefs, figures = stage, stage_spefs, stage_figures
 
     for suffix in ("odb", "def", "v"):
         shutil.copyfile(os.path.join(arguments.build, f"{kept}.{suffix}"),
@@ -127,6 +137,9 @@ def main():
     lines = ["database   setup WNS (ns)  setup TNS (ns)  hold WNS (ns)  hold TNS (ns)  slew+cap pins  dclk skew (ns)  "
              "slow clock pins  round"]
     for stage, values, verdict in table:
+        if values is None:
+            lines.append(f"{stage:9}  {'no figures: the run stopped, see logs/' + stage + '.log':>105}  {verdict}")
+            continue
         lines.append(f"{stage:9}  {values['setup_wns']:14.3f}  {values['setup_tns']:14.3f}  {values['hold_wns']:13.3f}  "
                      f"{values['hold_tns']:13.3f}  {values['electrical']:13d}  {values['skew']:14.3f}  "
                      f"{values['clock_slew']:15d}  {verdict}")

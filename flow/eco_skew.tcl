@@ -5,8 +5,8 @@ source flow/clocks.tcl
 source flow/extraction.tcl
 source flow/eco_clock.tcl
 
-# Electrical repair and useful skew on the routed database for the slew and setup misses that the ECO rounds
-# leave. A capture register whose
+# Electrical repair, leaf moves and useful skew on the routed database for the slew, insertion delay and setup
+# misses that the ECO rounds leave. A capture register whose
 # setup slack at the slow corner is under the target gets its clock pin behind a chain of small buffers,
 # placed beside it, so that its clock comes later by what it lacks. The delay is held to what the register
 # can give: its clock stays no later than the latest register's, and 0.1 ns inside the plan's 2.7 ns insertion
@@ -86,6 +86,62 @@ foreach iterm $clock_pins {
 }
 utl::report [format "latest dclk register at %.3f ns" $latest]
 set latest [expr {min($latest, $skew_insertion_limit)}]
+
+# The branch levels of a gated tree group its leaf buffers by count alone, so a leaf may hang far from its
+# branch buffer: on run rel15a's routed database the latest register, the combiner's held[65], sat behind a
+# leaf 510 um from its branch buffer and 119 um from another branch buffer of the same gate. The leaf of each
+# register later than this moves onto the nearest branch buffer of its gate with room under the fanout limit,
+# where that is nearer than the buffer that drives it now by the gain (um).
+set skew_leaf_late 2.65
+set skew_leaf_gain 100.0
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+set branches {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_gate_(\d+)_1_\d+$} [$inst getName] -> gate]} {
+        dict lappend branches $gate $inst
+    }
+}
+set moved {}
+foreach iterm $clock_pins {
+    if {[late_arrival $iterm] <= $skew_leaf_late} {
+        continue
+    }
+    set leaf [[driver_of [$iterm getNet]] getInst]
+    if {![regexp {^clkbuf_gate_(\d+)_0_\d+$} [$leaf getName] -> gate] || [dict exists $moved [$leaf getName]]
+            || ![dict exists $branches $gate]} {
+        continue
+    }
+    set input [$leaf findITerm A]
+    set driver [[driver_of [$input getNet]] getInst]
+    set here [distance $leaf $driver]
+    set best ""
+    set best_distance [expr {$here - $skew_leaf_gain}]
+    foreach branch [dict get $branches $gate] {
+        if {$branch eq $driver || [llength [load_pins [[$branch findITerm X] getNet]]] >= $cts_cluster_size} {
+            continue
+        }
+        set there [distance $leaf $branch]
+        if {$there < $best_distance} {
+            set best $branch
+            set best_distance $there
+        }
+    }
+    if {$best eq ""} {
+        continue
+    }
+    $input disconnect
+    $input connect [[$best findITerm X] getNet]
+    dict set moved [$leaf getName] 1
+    utl::report [format "%s: clock %.3f ns, leaf %s moved from %s (%.0f um) to %s (%.0f um)" [$iterm getName /] \
+        [late_arrival $iterm] [$leaf getName] [$driver getName] $here [$best getName] $best_distance]
+}
+utl::report "[dict size $moved] leaves moved onto a nearer branch buffer"
 
 set misses {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $skew_target \
