@@ -212,6 +212,15 @@ reset-x-fault:
 		> $(CHECKS)/reset_x_missing.log 2>&1
 	grep "RESET X FAIL: no file tests/missing_tb.sv" $(CHECKS)/reset_x_missing.log
 
+# the design's RTL as it was at a commit: $(1) the folder, $(2) the commit
+define rtl_at
+@mkdir -p $(1)/rtl
+git show $(2):design.json > $(1)/design.json
+for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)/design.json"))["files"]))'); do \
+	git show $(2):$$file > $(1)/$$file || exit 1; \
+done
+endef
+
 # lane and ring resets whose two clears arrive a fraction of a cycle apart, in either order: frame error
 # counts, antenna 0 samples, configuration shadows and pulses must stay undisturbed; dclk resets that fall
 # a fraction of a cycle from the edge that takes a STATUS or FRAME_ERR read: the read returns the old value
@@ -233,11 +242,7 @@ PN_RACE_BEFORE ?= 136ed33
 PN_RACE_OLD = $(CHECKS)/pn_race_before
 reset-race-fault:
 	@rm -rf $(RESET_RACE_OLD) $(STATUS_RACE_OLD) $(PN_RACE_OLD)
-	@mkdir -p $(RESET_RACE_OLD)/rtl
-	git show $(RESET_RACE_BEFORE):design.json > $(RESET_RACE_OLD)/design.json
-	for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(RESET_RACE_OLD)/design.json"))["files"]))'); do \
-		git show $(RESET_RACE_BEFORE):$$file > $(RESET_RACE_OLD)/$$file || exit 1; \
-	done
+	$(call rtl_at,$(RESET_RACE_OLD),$(RESET_RACE_BEFORE))
 	! $(PYTHON) scripts/reset_race.py --root $(RESET_RACE_OLD) --build $(CHECKS)/reset_race_fault \
 		> $(CHECKS)/reset_race_fault.log 2>&1
 	grep -m1 -E "^miss: lane 0 reset .*, FIFO storage cleared .*: FRAME_ERR [0-9a-f]{4} after the reset" \
@@ -246,11 +251,7 @@ reset-race-fault:
 		$(CHECKS)/reset_race_fault.log
 	grep -m1 -E "^miss: ring reset .*: cfg_pn_load went 0 [0-9.]+ ns before a dclk edge" $(CHECKS)/reset_race_fault.log
 	grep "RESET RACE FAIL" $(CHECKS)/reset_race_fault.log
-	@mkdir -p $(STATUS_RACE_OLD)/rtl
-	git show $(STATUS_RACE_BEFORE):design.json > $(STATUS_RACE_OLD)/design.json
-	for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(STATUS_RACE_OLD)/design.json"))["files"]))'); do \
-		git show $(STATUS_RACE_BEFORE):$$file > $(STATUS_RACE_OLD)/$$file || exit 1; \
-	done
+	$(call rtl_at,$(STATUS_RACE_OLD),$(STATUS_RACE_BEFORE))
 	! $(PYTHON) scripts/reset_race.py --root $(STATUS_RACE_OLD) --build $(CHECKS)/status_race_fault --part status \
 		> $(CHECKS)/status_race_fault.log 2>&1
 	grep -m1 -E "^miss: STATUS read, dclk reset .*: the status copy went 00000 [0-9.]+ ns before an rclk edge" \
@@ -258,11 +259,7 @@ reset-race-fault:
 	grep -m1 -E "^miss: FRAME_ERR read, dclk reset .*: the status copy went 00000 [0-9.]+ ns after an rclk edge" \
 		$(CHECKS)/status_race_fault.log
 	grep "RESET RACE FAIL" $(CHECKS)/status_race_fault.log
-	@mkdir -p $(PN_RACE_OLD)/rtl
-	git show $(PN_RACE_BEFORE):design.json > $(PN_RACE_OLD)/design.json
-	for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PN_RACE_OLD)/design.json"))["files"]))'); do \
-		git show $(PN_RACE_BEFORE):$$file > $(PN_RACE_OLD)/$$file || exit 1; \
-	done
+	$(call rtl_at,$(PN_RACE_OLD),$(PN_RACE_BEFORE))
 	! $(PYTHON) scripts/reset_race.py --root $(PN_RACE_OLD) --build $(CHECKS)/pn_race_fault --part pn \
 		> $(CHECKS)/pn_race_fault.log 2>&1
 	grep -m1 -E "^miss: PN_PHASE write .*, between rclk edges: STATUS.pn_locked reads 1 after the strobe" \
@@ -314,11 +311,7 @@ CASES_BEFORE_RUNS = dropped_regrid dropped_reload idle_stall stale_stall waiting
 CASES_OLD = $(CHECKS)/cases_before
 cases-extra-before:
 	@rm -rf $(CASES_OLD)
-	@mkdir -p $(CASES_OLD)/rtl
-	git show $(CASES_BEFORE):design.json > $(CASES_OLD)/design.json
-	for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CASES_OLD)/design.json"))["files"]))'); do \
-		git show $(CASES_BEFORE):$$file > $(CASES_OLD)/$$file || exit 1; \
-	done
+	$(call rtl_at,$(CASES_OLD),$(CASES_BEFORE))
 	! $(PYTHON) scripts/bench_cases.py --root $(CASES_OLD) --build $(CHECKS)/bench_before --threads $(THREADS) \
 		$(CASES_BEFORE_RUNS) > $(CHECKS)/cases_before.log 2>&1
 	for run in $(CASES_BEFORE_RUNS); do \
