@@ -360,7 +360,7 @@ with its enable taken straight from a register and its test enable on ``scan_en`
 every flip-flop. The tree builder clusters a gate with the registers around it and gives its branch an
 H-tree of ``sg13g2_buf_16``, three or four levels for 48 registers. The flow therefore builds each gated
 branch itself: its registers in clusters of at most 8 within 60 um under an ``sg13g2_buf_4``, the clusters
-in groups of 8 under ``sg13g2_buf_8``, and one ``sg13g2_buf_16`` beside the gate, since the gate cell is
+in groups of 8 under ``sg13g2_buf_16``, and one ``sg13g2_buf_16`` beside the gate, since the gate cell is
 weak. Each gate then moves up the tree onto the latest net within 600 um that has room under the fanout
 limit and leads the free registers by the branch's own delay, and the balancing that follows delays
 whatever comes early. A closed gate so stops its whole branch.
@@ -423,13 +423,15 @@ Sign-off's own extraction of the routed database (at the slow and fast corners) 
 stage reads it. An ECO round repairs slew and capacitance, then setup and hold, and reroutes every net on a
 changed cell. Sign-off extracts the result, and the round is kept only when that extraction reads no figure
 worse and one better (setup WNS and TNS at the slow corner, hold at both corners, slew and capacitance pins);
-the rounds stop at the first that is not kept, after three at most, and an electrical round follows while a
-pin is still over its limit. The last round kept is ``10_eco``. A skew stage then reads sign-off's
-extraction of ``10_eco``: it repairs slew and capacitance as the electrical round does, and puts the clock
-pin of each ``dclk`` register whose setup slack at the slow corner is under 0.15 ns behind ``buf_1`` cells
-beside it, as far as the register can give (no later than the latest register, 0.5 ns kept on the paths
-it launches and 0.1 ns of hold at the fast corner on the paths into it). Its result, ``11_skew``, is the
-database signed off. Delaying a capture clock is setup repair that does not rest on the estimate of a
+the rounds stop at the first that is not kept, or whose OpenROAD run stops on an error, after three at
+most, and an electrical round follows while a pin is still over its limit. The last round kept is
+``10_eco``. A skew stage then reads sign-off's extraction of ``10_eco``: it repairs slew and capacitance as
+the electrical round does, moves the leaf buffer of each ``dclk`` register later than 2.65 ns onto the
+nearest branch buffer of its clock gate with room, where that is at least 100 um nearer than its own, and
+puts the clock pin of each ``dclk`` register whose setup slack at the slow corner is under 0.15 ns behind
+``buf_1`` cells beside it, as far as the register can give (no later than the latest register or 2.6 ns,
+0.5 ns kept on the paths it launches and 0.1 ns of hold at the fast corner on the paths into it). Its
+result, ``11_skew``, is the database signed off. Delaying a capture clock is setup repair that does not rest on the estimate of a
 rerouted net, which on release 1.4's database read the ECO rounds' repair of the weight solver fixed while
 sign-off's extraction read it 0.5 ns short.
 
