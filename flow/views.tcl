@@ -87,17 +87,28 @@ proc data_delay {path_end} {
     return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
 }
 
+# the worst path ends of a search that end at a register or port: a set_max_delay from a reset pin also ends
+# paths at the test bypass's gate, where the held test_mode stops them (on run rel15a's database the worst
+# such end at the fast corner), and those take no clock
+proc clocked_ends {args} {
+    set ends {}
+    foreach end [find_timing_paths {*}$args -group_path_count 20 -endpoint_path_count 1] {
+        if {![catch {get_name [get_property $end endpoint_clock]}]} {
+            lappend ends $end
+        }
+    }
+    return [lrange $ends 0 0]
+}
+
 proc measure_input {records port name} {
     # a port bounded by set_max_delay alone, a reset pin, is one arc whatever clock its paths end at; the
     # timer frees a search's path ends at the next search, so each is read at once
     set bounded {}
     set clocks {}
     foreach delay {max min} {
-        foreach end [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        foreach end [clocked_ends -from $port -path_delay $delay] {
             lappend bounded [$end is_path_delay]
-            if {![catch {get_name [get_property $end endpoint_clock]} clock]} {
-                lappend clocks $clock
-            }
+            lappend clocks [get_name [get_property $end endpoint_clock]]
         }
     }
     set clocks [lsort -unique $clocks]
@@ -109,8 +120,7 @@ proc measure_input {records port name} {
             utl::error FLW 44 "$name is bounded to registers of [llength $clocks] clocks"
         }
         foreach transition {rise fall} {
-            foreach end [find_timing_paths -${transition}_from $port -path_delay max -group_path_count 1 \
-                -endpoint_path_count 1] {
+            foreach end [clocked_ends -${transition}_from $port -path_delay max] {
                 puts $records [join [list bound $name $transition $clocks rise max [format %.5f [data_delay $end]] \
                     0 [ns [$end margin]] [get_full_name [get_property $end endpoint]]] \t]
             }
