@@ -11,7 +11,7 @@ if {$step ni {layout flat model model_check}} {
 file mkdir $work
 set_thread_count $threads
 
-# worst setup and hold slack of every signal port, from an input or to an output
+# worst setup and hold slack of every signal port, from an input or to an output, at a register or port
 proc record_ports {path} {
     set block [ord::get_db_block]
     set clock_ports {}
@@ -28,7 +28,7 @@ proc record_ports {path} {
         set side [expr {$direction eq "input" ? "-from" : "-to"}]
         set slacks {}
         foreach delay {max min} {
-            set paths [find_timing_paths $side $port -path_delay $delay]
+            set paths [clocked_ends $side $port -path_delay $delay]
             lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
         }
         puts $records [join [list $name $direction {*}$slacks] \t]

@@ -113,10 +113,11 @@ The project needs these installed tools and builds from its own checkout with th
 
 `make signoff` rebuilds everything from the checkout: synthesis, scan insertion, floorplan, power grid,
 placement, clock tree, clock balancing on global routes, global and detailed routing, fill, ECO rounds on
-sign-off's own extraction (each kept only when sign-off's extraction of its result reads better, and an
-electrical round while a pin is still over its limit), a skew stage on sign-off's extraction of the kept
-round (slew repair, and the clocks of dclk registers short of setup delayed by small buffers within what
-each register allows) and the GDS,
+sign-off's own extraction (each kept only when sign-off's extraction of its result reads better, a round
+whose OpenROAD run stops dropped, and an electrical round while a pin is still over its limit), a skew stage
+on sign-off's extraction of the kept round (slew repair, the leaf buffers of the latest dclk registers moved
+onto a nearer branch buffer of their clock gate, and the clocks of dclk registers short of setup delayed by
+small buffers within what each register allows) and the GDS,
 then runs `signoff run signoff/churr_demod.toml` (both modes, three corners) and the project's own checks
 (scan shift, four-state reset, the reset race bench, solve bound, one-cycle accumulate, utilization, dclk
 insertion and skew with the SRAM clock order, the lane report, routed SRAM hold and the gate enables) on
@@ -141,9 +142,12 @@ cases-extra-fault` requires six of them to fail on release 1.3's RTL (commit 94b
 without its case files. The extra bench `tests/skid_drain_tb.sv` stalls the workload's first half-slot for 1
 to 8 cycles at a time so that results reach the combiner's skid buffer while it drains from one, two or
 three chips; it also does not count at a release. `make reset-race` runs lane and rclk resets whose two
-clears come a fraction of a cycle apart, in either order, and STATUS and FRAME_ERR reads whose byte 1 is
-taken 0.3 to 15 ns from a dclk reset's fall; `make reset-race-fault` shows the first failing on the RTL
-before the reset mend (commit 42c69fa) and the reads failing on release 1.3's RTL.
+clears come a fraction of a cycle apart, in either order, STATUS and FRAME_ERR reads whose byte 1 is taken
+0.3 to 15 ns from a dclk reset's fall, and PN trials: a PN_PHASE write followed within a few rclk cycles by a
+dclk reset of one to two dclk periods, between rclk edges or across one, after which the next strobe must
+not lock, with a control trial that writes PN_PHASE again and must lock. `make reset-race-fault` shows the
+first failing on the RTL before the reset mend (commit 42c69fa), the reads failing on release 1.3's RTL and
+the PN trials failing on release 1.4's (136ed33).
 
 `make power-equiv` proves each unit changed for power equal to its release 1.1 copy, read from the
 repository's history at commit 2ed762d, and `make power-equiv-fault` shows each proof failing on a wrong
