@@ -18,12 +18,12 @@ def crash(kind, value, traceback):
 sys.excepthook = crash
 
 parser = argparse.ArgumentParser(description="lane and ring resets whose two clears arrive apart, and dclk "
-                                             "resets that fall next to the edge that takes a status read or "
-                                             "just after a PN_PHASE write")
+                                             "resets that fall next to the edge that takes a status read, "
+                                             "also with test_mode high, or just after a PN_PHASE write")
 parser.add_argument("--build", default="build/checks/reset_race")
 parser.add_argument("--bench", default="tests/reset_race_tb.sv")
 parser.add_argument("--root", default=".", help="folder holding design.json and the RTL it lists")
-parser.add_argument("--part", default="all", choices=["all", "lane", "ring", "status", "pn"])
+parser.add_argument("--part", default="all", choices=["all", "lane", "ring", "status", "pn", "testmode"])
 parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the bench, a force point")
 arguments = parser.parse_args()
 
@@ -87,5 +87,6 @@ if assertions:
 if verdicts != [f"{TAG} PASS"]:
     sys.exit(1)
 print(f"{TAG} PASS: lane and ring resets with their clears apart in either order left the counts, samples, "
-      f"pulses and shadows undisturbed, status reads racing a dclk reset returned the old value or zero, and a "
-      f"strobe after a short dclk reset locked the code only where PN_PHASE was written after it")
+      f"pulses and shadows undisturbed, status reads racing a dclk reset returned the old value or zero, and "
+      f"zero with test_mode high, and a strobe after a short dclk reset locked the code only where PN_PHASE was "
+      f"written after it")

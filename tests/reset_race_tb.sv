@@ -590,6 +590,9 @@ module reset_race_tb;
     end
     trial_name = $sformatf("%s read, dclk reset %.1f ns %s the rclk edge that takes byte 1", name,
                            offset < 0 ? -offset : offset, side);
+    if (test_mode) begin
+      trial_name = {trial_name, ", test_mode high"};
+    end
 
     frame_drops = 3;
     lane1_frame_drops = 2;
@@ -620,7 +623,9 @@ module reset_race_tb;
       fail($sformatf("read of 0x%02x came back as %0d bytes", address, ring_bytes.size()));
     end else begin
       value = {ring_bytes[2], ring_bytes[3]};
-      if (value !== old_value && value !== 16'h0000) begin
+      if (test_mode && offset < 0 && value !== 16'h0000) begin
+        fail($sformatf("bytes 2 and 3 read %h, not zero with the crossing in reset from the assertion", value));
+      end else if (value !== old_value && value !== 16'h0000) begin
         fail($sformatf("bytes 2 and 3 read %h, neither the value before the reset %h nor zero", value,
                        old_value));
       end
@@ -631,6 +636,50 @@ module reset_race_tb;
     rst_dclk_n = 1'b1;
     delay_known = 1'b0;
     wait_dclk(400);
+    finish_trial();
+  endtask
+
+  // reset release order
+  task automatic start_up();
+    wait_dclk(10);
+    rst_rclk_n = 1'b1;
+    wait_dclk(12);
+    rst_dclk_n = 1'b1;
+    wait_dclk(12);
+    rst_rx0_n = 1'b1;
+    rst_rx1_n = 1'b1;
+    wait_dclk(200);
+  endtask
+
+  // a new start-up with test_mode high, in which configuration written over the ring must read back and
+  // reach the shadows
+  task automatic test_mode_start();
+    logic [6:0] addresses [6];
+    logic [15:0] written [6];
+    logic [15:0] value;
+    trial_name = "start-up with test_mode high";
+    rst_dclk_n = 1'b0;
+    rst_rclk_n = 1'b0;
+    rst_rx0_n = 1'b0;
+    rst_rx1_n = 1'b0;
+    wait_dclk(4);
+    test_mode = 1'b1;
+    delay_known = 1'b0;
+    start_up();
+
+    configure(trials);
+    if (shadow_miss() != "") begin
+      fail({"configuration not in use:", shadow_miss()});
+    end
+    addresses = '{7'h00, 7'h01, 7'h02, 7'h03, 7'h04, 7'h10};
+    written = '{16'hCD01, {13'd0, set_carrier_en}, {4'd0, set_finger_en}, {1'b0, set_load}, {1'b0, set_pn_phase},
+                {6'd0, set_offset0}};
+    foreach (addresses[index]) begin
+      ring_read(addresses[index], value);
+      if (value !== written[index]) begin
+        fail($sformatf("register 0x%02x reads %h, not %h", addresses[index], value, written[index]));
+      end
+    end
     finish_trial();
   endtask
 
@@ -766,6 +815,7 @@ module reset_race_tb;
   real gaps [5] = '{1.0, 3.0, 5.0, 7.0, 8.0};
   real ring_gaps [2] = '{1.0, 7.0};
   real status_offsets [10] = '{-15.0, -7.0, -3.0, -1.0, -0.3, 0.3, 1.0, 3.0, 7.0, 15.0};
+  real test_mode_offsets [3] = '{-15.0, -5.0, -1.0};
   real pn_gaps [8] = '{0.0, 2.5, 7.5, 0.0, 2.5, 7.5, 0.0, 5.0};
   int unsigned pn_leads [8] = '{0, 0, 0, 0, 0, 7, 9, 9};
   real pn_falls [8] = '{4.4, 4.4, 12.0, 92.0, 172.0, 86.0, 30.0, 34.0};
@@ -776,14 +826,8 @@ module reset_race_tb;
       part = "all";
     end
 
-    wait_dclk(10);
-    rst_rclk_n = 1'b1;
-    wait_dclk(12);
-    rst_dclk_n = 1'b1;
-    wait_dclk(12);
-    rst_rx0_n = 1'b1;
-    rst_rx1_n = 1'b1;
-    wait_dclk(200);
+    test_mode = part == "testmode";
+    start_up();
 
     // a few frame errors first
     configure(0);
@@ -852,6 +896,20 @@ module reset_race_tb;
         pn_trial(pn_gaps[shape], pn_leads[shape], pn_falls[shape], pn_lengths[shape], 1'b0, trials);
       end
       $display("PN trials: %0d of %0d failed", part_failed, part_trials);
+    end
+
+    // status reads against a dclk reset with the synchronizers bypassed; test_mode changes only with every
+    // reset asserted, so these trials come last
+    if (part == "all" || part == "testmode") begin
+      part_trials = 0;
+      part_failed = 0;
+      test_mode_start();
+      for (int frame_err_read = 0; frame_err_read < 2; frame_err_read++) begin
+        foreach (test_mode_offsets[offset]) begin
+          status_trial(frame_err_read == 1, test_mode_offsets[offset]);
+        end
+      end
+      $display("test-mode trials: %0d of %0d failed", part_failed, part_trials);
     end
 
     $display("%0d trials over %0d dclk cycles, %0d antenna 0 samples written", trials, dclk_cycle, nonzero_writes);
