@@ -226,22 +226,27 @@ endef
 # a fraction of a cycle from the edge that takes a STATUS or FRAME_ERR read: the read returns the old value
 # or zero, and the ring's status copy changes only at rclk edges; dclk resets of one to two dclk periods
 # just after a PN_PHASE write, between rclk edges or across one: the next strobe leaves the code unlocked
-# and starts no burst, while a PN_PHASE write after the reset lets it lock
+# and starts no burst, while a PN_PHASE write after the reset lets it lock; after a start-up with test_mode
+# high, configuration reads back and a dclk reset that falls just before the edge that takes a STATUS or
+# FRAME_ERR read makes the read return zero
 reset-race:
 	$(PYTHON) scripts/reset_race.py --build $(CHECKS)/reset_race
 
 # the RTL before the reset mend must fail on a counted frame error, on cleared shadows and on a load pulse cut
 # just before an edge, the RTL before the status copy took the dclk reset at an rclk edge must fail on a
 # status copy cleared between edges, the RTL before the crossing took every dclk reset must fail on a lock
-# after a short dclk reset between rclk edges and across one, and a bench that is not there must fail
+# after a short dclk reset between rclk edges and across one, the RTL with the crossing's dclk reset taken
+# through its rclk copy also in test mode must fail on a status read that returns the old value, and a bench
+# that is not there must fail
 RESET_RACE_BEFORE ?= 42c69fa
 RESET_RACE_OLD = $(CHECKS)/reset_race_before
 STATUS_RACE_BEFORE ?= 94b0b37
 STATUS_RACE_OLD = $(CHECKS)/status_race_before
 PN_RACE_BEFORE ?= 136ed33
 PN_RACE_OLD = $(CHECKS)/pn_race_before
+TEST_MODE_RACE = $(CHECKS)/test_mode_race_copy
 reset-race-fault:
-	@rm -rf $(RESET_RACE_OLD) $(STATUS_RACE_OLD) $(PN_RACE_OLD)
+	@rm -rf $(RESET_RACE_OLD) $(STATUS_RACE_OLD) $(PN_RACE_OLD) $(TEST_MODE_RACE)
 	$(call rtl_at,$(RESET_RACE_OLD),$(RESET_RACE_BEFORE))
 	! $(PYTHON) scripts/reset_race.py --root $(RESET_RACE_OLD) --build $(CHECKS)/reset_race_fault \
 		> $(CHECKS)/reset_race_fault.log 2>&1
@@ -268,6 +273,18 @@ reset-race-fault:
 		$(CHECKS)/pn_race_fault.log
 	grep -m1 -E "^miss: PN_PHASE write .*: out_valid [0-9]+ cycles after the strobe" $(CHECKS)/pn_race_fault.log
 	grep "RESET RACE FAIL" $(CHECKS)/pn_race_fault.log
+	mkdir -p $(TEST_MODE_RACE)/rtl
+	cp design.json $(TEST_MODE_RACE)/design.json
+	cp rtl/*.sv $(TEST_MODE_RACE)/rtl/
+	sed -i "s/assign dclk_synced_n = test_mode ? /assign dclk_synced_n = 1'b0 ? /" $(TEST_MODE_RACE)/rtl/ring_if.sv
+	grep -q "assign dclk_synced_n = 1'b0 ? " $(TEST_MODE_RACE)/rtl/ring_if.sv
+	! $(PYTHON) scripts/reset_race.py --root $(TEST_MODE_RACE) --build $(CHECKS)/test_mode_race_fault --part testmode \
+		> $(CHECKS)/test_mode_race_fault.log 2>&1
+	grep -m1 -E "^miss: STATUS read, dclk reset .*, test_mode high: bytes 2 and 3 read [0-9a-f]{4}, not zero" \
+		$(CHECKS)/test_mode_race_fault.log
+	grep -m1 -E "^miss: FRAME_ERR read, dclk reset .*, test_mode high: bytes 2 and 3 read [0-9a-f]{4}, not zero" \
+		$(CHECKS)/test_mode_race_fault.log
+	grep "RESET RACE FAIL" $(CHECKS)/test_mode_race_fault.log
 	! $(PYTHON) scripts/reset_race.py --build $(CHECKS)/reset_race_fault --bench tests/missing_tb.sv \
 		> $(CHECKS)/reset_race_missing.log 2>&1
 	grep "RESET RACE FAIL: no file tests/missing_tb.sv" $(CHECKS)/reset_race_missing.log
