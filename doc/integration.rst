@@ -3,21 +3,21 @@ churr_demod integration notes
 
 churr_demod is delivered as a hard block for the modem top. These notes give what the top owner needs to place
 it in the chip floorplan, feed its supplies, clock it and time the paths at its boundary. Every figure names
-the run that measured it. Release 1.4, the clock-gated design with the overrun check following the
-specification's rule and the ring's status read ordered against a dclk reset, hands over the views of run
-views-7 from the database of run rel14 (``build/rel14/11_skew``), which run signoff-11 judged: SIGNOFF OPEN,
-every sign-off check passing but the mutant draw, with the ``dclk`` insertion delay 0.247 ns over the
-plan's 2.7 ns (the README gives what stays open). It is the release to take, since releases 1.1 to 1.3
-carry faults that it mends; their figures are in their run records (runs/pass-6.rst, runs/power-4.rst and
-runs/release-1.3.rst). Figures that rest on the LEF abstract or the timing models, rather than on the block's
+the run that measured it. Release 1.5, the clock-gated design with the overrun check following the
+specification's rule, the ring's status read ordered against a dclk reset and the configuration crossing
+taking every dclk reset however short, hands over the views of run views-8 from the database of run rel15a
+(``build/rel15a/11_skew``), which run signoff-12 judged: SIGNOFF OPEN, every sign-off check passing but the
+mutant draw (the README gives what stays open). It is the release to take, since releases 1.1 to 1.4 carry
+faults that it mends; their figures are in their run records (runs/pass-6.rst, runs/power-4.rst,
+runs/release-1.3.rst and runs/release-1.4.rst). Figures that rest on the LEF abstract or the timing models, rather than on the block's
 own layout, are marked as estimates.
 
 Views
 -----
 
-``make views`` writes the views of the released database into one folder. The views of release 1.4 are
-those of run views-7, built from run rel14's database with sign-off's own extraction of it, and run chip-7
-took them into the chip floorplan (runs/release-1.4.rst). Their abstract keeps release 1.1's outline and
+``make views`` writes the views of the released database into one folder. The views of release 1.5 are
+those of run views-8, built from run rel15a's database with sign-off's own extraction of it, and run chip-8
+took them into the chip floorplan (runs/release-1.5.rst). Their abstract keeps release 1.1's outline and
 every pin's name, layer and position (``make views-lef-compare``).
 
 ======================================  ========================================================================
@@ -95,19 +95,19 @@ their drops add.
 ==============================  ==================  ====================================================
 share of the 3% IR drop         VDD                 VSS
 ==============================  ==================  ====================================================
-used by the block, worst rail    0.109% (1.30 mV)    0.109% (1.30 mV)
-left to the chip                2.891%              2.891%
+used by the block, worst rail    0.059% (0.71 mV)    0.059% (0.71 mV)
+left to the chip                2.941%              2.941%
 ==============================  ==================  ====================================================
 
-The block's drop was measured in signoff-11 (release 1.4), as the worst
+The block's drop was measured in signoff-12 (release 1.5), as the worst
 of the two rails, with the grid fed over all its TopMetal1 stripes, from those
 stripes to the cells. The drop along the TopMetal1 stripes between the chip's vias therefore belongs to the
 chip's share.
 
-The block takes 24.7 mW on the workload at the typical corner (release 1.4, signoff-11: 24.744 mW), about
-21 mA from ``VDD`` at 1.20 V: 17.9 mW internal, 6.8 mW switching and 0.02 mW leakage, of which 10.9 mW is in
-the clock network, 8.8 mW in the flip-flops, 3.8 mW in logic and 1.3 mW in the SRAMs. This is the figure
-that the top may count on with release 1.4. It is sign-off's power check on the workload run, with activity
+The block takes 23.8 mW on the workload at the typical corner (release 1.5, signoff-12: 23.754 mW), about
+20 mA from ``VDD`` at 1.20 V: 17.3 mW internal, 6.4 mW switching and 0.02 mW leakage, of which 10.0 mW is in
+the clock network, 8.8 mW in the flip-flops, 3.7 mW in logic and 1.3 mW in the SRAMs. This is the figure
+that the top may count on with release 1.5. It is sign-off's power check on the workload run, with activity
 from a run without cell delays, so glitch power is left out. It holds only while the block idles as the
 workload does: the clock gates close the estimator outside the pilot chips, the solver outside its solves
 and the combiner's banks outside their passes, so a use that keeps the units busier draws more. Release 1.1
@@ -128,29 +128,28 @@ clock       period          top owner's part
 All four are asynchronous to each other. In the shift mode all four run at 40 ns on their own pins.
 
 The plan asks the block's ``dclk`` tree to reach every sink, SRAM clock pins included, within 2.7 ns of the
-pin. Release 1.4 misses that by 0.247 ns (the README's open items). Measured on sign-off's extraction of the
-routed block in signoff-11:
+pin. Release 1.5 meets it. Measured on sign-off's extraction of the routed block in signoff-12:
 
 ====================================================  ======================  ======================
 figure                                                slow corner             fast corner
 ====================================================  ======================  ======================
-latest ``dclk`` sink                                  2.947 ns (plan: 2.7)
-``dclk`` skew over all sinks                          0.533 ns (limit 0.6)
-mean ``dclk`` arrival at the registers                2.440 ns                1.055 ns
-mean ``rclk`` arrival at the registers                1.107 ns                0.475 ns
-mean ``rxclk0`` / ``rxclk1`` arrival                  0.519 / 0.496 ns        0.225 / 0.217 ns
+latest ``dclk`` sink                                  2.684 ns (plan: 2.7)
+``dclk`` skew over all sinks                          0.472 ns (limit 0.6)
+mean ``dclk`` arrival at the registers                2.352 ns                1.026 ns
+mean ``rclk`` arrival at the registers                1.069 ns                0.463 ns
+mean ``rxclk0`` / ``rxclk1`` arrival                  0.515 / 0.497 ns        0.224 / 0.216 ns
 ====================================================  ======================  ======================
 
-The port budgets count from the mean arrival, so with release 1.4 the chip tree is balanced when the
-block's ``dclk`` pin is reached 2.440 ns (slow) and 1.055 ns (fast) ahead of the searcher's and decoder's
+The port budgets count from the mean arrival, so with release 1.5 the chip tree is balanced when the
+block's ``dclk`` pin is reached 2.352 ns (slow) and 1.026 ns (fast) ahead of the searcher's and decoder's
 registers. The hand-off constraints carry these figures.
 
 The lane window is 5.0 ns before to 5.0 ns after each edge of the lane clock at the block's pins, for every
 data and frame bit. Of the half period of 16.954 ns, the pad ring, the board and the transceiver therefore
-take 6.954 ns for skew, jitter and the transitions. Measured in signoff-11 (release 1.4), the block's own
-paths leave a setup slack of at least 4.167 ns and a hold slack of at least 4.764 ns against that window
-(that is, the block needs the data from 0.833 ns before to 0.236 ns after each edge). Lane clock skew is
-0.145 ns (lane 0) and 0.148 ns (lane 1), data spread 0.017 and 0.033 ns, against the specification's
+take 6.954 ns for skew, jitter and the transitions. Measured in signoff-12 (release 1.5), the block's own
+paths leave a setup slack of at least 4.168 ns and a hold slack of at least 4.771 ns against that window
+(that is, the block needs the data from 0.832 ns before to 0.229 ns after each edge). Lane clock skew is
+0.176 ns (lane 0) and 0.154 ns (lane 1), data spread 0.013 and 0.033 ns, against the specification's
 0.5 ns.
 
 Port budgets
@@ -179,20 +178,22 @@ ports                                       functional mode (ns)                
                                             no hold check
 ==========================================  ==================================  ================================
 
-Run chip-7 timed the chip-level paths, from stand-in pins through the chip's routed wires to the block's
-timing models of views-7 (release 1.4), under the hand-off constraints. Each mode and corner had one session
+Run chip-8 timed the chip-level paths, from stand-in pins through the chip's routed wires to the block's
+timing models of views-8 (release 1.5), under the hand-off constraints. Each mode and corner had one session
 with the models of that mode. These figures are estimates, since they rest on the abstract and the models.
 
 =================  ==============================  ==============================
 worst slack (ns)   functional, setup / hold        shift, setup / hold
 =================  ==============================  ==============================
-slow corner        1.447 / 0.186                   0.865 / 0.186
-fast corner        3.513 / 0.010                   5.570 / 0.010
+slow corner        0.532 / 0.351                   0.542 / 0.227
+fast corner        3.119 / 0.086                   5.409 / 0.068
 =================  ==============================  ==============================
 
-The least hold slack in both modes is at ``slot_strobe`` (fast corner), 0.010 ns: the chip should drive
-``slot_strobe`` no earlier than its budget's minimum, with no hold margin taken from it. The least shift
-setup slack is the ``rst_dclk_n`` bound.
+The least functional setup slack is at ``out_ready`` (slow corner), 0.532 ns, whose path into the
+combiner's skid buffer carries a hold buffer: the chip should drive ``out_ready`` no later than its budget's
+maximum. The least hold slack is at ``ring_in_data[0]`` in the functional mode (0.086 ns) and at
+``rx1_frame`` in the shift mode (0.068 ns), both at the fast corner. The least shift setup slack is the
+``rst_dclk_n`` bound.
 
 Timing models
 -------------
@@ -203,7 +204,7 @@ clock, and a hold arc early data against the late clock, with the 5% derates of 
 output tables of the late model hold the longest path and those of the early model the shortest, at eight
 loads from 0.001 to 0.6 pF. They are divided by the derate that the hand-off constraints put on cell delays
 (1.05 late, 0.95 early), so the top must set that derate on the block as well, and no ``-cell_check``
-derate. Input arcs are scalars at the edge of the hand-off driving cell (``sg13g2_buf_4``). In views-7 every
+derate. Input arcs are scalars at the edge of the hand-off driving cell (``sg13g2_buf_4``). In views-8 every
 port's setup and hold slack under the models is within the comparison's bounds of flat timing (at most
 0.005 ns better and 0.1 ns worse), in both modes at both corners, and no margin is added to any arc. The
 hand-off constraints leave out the block's internal bounds on its reset round trips, which its own
@@ -257,12 +258,12 @@ chain    clock       flip-flops  note
 6        ``dclk``    1,196
 7        ``rxclk0``  173         8 falling-edge flip-flops first
 8        ``rxclk1``  173         8 falling-edge flip-flops first
-9        ``rclk``    409
+9        ``rclk``    410
 =======  ==========  ==========  ===================================================
 
-The counts are traced from ``scan_in`` to ``scan_out`` in the netlist of signoff-11's database (release 1.4;
-``make scan-shift``), 9,157 flip-flops in all.
+The counts are traced from ``scan_in`` to ``scan_out`` in the netlist of signoff-12's database (release 1.5;
+``make scan-shift``), 9,158 flip-flops in all.
 
 In the shift mode ``scan_en`` and ``test_mode`` are held at 1 and all four clocks run at 25 MHz on their own
 pins. In the functional mode both are held at 0. The clock gates take their test enable from ``scan_en``. In
-signoff-11 all ten chains shifted through on the routed netlist.
+signoff-12 all ten chains shifted through on the routed netlist.

@@ -325,7 +325,7 @@ Scan
 
 The flow swaps every flip-flop for its scan twin after synthesis and stitches the chains by location after
 placement. Chains stay within one clock: seven ``dclk`` chains of about 1,200 flip-flops, and one chain each
-for ``rxclk0`` and ``rxclk1`` (173 flip-flops) and ``rclk`` (408). The lane chains start with their
+for ``rxclk0`` and ``rxclk1`` (173 flip-flops) and ``rclk`` (410). The lane chains start with their
 falling-edge flip-flops, and no chain ends on a synchronizer's first stage. The clock gates take their test
 enable from ``scan_en``.
 

@@ -63,3 +63,6 @@ views-6,d2028ce,views and chip,,,,,,,"views of signoff-10 for release 1.3; every
 rel14,f90b643,flow to 10_eco,-0.503,-1.768,0.057,0,0,,"make eco-gds BUILD=build/rel14 THREADS=8 on the mended RTL; OpenROAD on sign-off's extraction: ECO round 1 kept, round 2 and the electrical round dropped; weight solver channel_hold[2] 0.50 ns short"
 signoff-11,f1fc49a,whole sign-off,0.014,0,0.050,0,0,1449444,"release 1.4 = rel14 11_skew (skew stage: 34 capture clocks delayed by 45 buffers); make signoff from a clean checkout: SIGNOFF OPEN: 27 passed (lock not applicable outside the project's folder); mutants open (tool: row); own checks pass but the clock report (dclk insertion 2.947 ns over 2.7); 24.744 mW"
 views-7,1d296c3,views and chip,,,,,,,"views of signoff-11 for release 1.4; every port within 0.0005 ns of flat timing; LEF outline and all 98 pins equal to release 1.1's place-stage abstract; chip-7 passes both modes at both corners (least hold 0.010 ns at slot_strobe, fast)"
+rel15a,529de42,flow to 11_skew (figures of eco_2),-0.002,-0.002,0.070,0,0,,"make eco-gds BUILD=build/rel15a THREADS=8 on f31c04f, the ECO and skew stages again on 529de42; OpenROAD on sign-off's extraction: ECO rounds 1 and 2 kept, round 3 stopped on RSZ-0074 and dropped; skew stage: 9 leaf buffers moved, 11 capture clocks delayed"
+signoff-12,e486d64,whole sign-off,0.312,0,0.082,0,0,1444714,"release 1.5 = rel15a 11_skew; make signoff from a clean checkout: SIGNOFF OPEN: 27 passed (lock not applicable outside the project's folder); mutants open (tool: row, 24 of 30); every own check passes (dclk insertion 2.684 ns); 23.754 mW"
+views-8,4024aa7,views and chip,,,,,,,"views of signoff-12 for release 1.5; every port within the compare's bounds of flat timing; LEF outline and all 98 pins equal to release 1.1's place-stage abstract; chip-8 passes both modes at both corners (least setup 0.532 ns at out_ready, func slow; least hold 0.068 ns, shift fast)"
