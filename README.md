@@ -33,8 +33,9 @@ and 1.2 also lose a whole burst after a carrier is switched off for about 7 ms (
 the only release signed off (run signoff-6, SIGNOFF PASS; runs/pass-6.rst); release 1.2 (runs/power-4.rst)
 cut the power from 63.1 to 24.2 mW with 73 clock gates; releases 1.3 and 1.4 (runs/release-1.3.rst and
 runs/release-1.4.rst) mended the overrun and reset faults before this one. Release 1.1's database is
-rebuilt with `make eco-gds` at commit 2ed762d, release 1.2's at cbc1929 and release 1.4's at f1fc49a;
-release 1.3's was made with one ECO round run by hand (runs/release-1.3.rst).
+rebuilt with `make eco-gds` at commit 2ed762d, release 1.2's at cbc1929, release 1.4's at f1fc49a and
+release 1.5's at e486d64 or any later commit of this release; release 1.3's was made with one ECO round run
+by hand (runs/release-1.3.rst).
 
 ![routed layout of release 1.5, Metal2 to Metal5](runs/release-1.5.png)
 
