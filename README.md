@@ -198,7 +198,7 @@ cases, and `--check` compares them with the committed ones.
   (86 / 46.7 ns) is 5.5 dclk periods long; only burst 1 of the half-slot is watched, within a window that
   assumes all offsets at 0; the trials run in a fixed order after one start-up; and the 172 ns trial does not
   fail on release 1.4's RTL, whose load reached the core before that reset. `make reset-race` takes about 4.5
-  minutes and `make reset-race-fault` about 9, so `.ci/run` takes about 27 minutes, over the 20 aimed at.
+  minutes and `make reset-race-fault` about 9, so `.ci/run` takes about 28 minutes (1,677 s on a clean checkout of a52ae20), over the 20 aimed at.
 - Overrun cases: `waiting_cut` passes on release 1.3's RTL too, and two of the four pinned cuts fall on a
   carrier boundary. No case has a waiting burst across a dropped half-slot.
 - `make power-equiv` fails for the combiner and symbol store, whose miters stop at their changed ports, and
